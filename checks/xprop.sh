@@ -22,7 +22,7 @@ case "$view" in
     for file in $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); do
       sources+=("$root/$file")
     done
-    sources+=("$cells"/asap7sc7p5t_SEQ_*.v)
+    sources+=("$cells"/asap7sc7p5t_SEQ_*.v "$cells"/asap7sc7p5t_AO_RVT_*.v)
     ;;
   netlist)
     sources=()

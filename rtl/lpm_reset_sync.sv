@@ -19,7 +19,19 @@ module lpm_reset_sync (
     end
   end
 
-  // scan test drives the reset straight from the port
-  assign sync_rst_n = test_mode ? async_rst_n : second_stage;
+  // Scan test drives the reset straight from the port. The selection is one AND-OR cell,
+  // so that with test_mode held at 0 no path runs from the port through it; a mux that
+  // synthesis builds may keep the term async_rst_n || second_stage, which leaves the
+  // port's path to every reset register live in function mode.
+  logic function_mode;
+  assign function_mode = ~test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (async_rst_n),
+    .B1 (function_mode),
+    .B2 (second_stage),
+    .Y  (sync_rst_n)
+  );
 
 endmodule
