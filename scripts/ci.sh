@@ -29,10 +29,10 @@ step() {
 # the machine's design tools and the sign-off command
 step tools make check-tools
 
-# function, at every level
+# function, coverage and mutants at every level
 for level in lpm_engine lpm_pipeline lpm_dispatcher; do
   step "function-$level" signoff run "signoff/$level.toml" -j "$threads" \
-    --only "${SIGNOFF_FUNCTION:-lock,design,bench,mutants}" --out "build/signoff/$level.ci"
+    --only "${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}" --out "build/signoff/$level.ci"
 done
 
 # the main partition through global placement, and its netlist against the RTL

@@ -74,7 +74,7 @@ command installed on the machine, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that CI runs: the function checks of the sign-off command at every level, with mutants; the pipeline through global placement and its equivalence with the RTL; early sign-off at every level; the floorplan and scan targets |
+| `make test` | the landing checks that CI runs: the function checks of the sign-off command at every level, with coverage and mutants; the pipeline through global placement and its equivalence with the RTL; early sign-off at every level; the floorplan and scan targets |
 | `make signoff` | rebuilds every level from the RTL to GDS and runs the sign-off command on each |
 | `make checks` | the project's own checks: scan shift through every chain, the four-state reset run, flat timing and the targets that sign-off does not measure |
 | `make model` | the Murphi models of the ordering rules (outside CI) |
