@@ -20,6 +20,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# reset synchronizers, in function mode only, since shift holds both resets off
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_core_reset_ring_sync.first_stage", "u_core_reset_ring_sync.second_stage"]
+modes = ["func"]
+reason = "asserted asynchronously and released through two flip-flops in the core and the ring domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.first_stage", "u_ring_reset_sync.second_stage", "u_ring_reset_core_sync.first_stage", "u_ring_reset_core_sync.second_stage"]
+modes = ["func"]
+reason = "asserted asynchronously and released through two flip-flops in the ring and the core domain"
+
+# station 5 handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_station.request", "u_ring_station.acknowledge"]
+reason = "four-phase request and acknowledge of a core-register access, each through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_station.core_address", "u_ring_station.core_write", "u_ring_station.read_value"]
+reason = "held by the sending side from before the request rises until the acknowledge falls, and used only in the cycle that the synchronized request or acknowledge selects"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
