@@ -30,4 +30,49 @@ if {$corner eq "slow"} {
     }
   }
   write_abstract_lef $build_dir/$level.lef
+
+  # The abstract repeats a pin's own shape as an obstruction where the pin's
+  # wire is exactly the pin. The top's routing check then takes the pin's end as
+  # foreign metal in the end-of-line keep-out of every wire that reaches the
+  # pin, so those repeated rectangles are dropped.
+  set file [open $build_dir/$level.lef]
+  set lines [split [read $file] \n]
+  close $file
+  set pin_shapes {}
+  set section ""
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN { set section pin }
+      OBS { set section obstruction }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        if {$section eq "pin"} {
+          dict set pin_shapes [list $layer {*}[lrange $words 1 4]] 1
+        }
+      }
+    }
+  }
+  set kept {}
+  set dropped 0
+  set section ""
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN { set section pin }
+      OBS { set section obstruction }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        if {$section eq "obstruction" && [dict exists $pin_shapes [list $layer {*}[lrange $words 1 4]]]} {
+          incr dropped
+          continue
+        }
+      }
+    }
+    lappend kept $line
+  }
+  set file [open $build_dir/$level.lef w]
+  puts -nonewline $file [join $kept \n]
+  close $file
+  puts "pin shapes dropped from the obstructions: $dropped"
 }
