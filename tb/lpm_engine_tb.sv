@@ -75,6 +75,7 @@ module lpm_engine_tb;
   localparam int EXPECT_SIZE = 1024;
   localparam int RING_SLOTS = 64;
   localparam int CAPTURES = 4096;
+  localparam real RING_PERIOD_NS = 4.0;
   localparam int RING_LATENCY = 6;
   localparam int RING_IGNORE = 8;
   localparam int HANDSHAKE_LIMIT = 8;
@@ -199,9 +200,9 @@ module lpm_engine_tb;
     #1.313;
     forever begin
       ring_clk = 1'b1;
-      #2.0;
+      #(RING_PERIOD_NS / 2.0);
       ring_clk = 1'b0;
-      #2.0;
+      #(RING_PERIOD_NS / 2.0);
     end
   end
 
@@ -1609,6 +1610,11 @@ module lpm_engine_tb;
     rst_n = 1'b0;
     wait_cycles(length);
     rst_n = 1'b1;
+    core_reset_taken();
+  endtask
+
+  // what the bench knew of the core domain
+  task automatic core_reset_taken();
     forget_registers();
     for (int p = 0; p < PIPELINES; p++) begin
       model_corrected[p] = 0;
@@ -3280,6 +3286,33 @@ module lpm_engine_tb;
     expect_core(STATION_DISPATCHER, REG_SAMPLE, 16'hffff, 16'h0016, "SAMPLE after a reset during its write");
     core_write(STATION_DISPATCHER, REG_SAMPLE, 16'h0015);
     expect_core(STATION_DISPATCHER, REG_SAMPLE, 16'hffff, 16'h0015, "SAMPLE written after the reset");
+
+    // a core write whose data word reaches its station while rst_n is low is cancelled, wherever
+    // rst_n rises in the clk cycle after that word. rst_n falls in the ring cycle before, so that
+    // the station still starts the handshake.
+    for (int i = 0; i < 8; i++) begin
+      int station;
+      station = 1 + i % PIPELINES;
+      ring_drain();
+      @(negedge ring_clk);
+      ring_push_frame(station, 1'b1, REG_INJECT, 16'h0a01 + 16'(i), id);
+      ring_entry_edge[id] = -1;
+      while (ring_entry_edge[id] != ring_cycle) begin
+        @(posedge ring_clk);
+        #0.01;
+      end
+      #(RING_PERIOD_NS * station - 3.7 - 0.01);
+      rst_n = 1'b0;
+      #(3.75 + 0.11 * i);
+      rst_n = 1'b1;
+      core_reset_taken();
+      wait_ring_cycles(RING_IGNORE);
+      ring_read(station, REG_STATUS, value);
+      if (value[1:0] !== 2'b00)
+        fail($sformatf("station %0d STATUS is %h after a core reset around its write's data word", station, value));
+      expect_core(station, REG_INJECT, 16'h7f7f, 16'h0000,
+                  $sformatf("INJECT after a core reset that rose %0d ps after its write's data word", 50 + 110 * i));
+    end
 
     drain_results(3000);
     hit_read(quiet, count_after);
