@@ -46,13 +46,11 @@ xprop-fails:
 flat-timing:
 	checks/flat_timing.sh $(CHECKS_DIR)/flat
 
-# Every buffer of the top is swapped for the weakest delay cell, so the top's wires
-# must miss setup.
+# Every buffer of the top is swapped for the weakest delay cell in the netlist that the
+# check reads, so the top's wires must miss setup.
 flat-timing-fails:
 	mkdir -p $(CHECKS_DIR)/flat_fails
-	sed -E 's/^ BUFx[0-9]+f?_ASAP7_75t_[RL] / HB1xp67_ASAP7_75t_R /' $(call check_netlist,lpm_engine) \
-	  > $(CHECKS_DIR)/flat_fails/lpm_engine.v
-	! FLAT_TOP_NETLIST=$(CHECKS_DIR)/flat_fails/lpm_engine.v checks/flat_timing.sh $(CHECKS_DIR)/flat_fails \
+	! FLAT_TOP_EDIT='s/^ BUFx[0-9]+f?_ASAP7_75t_[RL] / HB1xp67_ASAP7_75t_R /' checks/flat_timing.sh $(CHECKS_DIR)/flat_fails \
 	  | tee $(CHECKS_DIR)/flat_fails/check.log
 	grep -q '^FAIL flat_timing: setup slack .* in func at the slow corner' $(CHECKS_DIR)/flat_fails/check.log
 

@@ -6,24 +6,60 @@ if [ $# -ne 1 ]; then
   exit 1
 fi
 out="$1"
-mkdir -p "$out/parasitics"
-rm -f "$out"/{func,shift}_{slow,fast}{.log,_setup.rpt,_hold.rpt} "$out"/port_budgets.txt "$out"/clock_arrival.txt
+rm -rf "$out/inputs" "$out/parasitics"
+mkdir -p "$out/inputs" "$out/parasitics"
+rm -f "$out"/{func,shift}_{slow,fast}{.log,_setup.rpt,_hold.rpt} "$out"/{port_budgets,clock_arrival,sources}.txt
 
-# each level's netlist and parasitics: sign-off's extraction of the current layout, else the
-# flow's, else placement estimates
-netlists=()
+# Sign-off's extraction stands for the current layout when its report lists the DEF's
+# checksum. The whole run's folder is taken first, then the newest run of the level
+# with --only that extracted. A whole run still going has no report yet, and is taken
+# if it read the DEF after the DEF was last written.
+signoff_run() {
+  local level=$1 def="build/$1/final.def" sum dir
+  [ -f "$def" ] || return 1
+  sum=$(sha256sum < "$def" | cut -d' ' -f1)
+  for dir in "build/signoff/$level" $(ls -td build/signoff/*/ | sed 's|/$||'); do
+    [ -f "$dir/layout/final.v" ] && [ -f "$dir/parasitics/SS.spef" ] && [ -f "$dir/parasitics/FF.spef" ] || continue
+    if [ -f "$dir/report.json" ]; then
+      if python3 -c 'import json, sys
+report = json.load(open(sys.argv[1]))
+sys.exit(not (report.get("top") == sys.argv[2] and report.get("inputs", {}).get(sys.argv[3]) == sys.argv[4]))' \
+        "$dir/report.json" "$level" "$def" "$sum"; then
+        echo "$dir"
+        return 0
+      fi
+    elif [ "$dir" = "build/signoff/$level" ] && [ ! "$def" -nt "$dir/layout/final.v" ]; then
+      echo "$dir"
+      return 0
+    fi
+  done
+  return 1
+}
+
+# Each level's netlist and parasitics come from sign-off's extraction of its current
+# layout. Failing that, a routed level is extracted here as the flow extracts it, without
+# the vias' resistance that sign-off adds, and a placed one is estimated. Both are timed
+# and reported but fail the check.
 declare -A level_spef
+netlists=()
+own=()
 estimates=()
 for level in lpm_pipeline lpm_dispatcher lpm_engine; do
-  signoff_dir="build/signoff/$level"
-  if [ -f "build/$level/final.def" ] && [ -f "$signoff_dir/layout/final.v" ] && \
-     [ ! "build/$level/final.def" -nt "$signoff_dir/layout/final.v" ] && \
-     [ -f "$signoff_dir/parasitics/slow.spef" ] && [ -f "$signoff_dir/parasitics/fast.spef" ]; then
-    netlists+=("$signoff_dir/layout/final.v")
-    for corner in slow fast; do
-      level_spef[$level,$corner]="$signoff_dir/parasitics/$corner.spef"
-    done
-    echo "$level: $signoff_dir/layout/final.v with the sign-off command's extracted parasitics"
+  copy="$out/inputs/$level"
+  mkdir -p "$copy"
+  if signoff_dir=$(signoff_run $level); then
+    cp "$signoff_dir/layout/final.v" "$copy/final.v"
+    netlists+=("$copy/final.v")
+    level_spef[$level,slow]="$signoff_dir/parasitics/SS.spef"
+    level_spef[$level,fast]="$signoff_dir/parasitics/FF.spef"
+    if [ -f "$signoff_dir/report.json" ]; then
+      run="$signoff_dir, $(date -u -r "$signoff_dir/report.json" '+%Y-%m-%d %H:%M') UTC"
+    else
+      run="$signoff_dir, unfinished, $(date -u -r "$signoff_dir/layout/final.v" '+%Y-%m-%d %H:%M') UTC"
+    fi
+    echo "$level $copy/final.v signoff $signoff_dir/parasitics/SS.spef $signoff_dir/parasitics/FF.spef" >> "$out/sources.txt"
+    echo "FIGURE flat_parasitics_$level signoff"
+    echo "$level: sign-off's netlist and extracted parasitics ($run)"
     continue
   fi
 
@@ -35,41 +71,40 @@ for level in lpm_pipeline lpm_dispatcher lpm_engine; do
     echo "FAIL flat_timing: build/$level has neither final.v nor place.v"
     exit 1
   fi
-  # A level may be rebuilt while this runs, so its netlist and DEF are copied together first.
-  copy="$out/inputs/$level"
-  mkdir -p "$copy"
-  cp "build/$level/$stage.v" "$copy/$stage.v"
-  netlists+=("$copy/$stage.v")
-  if [ -f "build/$level/final.spef" ] && [ $stage = final ]; then
-    cp "build/$level/final.spef" "$copy/final.spef"
-    spef="$copy/final.spef"
-    echo "$level: build/$level/final.v with its extracted parasitics"
-  else
-    if [ ! -f "build/$level/$stage.def" ]; then
-      echo "FAIL flat_timing: build/$level/$stage.def is missing, so no parasitics can be estimated"
-      exit 1
-    fi
-    cp "build/$level/$stage.def" "$copy/$stage.def"
-    spef="$out/parasitics/$level.spef"
-    estimates+=("$level")
-    LEVEL=$level DEF_FILE="$copy/$stage.def" SPEF_FILE="$spef" \
-      openroad -no_splash -exit checks/estimate_parasitics.tcl > "$out/parasitics/$level.log" 2>&1 &
-    echo "$level: build/$level/$stage.v with parasitics estimated from build/$level/$stage.def"
+  if [ ! -f "build/$level/$stage.def" ]; then
+    echo "FAIL flat_timing: build/$level/$stage.def is missing, so there are no wires to time"
+    exit 1
   fi
-  for corner in slow fast; do
-    level_spef[$level,$corner]="$spef"
-  done
+  # A level may be rebuilt while this runs, so its netlist and DEF are copied together first.
+  cp "build/$level/$stage.v" "$copy/$stage.v"
+  cp "build/$level/$stage.def" "$copy/$stage.def"
+  netlists+=("$copy/$stage.v")
+  spef="$out/parasitics/$level.spef"
+  if [ $stage = final ]; then
+    kind=flow
+    script=checks/extract_parasitics.tcl
+    echo "$level: build/$level/final.v with parasitics extracted here from build/$level/final.def (no sign-off extraction of it)"
+  else
+    kind=estimated
+    script=checks/estimate_parasitics.tcl
+    estimates+=("$level")
+    echo "$level: build/$level/place.v with parasitics estimated from build/$level/place.def"
+  fi
+  own+=("$level")
+  LEVEL=$level DEF_FILE="$copy/$stage.def" SPEF_FILE="$spef" PNR_HOOKS="${PNR_HOOKS:-tools/hooks.tcl}" \
+    openroad -no_splash -exit $script > "$out/parasitics/$level.log" 2>&1 &
+  echo "$level $copy/$stage.v $kind $spef $spef" >> "$out/sources.txt"
+  echo "FIGURE flat_parasitics_$level $kind"
+  level_spef[$level,slow]="$spef"
+  level_spef[$level,fast]="$spef"
 done
 wait
-for level in "${estimates[@]}"; do
-  if ! grep -q '^estimated parasitics' "$out/parasitics/$level.log"; then
-    echo "FAIL flat_timing: the parasitics of $level could not be estimated (log $out/parasitics/$level.log)"
+for level in "${own[@]}"; do
+  if ! grep -qE '^(estimated|extracted) parasitics' "$out/parasitics/$level.log"; then
+    echo "FAIL flat_timing: the parasitics of $level could not be made (log $out/parasitics/$level.log)"
     exit 1
   fi
 done
-if [ ${#estimates[@]} -gt 0 ]; then
-  echo "note: ${estimates[*]} timed with placement estimates, not extracted parasitics"
-fi
 
 # one flat SPEF for each corner, the levels joined at every port
 for corner in slow fast; do
@@ -95,10 +130,11 @@ else
   echo "note: the top has no clock tree yet, so clocks are ideal"
 fi
 
-# another netlist of the top may stand in, on the same parasitics
-if [ -n "${FLAT_TOP_NETLIST:-}" ]; then
-  netlists[2]="$FLAT_TOP_NETLIST"
-  echo "note: the top is read from $FLAT_TOP_NETLIST"
+# A copy of the top's netlist may be edited before it is read, on the same parasitics.
+if [ -n "${FLAT_TOP_EDIT:-}" ]; then
+  sed -E "$FLAT_TOP_EDIT" "${netlists[2]}" > "$out/inputs/lpm_engine/edited.v"
+  netlists[2]="$out/inputs/lpm_engine/edited.v"
+  echo "note: the top is read with the edit $FLAT_TOP_EDIT"
 fi
 
 for mode in func shift; do
@@ -115,14 +151,19 @@ for mode in func shift; do
   for corner in slow fast; do
     log="$out/${mode}_$corner.log"
     figures=$(grep '^FIGURE' "$log")
-    if [ "$(echo "$figures" | grep -c '^FIGURE')" -ne 4 ]; then
+    if [ "$(echo "$figures" | grep -c '^FIGURE')" -ne 4 ] || ! grep -q '^worst hold' "$log"; then
       grep -E 'Error|error' "$log" | head -5
       echo "FAIL flat_timing: the $mode $corner session ended without its figures (log $log)"
       failed=1
       continue
     fi
     echo "$figures"
-    grep '^Found .* unannotated drivers' "$log" | sed "s/^/$mode $corner: /"
+    grep '^worst ' "$log"
+    loaded=$(sed -nE 's/^annotation: [0-9]+ drivers without parasitics, ([0-9]+) of them with loads$/\1/p' "$log")
+    if [ -z "$loaded" ] || [ "$loaded" -ne 0 ]; then
+      echo "FAIL flat_timing: ${loaded:-an unknown number of} loaded drivers of the $mode $corner session have no parasitics (log $log)"
+      failed=1
+    fi
     mismatches=$(grep -c 'spef line .* not found' "$log")
     if [ "$mismatches" -ne 0 ]; then
       example=$(grep -m1 'spef line .* not found' "$log" | sed -E 's/.*(net|pin|instance) (.*) not found.*/\2/')
@@ -143,7 +184,14 @@ if ! grep -q '^port budgets written' "$out/func_slow.log"; then
   echo "FAIL flat_timing: the port budgets were not measured (log $out/func_slow.log)"
   failed=1
 fi
+if [ ${#estimates[@]} -gt 0 ]; then
+  echo "FAIL flat_timing: the parasitics of ${estimates[*]} are placement estimates, not extractions of the layout"
+  failed=1
+elif [ ${#own[@]} -gt 0 ]; then
+  echo "FAIL flat_timing: ${own[*]} timed on the flow's extraction, since sign-off has not extracted the current layout"
+  failed=1
+fi
 if [ $failed -ne 0 ]; then
   exit 1
 fi
-echo "PASS flat_timing: setup and hold met in func and shift at both corners"
+echo "PASS flat_timing: setup and hold met in func and shift at both corners on extracted parasitics"

@@ -46,49 +46,133 @@ puts [format "FIGURE flat_setup_ns_%s %.3f" $tag [expr {$setup_wns / 1000.0}]]
 puts [format "FIGURE flat_setup_tns_ns_%s %.3f" $tag [expr {$setup_tns / 1000.0}]]
 puts [format "FIGURE flat_hold_ns_%s %.3f" $tag [expr {$hold_wns / 1000.0}]]
 puts [format "FIGURE flat_hold_tns_ns_%s %.3f" $tag [expr {$hold_tns / 1000.0}]]
-report_parasitic_annotation
+
+# A driver without parasitics counts only where its net has a load, since dangling outputs
+# such as unused adder carries have no wire to extract.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated 0
+set loaded 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  incr unannotated
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+    incr loaded
+    if {$loaded <= 5} {
+      puts "unannotated driver with loads: $name"
+    }
+  }
+}
+puts "annotation: $unannotated drivers without parasitics, $loaded of them with loads"
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/${tag}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out/${tag}_hold.rpt
+
+# where the worst path of each kind runs, by the levels that its pins belong to
+set instances {u_dispatcher u_pipeline_0 u_pipeline_1 u_pipeline_2 u_pipeline_3}
+proc level_of {name} {
+  global instances
+  foreach instance $instances {
+    if {[string match $instance/* $name]} {
+      return $instance
+    }
+  }
+  return top
+}
+
+foreach {kind delay} {setup max hold min} {
+  set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    puts "worst $kind: no constrained path"
+    continue
+  }
+  set levels {}
+  foreach point [get_property $path points] {
+    set level [level_of [get_full_name [get_property $point pin]]]
+    if {[lindex $levels end] ne $level} {
+      lappend levels $level
+    }
+  }
+  set where [expr {[llength $levels] == 1 ? "inside [lindex $levels 0]" : "through [join $levels { to }]"}]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  puts [format "worst %s %s %s: %.1f ps from %s (%s) to %s (%s), %s" $kind $mode $corner \
+    [get_property $path slack] $start [get_full_name [get_property $path startpoint_clock]] \
+    $end [get_full_name [get_property $path endpoint_clock]] $where]
+}
 
 if {$tag ne "func_slow"} {
   exit
 }
 
-# mean clock arrival at each level's registers, 0 with ideal clocks
-set instances {u_dispatcher u_pipeline_0 u_pipeline_1 u_pipeline_2 u_pipeline_3}
+# Clock arrival at each level's registers, midway as the levels' constraints count it and
+# at the early and late derates. The SRAMs are no sinks of the trees, as in the levels'
+# own constraints, so they are left out.
+proc clock_times {pin midway} {
+  set best ""
+  foreach edge {rise fall} {
+    set early [get_property $pin arrival_min_$edge]
+    set late [get_property $pin arrival_max_$edge]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      continue
+    }
+    set off [expr {abs(($early + $late) / 2 - $midway)}]
+    if {$best eq "" || $off < [lindex $best 0]} {
+      set best [list $off $early $late]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
 set arrivals {}
 if {$::clock_tree_built} {
-  dict for {clock pins} [::clock_arrival::latencies] {
+  set macros {fakeram_256x64 fakeram7_256x34 fakeram7_256x32 fakeregfile_64x64}
+  dict for {clock pins} [::clock_arrival::latencies $macros] {
     dict for {pin corners} $pins {
-      set name [get_full_name $pin]
-      set level top
-      foreach instance $instances {
-        if {[string match $instance/* $name]} {
-          set level $instance
-        }
+      set midway [expr {[lindex [dict values $corners] 0] * 1e12}]
+      set times [clock_times $pin $midway]
+      if {[llength $times] == 2} {
+        dict lappend arrivals "$clock [level_of [get_full_name $pin]]" [list $midway {*}$times]
       }
-      dict lappend arrivals $clock $level [expr {[lindex [dict values $corners] 0] * 1e12}]
     }
   }
 }
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
 set clock_file [open $out/clock_arrival.txt w]
 foreach clock {clk ring_clk} {
   foreach level [concat top $instances] {
-    if {[dict exists $arrivals $clock $level]} {
-      set times [dict get $arrivals $clock $level]
-      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-      puts $clock_file [format "%s %s %d %.1f %.1f %.1f" $clock $level [llength $times] $mean \
-        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-      dict set mean_arrival $clock $level $mean
+    if {[dict exists $arrivals "$clock $level"]} {
+      set times [dict get $arrivals "$clock $level"]
+      set midways [lmap item $times {lindex $item 0}]
+      set mean [mean_of $midways]
+      set late [mean_of [lmap item $times {lindex $item 2}]]
+      puts $clock_file [format "%s %s %d %.1f %.1f %.1f %.1f %.1f" $clock $level [llength $times] $mean \
+        [tcl::mathfunc::min {*}$midways] [tcl::mathfunc::max {*}$midways] \
+        [mean_of [lmap item $times {lindex $item 1}]] $late]
+      dict set mean_late $clock $level $late
     } else {
       puts $clock_file "$clock $level ideal"
-      dict set mean_arrival $clock $level 0.0
+      dict set mean_late $clock $level 0.0
     }
   }
 }
 close $clock_file
 
-# port budgets of every partition instance, in the core and ring clocks
+# Port budgets are counted as each partition's own constraints count them: from the late
+# mean arrival at its registers, against the early arrival at the capturing register. The
+# top's tree up to the instance's clock pin is common to both, so the spread that the
+# derates give it there is taken out of the input budgets.
 proc port_clock {name} {
   if {[regexp {^(clk|ring_clk|scan_.*|pipe_id.*)$} $name]} {
     return ""
@@ -99,34 +183,51 @@ proc port_clock {name} {
   return clk
 }
 
-proc worst_arrival {pin} {
-  set times {}
-  foreach edge {rise fall} {
-    set time [get_property $pin arrival_max_$edge]
-    if {[string is double -strict $time]} {
-      lappend times $time
-    }
-  }
-  return [expr {[llength $times] ? [tcl::mathfunc::max {*}$times] : ""}]
-}
-
-proc input_budgets {pins clock instance port_of used} {
-  global periods uncertainties mean_arrival
-  set mean [dict get $mean_arrival $clock $instance]
-  set ends [find_timing_paths -through $pins -to [get_clocks $clock] -path_delay max \
-    -group_path_count 1000000 -endpoint_path_count 4 -unique_paths_to_endpoint]
-  foreach end $ends {
-    if {[$end is_path_delay] || [get_full_name [get_property $end startpoint_clock]] ne $clock} {
+proc top_spread {instance clock} {
+  set spread 0.0
+  foreach inside [get_pins -of_objects [[[get_pins $instance/$clock] term] net]] {
+    if {[get_property $inside direction] ne "input"} {
       continue
     }
+    set early [get_property $inside arrival_min_rise]
+    set late [get_property $inside arrival_max_rise]
+    if {[string is double -strict $early] && [string is double -strict $late]} {
+      set spread [expr {max($spread, $late - $early)}]
+    }
+  }
+  return $spread
+}
+
+# Paths that one clock launches and captures count, without a set_max_delay, so that a
+# crossing's bound or a reset's path from its port does not stand in for the port
+# register's own path. A clock given with -from together with -through finds no path in
+# this OpenSTA, so the launching clock is compared on each path instead.
+proc port_budgets {pins clock instance port_of used} {
+  global mean_late spread
+  set mean [dict get $mean_late $clock $instance]
+  set ends [find_timing_paths -through $pins -path_delay max \
+    -group_path_count 1000000 -endpoint_path_count 4 -unique_paths_to_endpoint]
+  foreach end $ends {
+    if {[$end is_path_delay] || [get_property $end startpoint_clock] eq ""
+        || [get_full_name [get_property $end startpoint_clock]] ne $clock} {
+      continue
+    }
+    set capture [get_property $end endpoint_clock]
+    set inside [expr {[level_of [get_full_name [get_property $end endpoint]]] eq $instance}]
     foreach point [get_property $end points] {
       set name [get_full_name [get_property $point pin]]
       if {![dict exists $port_of $name]} {
         continue
       }
-      set port [dict get $port_of $name]
-      set value [expr {[dict get $periods $clock] - [dict get $uncertainties $clock] + $mean \
-        - [get_property $point arrival] - [get_property $end slack]}]
+      lassign [dict get $port_of $name] port direction
+      if {$direction eq "output"} {
+        set value [expr {[get_property $point arrival] - $mean}]
+      } elseif {$inside && [$end is_check] && $capture ne "" && [get_full_name $capture] eq $clock} {
+        set value [expr {([$end data_arrival_time] + [$end margin] - [$end target_clk_delay]) * 1e12 \
+          - [get_property $point arrival] + $mean - [dict get $spread $clock]}]
+      } else {
+        continue
+      }
       if {![dict exists $used $port] || $value > [dict get $used $port]} {
         dict set used $port $value
       }
@@ -135,19 +236,16 @@ proc input_budgets {pins clock instance port_of used} {
   return $used
 }
 
-# An output's budget is the arrival at its driver just inside the partition. An input's
-# is read from the paths through it that one clock launches and captures, without a
-# set_max_delay, so that a crossing's bound or a reset's path from its port does not
-# stand in for the port register's own path. A clock given with -from together with
-# -through finds no path in this OpenSTA, so the launching clock is compared on each
-# path instead.
-set periods [dict create clk $core_period ring_clk $ring_period]
-set uncertainties [dict create clk $core_uncertainty ring_clk $ring_uncertainty]
+# An output's budget ends at its driver just inside the partition, an input's at the setup
+# of the register that takes it.
 set budget_file [open $out/port_budgets.txt w]
 foreach instance $instances {
+  set spread [dict create clk [top_spread $instance clk] ring_clk [top_spread $instance ring_clk]]
+  puts [format "%s: the top's derates spread %.1f ps on clk and %.1f ps on ring_clk at its clock pins" $instance \
+    [dict get $spread clk] [dict get $spread ring_clk]]
   set used {}
   set ports {}
-  set inputs_by_clock [dict create clk {} ring_clk {}]
+  set pins_by_clock [dict create clk {} ring_clk {}]
   set port_of {}
   foreach pin [get_pins $instance/*] {
     set port [string range [get_full_name $pin] [string length $instance/] end]
@@ -157,38 +255,28 @@ foreach instance $instances {
     }
     set direction [get_property $pin direction]
     lappend ports [list $port $direction $clock]
-    set mean [dict get $mean_arrival $clock $instance]
     foreach inside [get_pins -of_objects [[$pin term] net]] {
-      if {[get_property $inside direction] ne $direction} {
-        continue
+      if {[get_property $inside direction] eq $direction && [level_of [get_full_name $inside]] eq $instance} {
+        dict set port_of [get_full_name $inside] [list $port $direction]
+        dict lappend pins_by_clock $clock $inside
       }
-      if {$direction eq "input"} {
-        dict set port_of [get_full_name $inside] $port
-        continue
-      }
-      set arrival [worst_arrival $inside]
-      if {$arrival ne ""} {
-        dict set used $port [expr {$arrival - $mean}]
-      }
-    }
-    if {$direction eq "input"} {
-      dict lappend inputs_by_clock $clock $pin
     }
   }
 
-  dict for {clock pins} $inputs_by_clock {
+  dict for {clock pins} $pins_by_clock {
     if {[llength $pins]} {
-      set used [input_budgets $pins $clock $instance $port_of $used]
+      set used [port_budgets $pins $clock $instance $port_of $used]
     }
   }
 
-  # An endpoint shows only its worst few paths, so a port that none of them passes
-  # is searched again on its own.
-  foreach pin [get_pins $instance/*] {
-    set port [string range [get_full_name $pin] [string length $instance/] end]
-    set clock [port_clock $port]
-    if {$clock ne "" && [get_property $pin direction] eq "input" && ![dict exists $used $port]} {
-      set used [input_budgets [list $pin] $clock $instance $port_of $used]
+  # An endpoint shows only its worst few paths, so a port that none of them passes is
+  # searched again on its own.
+  dict for {clock pins} $pins_by_clock {
+    foreach pin $pins {
+      lassign [dict get $port_of [get_full_name $pin]] port
+      if {![dict exists $used $port]} {
+        set used [port_budgets [list $pin] $clock $instance $port_of $used]
+      }
     }
   }
 
