@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import glob
+import hashlib
 import json
 import os
 import re
@@ -39,11 +40,33 @@ def figure(name, value):
 
 
 def newest(level, names):
-    for name in names:
-        path = f"build/{level}/{name}"
-        if os.path.exists(path):
-            return path
-    return None
+    paths = [f"build/{level}/{name}" for name in names if os.path.exists(f"build/{level}/{name}")]
+    return max(paths, key=os.path.getmtime) if paths else None
+
+
+def checksum(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def signoff_reports(level):
+    reports = []
+    for path in glob.glob("build/signoff/*/report.json"):
+        try:
+            report = json.load(open(path))
+        except ValueError:
+            continue
+        if report.get("top") == level:
+            reports.append((os.path.getmtime(path), path, report))
+    return [item[1:] for item in sorted(reports, reverse=True)]
+
+
+def current_inputs(report, paths):
+    inputs = report.get("inputs", {})
+    return all(path in inputs and os.path.exists(path) and inputs[path] == checksum(path) for path in paths)
 
 
 def read_lef_sizes():
@@ -213,22 +236,49 @@ def slvt():
                 f"{counts['SL']} of {total} cells, {share:.1f}%, at most {SLVT_LIMIT_PCT:.0f}%", path)
 
 
-def fresh(path, label):
-    if not os.path.exists(path):
+def flat_inputs(label, path):
+    sources_path = "build/checks/flat/sources.txt"
+    if not os.path.exists(path) or not os.path.exists(sources_path):
         verdict(False, label, "not measured; run make flat-timing", path)
-        return False
+        return None
+    stamp = os.path.getmtime(sources_path)
+    sources = {}
+    for line in open(sources_path):
+        fields = line.split()
+        sources[fields[0]] = fields[2]
     for level in LEVELS:
-        netlist = newest(level, ["final.v", "place.v"])
-        if netlist and os.path.getmtime(netlist) > os.path.getmtime(path):
-            verdict(False, label, f"older than {netlist}; run make flat-timing", path)
-            return False
-    return True
+        if level not in sources:
+            verdict(False, label, f"the flat timing names no parasitics of {level}", sources_path)
+            return None
+        for name in ("final.def", "place.def"):
+            layout = f"build/{level}/{name}"
+            if os.path.exists(layout) and os.path.getmtime(layout) > stamp:
+                verdict(False, label, f"timed before {layout} was written; run make flat-timing", path)
+                return None
+        if sources[level] != "signoff":
+            for report_path, report in signoff_reports(level):
+                if os.path.getmtime(report_path) > stamp and \
+                        os.path.exists(report_path.replace("report.json", "parasitics/SS.spef")):
+                    verdict(False, label, f"sign-off has extracted {level} since; run make flat-timing", path)
+                    return None
+    estimated = [level for level in LEVELS if sources[level] == "estimated"]
+    if estimated:
+        verdict(False, label, f"rests on placement estimates of {', '.join(estimated)}", path)
+        return None
+    return sources
+
+
+def parasitics_note(sources):
+    others = [f"{level} on the flow's extraction" for level in LEVELS if sources[level] != "signoff"]
+    return f", {', '.join(others)}" if others else ""
 
 
 def port_budgets():
     path = "build/checks/flat/port_budgets.txt"
-    if not fresh(path, "port budgets"):
+    sources = flat_inputs("port budgets", path)
+    if sources is None:
         return
+    note = parasitics_note(sources)
     worst = {}
     unmeasured = {}
     for line in open(path):
@@ -247,7 +297,7 @@ def port_budgets():
             value, port, direction = worst[(instance, clock)]
             figure(f"port_budget_worst_ps_{instance}_{clock}", f"{value:.1f}")
             verdict(value <= limit, f"port budget {instance} {clock}",
-                    f"worst {value:.1f} ps at {direction} {port}, at most {limit:.0f} ps", path)
+                    f"worst {value:.1f} ps at {direction} {port}, at most {limit:.0f} ps{note}", path)
         if instance in unmeasured:
             ports = unmeasured[instance]
             verdict(False, f"port budget {instance}", f"{len(ports)} ports have no timed path, such as {ports[0]}", path)
@@ -255,47 +305,51 @@ def port_budgets():
 
 def clock_levels():
     path = "build/checks/flat/clock_arrival.txt"
-    if not fresh(path, "clock levels"):
+    sources = flat_inputs("clock levels", path)
+    if sources is None:
         return
     means = {}
     for line in open(path):
         fields = line.split()
-        if fields[0] != "clk":
-            continue
         if fields[2] == "ideal":
             verdict(False, "clock levels", "clocks are ideal before the tree, so insertion and skew are not measured",
                     path)
             return
         count, mean, low, high = int(fields[2]), float(fields[3]), float(fields[4]), float(fields[5])
-        means[fields[1]] = mean
-        print(f"clk at {fields[1]}: {count} registers, mean {mean:.1f} ps, from {low:.1f} to {high:.1f} ps")
-    if "top" not in means:
-        verdict(False, "clock levels", "no arrival at the top's own registers", path)
-        return
-    figure("clock_insertion_top_ps", f"{means['top']:.1f}")
-    spread = max(means.values()) - min(means.values())
+        means.setdefault(fields[0], {})[fields[1]] = mean
+        print(f"{fields[0]} at {fields[1]}: {count} registers, mean {mean:.1f} ps, from {low:.1f} to {high:.1f} ps")
+    for clock in ("clk", "ring_clk"):
+        levels = means.get(clock, {})
+        if set(levels) != {"top", *INSTANCES}:
+            verdict(False, f"clock levels {clock}", f"arrivals at {sorted(levels)} only", path)
+            return
+    top = means["clk"]["top"]
+    spread = max(means["clk"].values()) - min(means["clk"].values())
+    figure("clock_insertion_top_ps", f"{top:.1f}")
     figure("clock_level_skew_ps", f"{spread:.1f}")
-    offsets = ", ".join(f"{name} {means[name] - means['top']:+.1f} ps" for name in INSTANCES if name in means)
+    ring_spread = max(means["ring_clk"].values()) - min(means["ring_clk"].values())
+    figure("ring_clock_level_skew_ps", f"{ring_spread:.1f}")
+    offsets = ", ".join(f"{name} {means['clk'][name] - top:+.1f} ps" for name in INSTANCES)
     verdict(spread <= LEVEL_SKEW_LIMIT_PS, "clock levels",
-            f"mean insertion {means['top']:.1f} ps at the top, partitions {offsets}; spread {spread:.1f} ps, "
-            f"at most {LEVEL_SKEW_LIMIT_PS:.0f} ps", path)
+            f"mean insertion {top:.1f} ps at the top, partitions {offsets}; spread {spread:.1f} ps, "
+            f"at most {LEVEL_SKEW_LIMIT_PS:.0f} ps{parasitics_note(sources)}", path)
 
 
 def ir_drop():
     drops = {}
     for level in LEVELS:
-        path = f"build/signoff/{level}/report.json"
-        value = None
-        if os.path.exists(path):
-            try:
-                value = json.load(open(path)).get("figures", {}).get("ir_drop_pct")
-            except ValueError:
-                value = None
-        if value is None:
-            verdict(False, f"ir {level}", "not measured: no sign-off report with ir_drop_pct", path)
+        layout = f"build/{level}/final.def"
+        found = None
+        for path, report in signoff_reports(level):
+            if report.get("figures", {}).get("ir_drop_pct") is not None and current_inputs(report, [layout]):
+                found = (path, float(report["figures"]["ir_drop_pct"]))
+                break
+        if found is None:
+            verdict(False, f"ir {level}", f"not measured: no sign-off report with ir_drop_pct on the current {layout}",
+                    f"build/signoff/*/report.json")
             continue
-        drops[level] = float(value)
-        figure(f"ir_drop_pct_{level}", f"{value:.2f}")
+        path, drops[level] = found
+        figure(f"ir_drop_pct_{level}", f"{drops[level]:.2f}")
         verdict(drops[level] <= IR_LIMIT_PCT[level], f"ir {level}",
                 f"{drops[level]:.2f}%, at most {IR_LIMIT_PCT[level]:.0f}%", path)
     if len(drops) == len(LEVELS):
@@ -305,21 +359,20 @@ def ir_drop():
                 f"at most {IR_TOTAL_PCT:.0f}%", "build/signoff/*/report.json")
 
 
+# the bench's worst uncontended latency, from the newest run on the current RTL
 def latency():
     stages = int(re.search(r"localparam\s+int\s+STAGES\s*=\s*(\d+)", open("rtl/lpm_pkg.sv").read()).group(1))
     limit = 12 + 3 * stages
-    logs = sorted(glob.glob("build/signoff/lpm_engine*/bench/*latency*.log"), key=os.path.getmtime)
-    if not logs:
-        verdict(False, "latency", "no sign-off bench log of the latency run", "build/signoff/lpm_engine*/bench")
+    rtl = sorted(glob.glob("rtl/*.sv"))
+    for path, report in signoff_reports("lpm_engine"):
+        cycles = report.get("figures", {}).get("bench_max_latency_cycles")
+        if cycles is None or not current_inputs(report, rtl):
+            continue
+        figure("latency_cycles", f"{cycles:.0f}")
+        verdict(cycles <= limit, "latency", f"{cycles:.0f} cycles at worst at {stages} stages, at most {limit}", path)
         return
-    path = logs[-1]
-    match = re.search(r"^FIGURE latency_cycles (\d+)", open(path).read(), re.M)
-    if not match:
-        verdict(False, "latency", "the log holds no FIGURE latency_cycles", path)
-        return
-    cycles = int(match.group(1))
-    figure("latency_cycles", cycles)
-    verdict(cycles <= limit, "latency", f"{cycles} cycles at {stages} stages, at most {limit}", path)
+    verdict(False, "latency", "no sign-off bench run of the top on the current RTL",
+            "build/signoff/*/report.json")
 
 
 def main():
