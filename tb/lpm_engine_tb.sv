@@ -1432,9 +1432,11 @@ module lpm_engine_tb;
 
   task automatic check_error_counts(input int pipeline, input string what);
     if (model_counts_known[pipeline]) begin
-      expect_core(1 + pipeline, REG_CORRECTED_COUNT, 16'hffff, 16'(model_corrected[pipeline]),
+      expect_core(1 + pipeline, REG_CORRECTED_COUNT, 16'hffff,
+                  model_corrected[pipeline] > 16'hffff ? 16'hffff : 16'(model_corrected[pipeline]),
                   {what, ": CORRECTED_COUNT"});
-      expect_core(1 + pipeline, REG_UNCORRECTABLE_COUNT, 16'hffff, 16'(model_uncorrectable[pipeline]),
+      expect_core(1 + pipeline, REG_UNCORRECTABLE_COUNT, 16'hffff,
+                  model_uncorrectable[pipeline] > 16'hffff ? 16'hffff : 16'(model_uncorrectable[pipeline]),
                   {what, ": UNCORRECTABLE_COUNT"});
     end
   endtask
@@ -2993,6 +2995,48 @@ module lpm_engine_tb;
       register_known[REG_NODE_DATA0 + i] = 1'b0;
     for (int p = 0; p < PIPELINES; p++)
       check_error_counts(p, "after each pipeline copied swept nodes onto itself");
+
+    // each key walks through a single error in every stage of pipeline 0, one key a cycle, which adds
+    // eight to CORRECTED_COUNT a cycle until it saturates
+    begin
+      int entries [MAX_STAGES];
+      logic [56:0] chain [MAX_STAGES];
+      int chain_address [MAX_STAGES];
+      for (int s = 0; s < STAGES; s++) begin
+        int node;
+        node = sweep_free_node(s, 0);
+        chain_address[s] = s == 0 ? node * 16 + 14 : (s + 2 < STAGES ? (node << stride(s)) + 7 : node << stride(s));
+        chain[s] = s + 1 < STAGES ? sweep_pointer(sweep_free_node(s + 1, 0)) : sweep_leaf(1'b1, 8'h5c);
+        entries[s] = chain_address[s] & ((1 << stride(s)) - 1);
+      end
+      for (int s = 0; s < STAGES; s++) begin
+        int id;
+        logic [63:0] word;
+        position = random_range(0, 63);
+        node_data(chain[s], 0, chain_address[s]);
+        ring_push_frame(1, 1'b1, REG_INJECT, {8'd0, 1'b0, 1'b1, 6'(position)}, id);
+        ring_push_idle(HANDSHAKE_LIMIT + 2);
+        ring_push_frame(STATION_DISPATCHER, 1'b1, REG_NODE_COMMAND, {8'd0, 1'b1, 3'(s), 4'b0001}, id);
+        ring_push_idle(HANDSHAKE_LIMIT);
+        ring_drain();
+        word = ecc_encode(chain[s]);
+        word[position] = ~word[position];
+        model.node_base[0][s][chain_address[s]] = word;
+        model.node_known[0][s][chain_address[s]] = 1'b1;
+      end
+      last_node_command = {8'd0, 1'b1, 3'(STAGES - 1), 4'b0001};
+      wait_command(STATUS_NODE, 200, waited);
+      repeat ((1 << 16) / (2 * STAGES) + 64)
+        script.push_back('{lanes: 2'b11, dest_0: {8'(sweep_root[0]), sweep_bits(entries)},
+                           dest_1: {8'(sweep_root[0]), sweep_bits(entries)}});
+      table_settled = 1'b0;
+      traffic_mode = TRAFFIC_SCRIPT;
+      while (script.size() > 0)
+        wait_cycles(64);
+      drain_results(2000);
+      table_settled = 1'b1;
+      check_error_counts(0, "after a walk through an error in every stage");
+    end
   endtask
 
   task automatic test_ecc();

@@ -541,7 +541,8 @@ package lpm_model_pkg;
       return result;
     endfunction
 
-    // the pipeline a key of an unreplicated subtrie uses and the errors its walk reads, with no change in flight
+    // the pipeline a key uses and the errors its walk reads, with no change in flight, where the subtrie has no
+    // replica or its owner holds the replica too, as after a copy onto itself
     function automatic bit error_reads(input logic [31:0] dest, output int pipeline, output int corrected_reads,
                                        output int uncorrectable_reads);
       logic [33:0] selector;
@@ -552,7 +553,7 @@ package lpm_model_pkg;
       entry = selector;
       pipeline = int'(entry.owner);
       walk(dest, selector, pipeline, 0, result, corrected_reads, uncorrectable_reads);
-      return change_count == 0 && !entry.replica_valid;
+      return change_count == 0 && (!entry.replica_valid || entry.replica == entry.owner);
     endfunction
 
     // routing table as the host holds it
