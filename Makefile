@@ -143,14 +143,13 @@ build/lpm_engine/buses.txt: build/lpm_engine/final.def flow/lpm_engine/buses.tcl
 	DEF_FILE=$< BUS_REPORT=$@ $(OPENROAD) -no_splash -exit flow/lpm_engine/buses.tcl > build/lpm_engine/buses.log 2>&1 \
 	  || (tail -20 build/lpm_engine/buses.log; exit 1)
 
-flat_netlist = $(if $(shell test -f build/signoff/$(1)/parasitics/slow.spef && test ! build/$(1)/final.def \
-  -nt build/signoff/$(1)/layout/final.v && echo yes),build/signoff/$(1)/layout/final.v,build/checks/flat/inputs/$(1)/final.v)
-
 .PHONY: bus-slack
 bus-slack:
+	test -f build/checks/flat/sources.txt || { echo "FAIL bus-slack: run make flat-timing first"; exit 1; }
+	rm -f build/lpm_engine/bus_slack_slow.txt build/lpm_engine/bus_slack_fast.txt
 	for corner in slow fast; do \
 	  BUS_CORNER=$$corner BUS_SPEF=build/checks/flat/parasitics/flat_$$corner.spef \
-	    BUS_NETLISTS="$(foreach level,lpm_pipeline lpm_dispatcher lpm_engine,$(call flat_netlist,$(level)))" \
+	    BUS_NETLISTS="$$(awk '{print $$2}' build/checks/flat/sources.txt)" \
 	    BUS_REPORT=build/lpm_engine/bus_slack_$$corner.txt sta -no_splash -exit flow/lpm_engine/bus_slack.tcl \
 	    > build/lpm_engine/bus_slack_$$corner.log 2>&1 & \
 	done; wait

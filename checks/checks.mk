@@ -54,6 +54,11 @@ flat-timing-fails:
 	  | tee $(CHECKS_DIR)/flat_fails/check.log
 	grep -q '^FAIL flat_timing: setup slack .* in func at the slow corner' $(CHECKS_DIR)/flat_fails/check.log
 
+# the bus plan's tables from the routed top and the flat timing
+.PHONY: bus-plan
+bus-plan: build/lpm_engine/buses.txt
+	python3 checks/bus_plan.py
+
 # the specification's targets that sign-off does not measure
 .PHONY: targets targets-fails
 targets:
