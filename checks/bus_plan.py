@@ -9,7 +9,7 @@ import time
 
 PAGE = "doc/bus_plan.rst"
 DEF = "build/lpm_engine/final.def"
-BUSES = "build/lpm_engine/buses.txt"
+BUSES = os.environ.get("BUS_PLAN_BUSES", "build/lpm_engine/buses.txt")
 SLACK = {"max": "build/lpm_engine/bus_slack_slow.txt", "min": "build/lpm_engine/bus_slack_fast.txt"}
 FLAT = "build/checks/flat"
 LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]

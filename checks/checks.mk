@@ -55,9 +55,17 @@ flat-timing-fails:
 	grep -q '^FAIL flat_timing: setup slack .* in func at the slow corner' $(CHECKS_DIR)/flat_fails/check.log
 
 # the bus plan's tables from the routed top and the flat timing
-.PHONY: bus-plan
+.PHONY: bus-plan bus-plan-fails
 bus-plan: build/lpm_engine/buses.txt
 	python3 checks/bus_plan.py
+
+# The allocation bus is left out of a copy of the bus report, which must stop the page
+# from being written.
+bus-plan-fails: build/lpm_engine/buses.txt
+	mkdir -p $(CHECKS_DIR)/bus_plan_fails
+	grep -v '^allocation ' $< > $(CHECKS_DIR)/bus_plan_fails/buses.txt
+	! BUS_PLAN_BUSES=$(CHECKS_DIR)/bus_plan_fails/buses.txt python3 checks/bus_plan.py | tee $(CHECKS_DIR)/bus_plan_fails/check.log
+	grep -q '^FAIL bus_plan: no figures for allocation$$' $(CHECKS_DIR)/bus_plan_fails/check.log
 
 # the specification's targets that sign-off does not measure
 .PHONY: targets targets-fails
