@@ -49,8 +49,8 @@ Result
 ------
 
 The run was made in a clean checkout of f909454 beside the shared build folder, because
-the working tree held bench changes not yet committed, under which the bench's
-``core_reset`` run failed. The lock check was not applicable there, and it had passed at
+the working tree held bench changes not yet committed, and under an earlier state of
+them the bench's ``core_reset`` run had failed. The lock check was not applicable there, and it had passed at
 343eb5c in the working tree. The run took 35 minutes and 24 seconds with eight jobs and
 recorded the top's figures in runs/signoff.csv.
 
