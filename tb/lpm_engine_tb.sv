@@ -3334,28 +3334,36 @@ module lpm_engine_tb;
     // a core write whose data word reaches its station while rst_n is low is cancelled, wherever
     // rst_n rises in the clk cycle after that word. rst_n falls in the ring cycle before, so that
     // the station still starts the handshake.
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 10; i++) begin
       int station;
-      station = 1 + i % PIPELINES;
+      logic [7:0] address;
+      logic [15:0] mask;
+      longint entry;
+      station = i % (PIPELINES + 1);
+      address = station == STATION_DISPATCHER ? REG_MIG_TARGET : REG_INJECT;
+      mask = station == STATION_DISPATCHER ? 16'h03ff : 16'h7f7f;
       ring_drain();
       @(negedge ring_clk);
-      ring_push_frame(station, 1'b1, REG_INJECT, 16'h0a01 + 16'(i), id);
-      ring_entry_edge[id] = -1;
-      while (ring_entry_edge[id] != ring_cycle) begin
-        @(posedge ring_clk);
-        #0.01;
-      end
-      #(RING_PERIOD_NS * station - 3.7 - 0.01);
+      ring_push_frame(station, 1'b1, address, 16'h0a01 + 16'(i), id);
+
+      // the header enters at the second edge from here, and its data word reaches the station
+      // one edge later for every station before it
+      repeat (2) @(posedge ring_clk);
+      #0.01;
+      entry = ring_cycle + 1;
+      #(RING_PERIOD_NS * (1 + station) - 3.7 - 0.01);
       rst_n = 1'b0;
-      #(3.75 + 0.11 * i);
+      #(3.75 + 0.09 * i);
       rst_n = 1'b1;
       core_reset_taken();
+      if (ring_entry_edge[id] != entry)
+        fail($sformatf("bench: the data word entered at ring cycle %0d, not %0d", ring_entry_edge[id], entry));
       wait_ring_cycles(RING_IGNORE);
       ring_read(station, REG_STATUS, value);
       if (value[1:0] !== 2'b00)
         fail($sformatf("station %0d STATUS is %h after a core reset around its write's data word", station, value));
-      expect_core(station, REG_INJECT, 16'h7f7f, 16'h0000,
-                  $sformatf("INJECT after a core reset that rose %0d ps after its write's data word", 50 + 110 * i));
+      expect_core(station, address, mask, 16'h0000,
+                  $sformatf("a write cancelled by a core reset that rose %0d ps after its data word", 50 + 90 * i));
     end
 
     drain_results(3000);
