@@ -54,16 +54,18 @@ flat-timing-fails:
 	  | tee $(CHECKS_DIR)/flat_fails/check.log
 	grep -q '^FAIL flat_timing: setup slack .* in func at the slow corner' $(CHECKS_DIR)/flat_fails/check.log
 
-# the bus plan's tables from the routed top and the flat timing
+# The bus plan's tables from the routed top and the flat timing. The bus report is not a
+# prerequisite, because its rule would rebuild the top's layout whenever a flow script
+# has changed; the generator refuses a report older than the top instead.
 .PHONY: bus-plan bus-plan-fails
-bus-plan: build/lpm_engine/buses.txt
+bus-plan:
 	python3 checks/bus_plan.py
 
 # The allocation bus is left out of a copy of the bus report, which must stop the page
 # from being written.
-bus-plan-fails: build/lpm_engine/buses.txt
+bus-plan-fails:
 	mkdir -p $(CHECKS_DIR)/bus_plan_fails
-	grep -v '^allocation ' $< > $(CHECKS_DIR)/bus_plan_fails/buses.txt
+	grep -v '^allocation ' build/lpm_engine/buses.txt > $(CHECKS_DIR)/bus_plan_fails/buses.txt
 	! BUS_PLAN_BUSES=$(CHECKS_DIR)/bus_plan_fails/buses.txt python3 checks/bus_plan.py | tee $(CHECKS_DIR)/bus_plan_fails/check.log
 	grep -q '^FAIL bus_plan: no figures for allocation$$' $(CHECKS_DIR)/bus_plan_fails/check.log
 
