@@ -33,6 +33,10 @@ Run  Level           Stage reached  WNS (ps) TNS (ps)  Hold     Overflow DRC   A
 13   lpm_engine      global route   +32.5    0         +8.9     0        --    93,800      top-route.rst
 14   lpm_engine      detailed route +31.3    0         +7.5     0        3     93,800      top-route.rst
 15   lpm_engine      sign-off       +32.5    0         +9.9     0        0     93,800      top-signoff-1.rst
-16   lpm_engine      sign-off       +71.6    0         +9.8     0        1     93,800      top-signoff-2.rst
+16   lpm_engine      sign-off       +71.6    0         +9.8     0        1     93,800      --
 17   lpm_engine      sign-off       +50.7    0         +10.6    0        1     93,800      top-signoff-3.rst
+18   lpm_dispatcher  sign-off       +3.3     0         +1.8     4        0     8,092       dispatcher-signoff.rst
 ==== =============== ============== ======== ========= ======== ======== ===== =========== ==========================
+
+Run 16 judged the top after its first regridding. Its record was not kept, and its
+results are superseded by run 17, which judged the rebuilt top.

@@ -78,3 +78,20 @@ bench failed with no mutant in place. The extra straps moved 51 pins on the nort
 south edges (``clk``, the ring, reset and scan ports) to free tracks, so the top
 must take the new abstract. Global routing ended with an overflow of 4 tracks on M2,
 which detailed routing cleared with no markers.
+
+Run 18 judged the same layout again, after the reset synchronizers' test bypass in the
+top's RTL became one AND-OR cell (bcb9781). The bench of every level reads that file, so
+the top's levels check no longer took run 10 as current. The run was made in a clean
+clone of 42ef42f beside the shared lock, with the bench as committed there, and took
+19 minutes with eight jobs. Every check passed. The mutant check caught 28 of 30
+(93.3%) and 18 of 20 in control logic, since the bench has gained tests since run 10.
+
+::
+
+  PASS  mutants      3 of 3 items passed, 1123 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS lpm_dispatcher: 28 passed; not applicable: frozen, antenna, rebuilt,
+    levels, goals, faults
+
+Setup slack at the slow corner is +3.0 ps and hold slack at the fast corner +1.5 ps,
+as in run 10, and the static drop 0.70%.
