@@ -212,6 +212,11 @@ Core reset alone (``rst_n``):
 * Core-domain registers, including the command registers in the ring map below, return to
   their reset values. A migration in progress stops without a flip. A ring access to a
   core-domain register that is in flight is cancelled, and the station's busy bit clears.
+* The ring side of each station's handshake is held in reset until the core reset has
+  passed its synchronizer into the ring domain. A ring access to a core-domain register
+  whose data word reaches its station at one of the first 4 rising edges of ``ring_clk``
+  after ``rst_n`` rises may be dropped without setting busy or overrun. From the 5th edge
+  such accesses are taken normally, so the host waits 5 ring cycles after a core reset.
 * The contents of every SRAM (selector, hit counts, trie stages, handles) and every
   ring-domain register are kept.
 
