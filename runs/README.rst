@@ -36,6 +36,7 @@ Run  Level           Stage reached  WNS (ps) TNS (ps)  Hold     Overflow DRC   A
 16   lpm_engine      sign-off       +71.6    0         +9.8     0        1     93,800      --
 17   lpm_engine      sign-off       +50.7    0         +10.6    0        1     93,800      top-signoff-3.rst
 18   lpm_dispatcher  sign-off       +3.3     0         +1.8     4        0     8,092       dispatcher-signoff.rst
+18   lpm_pipeline    sign-off       +3.1     0         +1.4     0        0     15,105      pipeline-signoff.rst
 ==== =============== ============== ======== ========= ======== ======== ===== =========== ==========================
 
 Run 16 judged the top after its first regridding. Its record was not kept, and its

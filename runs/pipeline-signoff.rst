@@ -67,3 +67,20 @@ seven jobs on a shared machine.
 ::
 
   SIGNOFF OPEN lpm_pipeline (not signed off): 25 passed; open: mutants
+
+Run 18. The same layout was judged again after the reset synchronizers' test bypass in
+the top's RTL became one AND-OR cell (bcb9781), a file that the pipeline's bench reads,
+so the top's levels check no longer took run 9 as current. The run was made in a clean
+clone of 8361cf1 beside the shared lock and took 15 minutes with eight jobs. Every check
+but mutants passed, as in run 9. The bench's new reset and saturation tests raised the
+control score from 16 to 17 of 20, and the overall score stayed at 21 of 30. The nine
+survivors and the reason each stays invisible at the specified ports and registers are
+in the pending row.
+
+::
+
+  OPEN  mutants      2 of 3 items passed, 876 s
+          fail all: 70 % (at least 85), 21 of 30 caught (0 others proved equivalent)
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF OPEN lpm_pipeline (not signed off): 27 passed; open: mutants; not applicable:
+    frozen, antenna, rebuilt, levels, goals, faults
