@@ -163,6 +163,9 @@ def main():
                             capture_output=True, text=True).stdout.strip()
     if not commit:
         fail("no commit precedes the routed top")
+    status = subprocess.run(["git", "status", "--porcelain", "rtl", "flow", "constraints"],
+                            capture_output=True, text=True).stdout.splitlines()
+    changed = sorted(line[3:] for line in status)
 
     data = [bus for bus in order if not bus.startswith("ring")]
     worst_setup = min(data, key=lambda bus: setup[bus])
@@ -184,7 +187,9 @@ def main():
         if not strays else "Buses with ends besides their destination: " +
         "; ".join(f"{bus} ({', '.join(sorted(ends))})" for bus, ends in strays.items()) + ".",
         f"The tables are written by ``make bus-plan`` from the routed top written at {stamp(DEF)}, when the newest "
-        f"commit was {commit} (``{DEF}``, SHA-256 {checksum(DEF)[:12]}), and from the flat timing check of "
+        f"commit was {commit}"
+        f"{', with uncommitted changes to ' + ', '.join(f'``{name}``' for name in changed) if changed else ''} "
+        f"(``{DEF}``, SHA-256 {checksum(DEF)[:12]}), and from the flat timing check of "
         f"{stamp(f'{FLAT}/sources.txt')}.",
     ]
     summary = "\n\n".join(textwrap.fill(paragraph, 88) for paragraph in paragraphs)

@@ -54,11 +54,11 @@ middle of each partition in the band.
 ============== ===== ============
 Band over      Wires Share of 936
 ============== ===== ============
-lpm_dispatcher 8     1%
-pipeline 0     610   65%
-pipeline 1     414   44%
-pipeline 2     290   31%
-pipeline 3     170   18%
+lpm_dispatcher 0     0%
+pipeline 0     616   66%
+pipeline 1     435   46%
+pipeline 2     323   35%
+pipeline 3     176   19%
 ============== ===== ============
 
 .. end of generated band
@@ -81,33 +81,33 @@ through another partition (a feedthrough) would show that level among its ends.
 ============================== ==== =============== ========= ==== ======= ===== ===== ===== ===== ====== ===== ======
 Bus                            Bits Ends at         Repeaters Most Longest M2    M3    M4    M5    M6     M7    Total
 ============================== ==== =============== ========= ==== ======= ===== ===== ===== ===== ====== ===== ======
-key bus 0                      37   pipeline 0      0         0    33      0     0     294   26    79     29    429
-credit 0                       1    dispatcher      0         0    10      0     0     10    0     0      0     10
-node requests 0                71   pipeline 0      0         0    58      0     0     482   78    235    58    853
-read return 0                  61   dispatcher      0         0    68      0     0     277   70    339    53    739
-results 0                      36   top             377       16   524     805   1,803 1,910 1,851 8,027  738   15,132
-key bus 1                      37   pipeline 1      186       6    199     235   1,070 366   1,073 3,323  339   6,406
-credit 1                       1    dispatcher      5         5    166     3     34    14    23    89     2     166
-node requests 1                71   pipeline 1      442       9    261     470   2,313 899   2,440 6,325  1,420 13,868
-read return 1                  61   dispatcher      244       7    222     171   910   623   1,879 5,698  1,697 10,979
-results 1                      36   top             333       16   433     673   1,643 1,559 1,760 5,311  257   11,202
-key bus 2                      37   pipeline 2      296       10   348     256   1,267 454   1,057 6,609  849   10,492
-credit 2                       1    dispatcher      8         8    266     8     11    13    40    181    13    265
-node requests 2                71   pipeline 2      695       14   469     1,612 3,470 2,124 2,634 11,061 1,752 22,654
-read return 2                  61   dispatcher      548       14   410     398   1,647 1,042 2,229 10,996 3,016 19,328
-results 2                      36   top             208       9    275     447   985   784   1,018 3,085  107   6,426
-key bus 3                      37   pipeline 3      416       13   422     243   1,508 542   1,110 9,974  775   14,152
-credit 3                       1    dispatcher      11        11   391     5     32    18    32    276    29    391
-node requests 3                71   pipeline 3      810       16   533     1,147 3,609 2,093 3,738 17,769 3,027 31,383
-read return 3                  61   dispatcher      692       15   526     542   2,909 1,032 2,153 16,662 1,918 25,217
-results 3                      36   top             34        5    143     61    288   364   375   196    11    1,295
-allocation                     105  top             1,193     17   667     1,035 2,430 1,956 2,309 37,850 3,390 48,969
-release                        1    dispatcher, top 13        13   501     5     28    35    39    376    17    501
-ring, dispatcher to pipeline 0 18   pipeline 0      56        6    191     395   110   712   133   866    27    2,244
-ring, pipeline 0 to 1          18   pipeline 1      51        6    78      213   38    446   20    635    6     1,359
-ring, pipeline 1 to 2          18   pipeline 2      59        9    355     402   56    646   30    516    6     1,657
-ring, pipeline 2 to 3          18   pipeline 3      53        6    164     327   26    474   22    577    3     1,429
-ring, pipeline 3 to the top    18   top             36        3    80      230   174   536   59    270    5     1,273
+key bus 0                      37   pipeline 0      37        1    33      53    9     292   23    18     21    415
+credit 0                       1    dispatcher      1         1    11      4     0     3     0     4      0     11
+node requests 0                71   pipeline 0      71        1    57      108   23    563   59    24     57    833
+read return 0                  61   dispatcher      61        1    68      213   5     169   70    253    52    762
+results 0                      36   top             310       15   437     624   490   1,197 1,219 8,797  998   13,325
+key bus 1                      37   pipeline 1      224       7    212     197   1,068 374   1,286 3,271  496   6,691
+credit 1                       1    dispatcher      5         5    192     4     33    13    31    91     22    192
+node requests 1                71   pipeline 1      376       6    218     312   1,699 776   2,041 6,277  1,246 12,352
+read return 1                  61   dispatcher      269       8    242     248   1,188 601   1,494 5,733  1,647 10,910
+results 1                      36   top             212       12   314     430   397   997   1,341 5,811  485   9,462
+key bus 2                      37   pipeline 2      302       11   388     272   1,140 435   1,448 6,643  1,644 11,582
+credit 2                       1    dispatcher      7         7    302     10    15    13    6     179    78    302
+node requests 2                71   pipeline 2      533       9    375     802   2,458 1,906 2,794 11,293 1,558 20,810
+read return 2                  61   dispatcher      473       12   398     529   1,355 791   2,466 11,216 2,958 19,315
+results 2                      36   top             149       9    275     294   473   961   1,195 3,016  247   6,187
+key bus 3                      37   pipeline 3      401       13   515     472   1,070 649   1,561 9,818  1,802 15,372
+credit 3                       1    dispatcher      11        11   378     14    3     24    53    264    21    378
+node requests 3                71   pipeline 3      688       13   432     384   2,398 1,154 1,172 19,085 2,065 26,259
+read return 3                  61   dispatcher      601       15   520     668   1,508 1,106 2,088 16,654 2,863 24,886
+results 3                      36   top             30        4    113     50    219   327   414   206    7     1,222
+allocation                     105  top             1,012     16   519     1,119 757   2,161 837   37,196 3,411 45,480
+release                        1    dispatcher, top 11        11   467     8     11    30    4     378    35    467
+ring, dispatcher to pipeline 0 18   pipeline 0      27        4    149     155   15    351   16    610    8     1,156
+ring, pipeline 0 to 1          18   pipeline 1      39        3    76      164   18    504   25    627    4     1,343
+ring, pipeline 1 to 2          18   pipeline 2      45        8    169     91    27    526   24    769    10    1,445
+ring, pipeline 2 to 3          18   pipeline 3      45        4    163     221   27    536   22    627    8     1,440
+ring, pipeline 3 to the top    18   top             38        3    80      202   174   529   60    310    4     1,279
 ============================== ==== =============== ========= ==== ======= ===== ===== ===== ===== ====== ===== ======
 
 .. end of generated wire
@@ -125,51 +125,52 @@ and hold at the fast corner.
 ============================== ================ ===============
 Bus                            Setup, slow (ps) Hold, fast (ps)
 ============================== ================ ===============
-key bus 0                      652.4            37.8
-credit 0                       678.0            39.0
-node requests 0                639.6            40.1
-read return 0                  622.5            32.4
-results 0                      82.4             128.4
-key bus 1                      402.1            146.4
-credit 1                       484.2            136.9
-node requests 1                291.0            130.6
-read return 1                  397.6            112.7
-results 1                      118.9            96.3
-key bus 2                      289.9            181.3
-credit 2                       341.7            197.2
-node requests 2                109.1            127.5
-read return 2                  141.4            180.2
-results 2                      188.1            60.3
-key bus 3                      141.2            247.2
-credit 3                       219.8            267.4
-node requests 3                55.6             171.6
-read return 3                  116.0            225.0
-results 3                      228.3            55.9
-allocation                     52.3             137.0
-release                        132.2            302.5
-ring, dispatcher to pipeline 0 3220.8           94.0
-ring, pipeline 0 to 1          3109.0           107.2
-ring, pipeline 1 to 2          2855.7           106.7
-ring, pipeline 2 to 3          3005.8           112.6
-ring, pipeline 3 to the top    3128.3           50.0
+key bus 0                      636.9            49.9
+credit 0                       655.4            51.5
+node requests 0                631.6            51.8
+read return 0                  592.4            45.8
+results 0                      122.3            145.8
+key bus 1                      383.1            156.9
+credit 1                       475.1            147.1
+node requests 1                392.1            130.6
+read return 1                  380.6            114.8
+results 1                      205.2            116.1
+key bus 2                      233.8            172.4
+credit 2                       374.8            190.4
+node requests 2                254.3            165.6
+read return 2                  236.2            154.0
+results 2                      189.0            62.5
+key bus 3                      175.2            223.0
+credit 3                       256.6            254.9
+node requests 3                187.0            207.0
+read return 3                  115.0            223.2
+results 3                      238.3            54.8
+allocation                     138.3            202.9
+release                        213.6            267.4
+ring, dispatcher to pipeline 0 3125.9           100.1
+ring, pipeline 0 to 1          3135.5           92.6
+ring, pipeline 1 to 2          2941.8           102.2
+ring, pipeline 2 to 3          3066.3           116.6
+ring, pipeline 3 to the top    3128.1           54.2
 ============================== ================ ===============
 
 .. end of generated slack
 
 .. generated summary
 
-Outside the ring, the least setup slack of a bus is 52.3 ps (allocation), and the least
-hold slack of any bus is 32.4 ps (read return 0). The ring hops keep at least 2856 ps of
-setup. The whole flat check reads 52.3 ps of setup slack in function mode at the slow
-corner and 8.0 ps of hold slack at the fast corner, on sign-off's extraction of every
-level (``build/signoff/lpm_pipeline``, ``build/signoff/lpm_dispatcher``,
-``build/signoff/h2_timing``).
+Outside the ring, the least setup slack of a bus is 115.0 ps (read return 3), and the
+least hold slack of any bus is 45.8 ps (read return 0). The ring hops keep at least 2942
+ps of setup. The whole flat check reads 57.4 ps of setup slack in function mode at the
+slow corner and 7.1 ps of hold slack at the fast corner, on sign-off's extraction of
+every level (``build/signoff/lpm_pipeline``, ``build/signoff/lpm_dispatcher``,
+``build/signoff/h4_groups``).
 
 Every bus ends at its own destination alone, so no bus has a station or a feedthrough.
 
-The tables are written by ``make bus-plan`` from the routed top written at 2026-12-20
-22:56 UTC, when the newest commit was bcb9781 (``build/lpm_engine/final.def``, SHA-256
-78baab3eeb09), and from the flat timing check of 2026-12-20 23:41 UTC.
+The tables are written by ``make bus-plan`` from the routed top written at 2026-12-21
+01:12 UTC, when the newest commit was 853f250, with uncommitted changes to
+``flow/lpm_engine/eco.tcl`` (``build/lpm_engine/final.def``, SHA-256 1e0ed841fca1), and
+from the flat timing check of 2026-12-21 01:40 UTC.
 
 .. end of generated summary
 
