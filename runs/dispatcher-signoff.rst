@@ -95,3 +95,14 @@ clone of 42ef42f beside the shared lock, with the bench as committed there, and 
 
 Setup slack at the slow corner is +3.0 ps and hold slack at the fast corner +1.5 ps,
 as in run 10, and the static drop 0.70%.
+
+Run 20 judged the layout once more at 9b32a53, because the bench had gained a reset test
+for the dispatcher's station after run 18 (b50e1f0), and the top's levels check takes a
+partition's run as current only with the same bench. Every check passed again in 18
+minutes with eight jobs, the mutant check with 28 of 30 (93.3%) and 19 of 20 (95%).
+
+::
+
+  PASS  mutants      3 of 3 items passed, 850 s
+  SIGNOFF PASS lpm_dispatcher: 28 passed; not applicable: frozen, antenna, rebuilt,
+    levels, goals, faults
