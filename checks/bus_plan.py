@@ -163,9 +163,15 @@ def main():
                             capture_output=True, text=True).stdout.strip()
     if not commit:
         fail("no commit precedes the routed top")
+    later = subprocess.run(["git", "log", f"--since={written}", "--format=%h", "--", "rtl", "flow", "constraints"],
+                           capture_output=True, text=True).stdout.split()
     status = subprocess.run(["git", "status", "--porcelain", "rtl", "flow", "constraints"],
                             capture_output=True, text=True).stdout.splitlines()
     changed = sorted(line[3:] for line in status)
+    history = (f"{', '.join(reversed(later))} changed the RTL, flow or constraints after that" if later
+               else "no commit has changed the RTL, flow or constraints since")
+    if changed:
+        history += f", and {', '.join(f'``{name}``' for name in changed)} differ from the last commit"
 
     data = [bus for bus in order if not bus.startswith("ring")]
     worst_setup = min(data, key=lambda bus: setup[bus])
@@ -186,11 +192,10 @@ def main():
         "Every bus ends at its own destination alone, so no bus has a station or a feedthrough."
         if not strays else "Buses with ends besides their destination: " +
         "; ".join(f"{bus} ({', '.join(sorted(ends))})" for bus, ends in strays.items()) + ".",
-        f"The tables are written by ``make bus-plan`` from the routed top written at {stamp(DEF)}, when the newest "
-        f"commit was {commit}"
-        f"{', with uncommitted changes to ' + ', '.join(f'``{name}``' for name in changed) if changed else ''} "
+        f"The tables are written by ``make bus-plan`` from the routed top written at {stamp(DEF)} "
         f"(``{DEF}``, SHA-256 {checksum(DEF)[:12]}), and from the flat timing check of "
-        f"{stamp(f'{FLAT}/sources.txt')}.",
+        f"{stamp(f'{FLAT}/sources.txt')}. The newest commit when the top was written was {commit}, and "
+        f"{history}.",
     ]
     summary = "\n\n".join(textwrap.fill(paragraph, 88) for paragraph in paragraphs)
 

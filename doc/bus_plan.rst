@@ -69,12 +69,15 @@ Repeaters and wire
 The repeaters are the timing repair's own and stand in the channels, the channels' ends
 in the margins and the top region. The margins have rows only at the channels' ends,
 because a repeater legalized into a margin above a partition took its bus to the die
-edge and back. Most bits pass each channel through a pair of repeaters, a small one
-that ends the wire before it and a strong one that drives the next. The table gives,
-for each bus, the level whose pins or cells take its bits, the repeaters of all its bits
-and the most on one bit, the longest bit from pin to pin in microns, and the routed wire
-in microns by layer. A bus that ended at a top register on the way (a station) or passed
-through another partition (a feedthrough) would show that level among its ends.
+edge and back. Most bits pass each channel through a pair of repeaters, a small one that
+ends the wire before it and a strong one that drives the next. Besides these, every core
+data input on a partition's channel edge is driven by a BUFx4 of its own, half a channel
+out from the pin, because that is the driver that the partitions' constraints assume at
+their inputs. The table gives, for each bus, the level whose pins or cells take its
+bits, the repeaters of all its bits and the most on one bit, the longest bit from pin to
+pin in microns, and the routed wire in microns by layer. A bus that ended at a top
+register on the way (a station) or passed through another partition (a feedthrough)
+would show that level among its ends.
 
 .. generated wire
 
@@ -163,14 +166,14 @@ least hold slack of any bus is 45.8 ps (read return 0). The ring hops keep at le
 ps of setup. The whole flat check reads 57.4 ps of setup slack in function mode at the
 slow corner and 7.1 ps of hold slack at the fast corner, on sign-off's extraction of
 every level (``build/signoff/lpm_pipeline``, ``build/signoff/lpm_dispatcher``,
-``build/signoff/h4_groups``).
+``build/signoff/lpm_engine``).
 
 Every bus ends at its own destination alone, so no bus has a station or a feedthrough.
 
 The tables are written by ``make bus-plan`` from the routed top written at 2026-12-21
-01:12 UTC, when the newest commit was 853f250, with uncommitted changes to
-``flow/lpm_engine/eco.tcl`` (``build/lpm_engine/final.def``, SHA-256 1e0ed841fca1), and
-from the flat timing check of 2026-12-21 01:40 UTC.
+01:12 UTC (``build/lpm_engine/final.def``, SHA-256 1e0ed841fca1), and from the flat
+timing check of 2026-12-21 02:38 UTC. The newest commit when the top was written was
+853f250, and 6f4217f changed the RTL, flow or constraints after that.
 
 .. end of generated summary
 
