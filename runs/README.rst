@@ -39,6 +39,7 @@ Run  Level           Stage reached  WNS (ps) TNS (ps)  Hold     Overflow DRC   A
 18   lpm_pipeline    sign-off       +3.1     0         +1.4     0        0     15,105      pipeline-signoff.rst
 19   lpm_engine      sign-off       +92.8    0         +7.7     0        1     93,800      top-port-slew.rst
 20   lpm_dispatcher  sign-off       +3.3     0         +1.8     4        0     8,092       dispatcher-signoff.rst
+21   lpm_engine      sign-off       +92.8    0         +7.7     0        1     93,800      top-port-slew.rst
 ==== =============== ============== ======== ========= ======== ======== ===== =========== ==========================
 
 Run 16 judged the top after its first regridding. Its record was not kept, and its

@@ -20,20 +20,20 @@ lpm_engine,bench_hot_lookups_per_kcycle,1000
 lpm_engine,bench_latency_cycles,34
 lpm_engine,bench_lookups_per_kcycle,2000
 lpm_engine,bench_stages,8
-lpm_engine,cell_area_um2,5530.78
+lpm_engine,cell_area_um2,5523.25
 lpm_engine,core_area_um2,93735.5
 lpm_engine,die_area_um2,93800
 lpm_engine,excepted_endpoints,116
 lpm_engine,exceptions,11
-lpm_engine,hold_slack_ns,0.009852
+lpm_engine,hold_slack_ns,0.007071
 lpm_engine,latency_base_cycles,10
 lpm_engine,max_delays_ns,0.943
 lpm_engine,period_ns,0.943
-lpm_engine,power_mw,225.221
-lpm_engine,setup_slack_ns,0.050171
+lpm_engine,power_mw,225.119
+lpm_engine,setup_slack_ns,0.102359
 lpm_engine,synth_cells,17712
 lpm_engine,timed_endpoints,21158
-lpm_engine,wire_length_um,499053
+lpm_engine,wire_length_um,475923
 lpm_pipeline,bench_hot_lookups_per_kcycle,1000
 lpm_pipeline,bench_latency_cycles,34
 lpm_pipeline,bench_lookups_per_kcycle,2000

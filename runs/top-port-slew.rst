@@ -128,9 +128,40 @@ on VDD and 1.61% on VSS, as before.
 ``make targets`` on these results passes every port budget, the worst being 142.0 ps at
 the dispatcher and 140.7 ps at a pipeline, and fails on the top region's starting
 utilization alone (45.2% against 52%), which the floorplan sets and this change does not
-touch. No whole sign-off run was made of this layout.
+touch.
 
-The bus plan's tables are written from this layout. The layout pictures were not
-redrawn and still show the top before this change. The pipelines' inputs behind a long
+The bus plan's tables are written from this layout, and the README's picture was redrawn
+from it. The pipelines' inputs behind a long
 wire of their own (``node_in_address[6]``, 50 ps at the first cell) keep the slew that
 their own constraints give them there, and their budgets are at most 140.7 ps.
+
+Whole run
+---------
+
+Run 21 judged this layout whole at 9b32a53, in a clean clone beside the shared lock, after
+both partitions had been judged again with the current bench (runs 18 and 20). It took
+33 minutes with eight jobs and wrote the top's figures to runs/signoff.csv. Every check
+passed but levels, which found the dispatcher's run current and passing and the
+pipeline's run open on its mutants.
+
+::
+
+  PASS  mutants      3 of 3 items passed, 1863 s
+  PASS  drc          3 of 3 items passed, 1881 s
+  OPEN  levels       1 of 2 items passed, 0 s
+          fail lpm_pipeline: build/signoff/lpm_pipeline/report.json says OPEN
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN lpm_engine (not signed off): 28 passed; open: levels; not applicable:
+    frozen, antenna, rebuilt, faults, record
+
+=================================== ============ ============
+Sign-off figure                     Run 17       Run 21
+=================================== ============ ============
+setup slack, func, SS (ps)          +50.2        +102.4
+hold slack, func, FF (ps)           +9.9         +7.1
+setup slack, func, FF (ps)          +257.8       +283.7
+static drop, worst rail             1.61%        1.61%
+placed cells                        37,365       35,513
+power (mW)                          225.2        225.1
+mutants, all and control            26/30, 19/20 26/30, 19/20
+=================================== ============ ============
