@@ -172,7 +172,7 @@ Every bus ends at its own destination alone, so no bus has a station or a feedth
 
 The tables are written by ``make bus-plan`` from the routed top written at 2026-12-21
 01:12 UTC (``build/lpm_engine/final.def``, SHA-256 1e0ed841fca1), and from the flat
-timing check of 2026-12-21 02:38 UTC. The newest commit when the top was written was
+timing check of 2026-12-21 03:14 UTC. The newest commit when the top was written was
 853f250, and 6f4217f changed the RTL, flow or constraints after that.
 
 .. end of generated summary
