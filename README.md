@@ -54,7 +54,8 @@ runs/.
 | Static IR drop, top | 2% | VDD 1.26%, VSS 1.61% | runs 19 and 21 |
 | Static IR drop, worst partition with the top | 3% | 2.31% | `make targets` |
 | Router markers, DRC, LVS | none | 0, clean, clean at every level | runs 18, 20, 21 |
-| Scan | 1,100 registers a chain | 32 chains, longest 834 | `make scan-shift` |
+| Scan | 1,100 registers a chain | 32 chains, longest 852, each shifts 256 bits | `make scan-shift` on the layouts of runs 18, 20, 21 |
+| Four-state reset | control outputs known after reset | 37 of 37, on the RTL and the synthesized netlists | `make xprop` |
 | Testbench | every run passes | 11 of 11 runs at every level, 22 to 26 s | sign-off bench check, runs 18, 20, 21 |
 | Coverage | 90% lines and branches | lines 99.4 to 100%, branches 99.1 to 99.7% | sign-off coverage check, runs 18, 20, 21 |
 | Mutants | 85% of 30, 70% of 20 in control | top 87% and 95%, dispatcher 93% and 95%, pipeline 70% (missed) and 85% | sign-off mutant check, runs 18, 20, 21 |
