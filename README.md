@@ -88,6 +88,10 @@ Weaknesses found outside the checks:
   window in its Reset section (doc/interface.rst). No bench run times the boundary.
 - UNCORRECTABLE_COUNT saturation is not tested: reaching it needs about 65,000
   uncorrectable reads in one pipeline, beyond the bench's time budget.
+- Flat hold in shift at the slow corner is +1.2 ps, inside pipeline 2 from a `clk`
+  register to a `ring_clk` scan input. The pipeline alone has +38.3 ps there. The top's
+  tree brings `ring_clk` to that partition about 22 ps after `clk`, and it does not
+  balance the two clocks against each other at the partitions' pins.
 - The mutant runs of the pipeline leave 3 of 20 control mutants, among them
   `node_out_uncorrectable` changing while `node_out_valid` is low, which the
   specification does not define.
