@@ -84,3 +84,9 @@ min = 1000
 figure = "latency_base_cycles"
 value = "bench_max_latency_cycles - 3 * bench_stages"
 max = 12
+
+# outline at RTL freeze: every partition and the top region starting at 52%,
+# 10 um channels, 6 um margins (483 x 191.82 um)
+[[goal]]
+figure = "die_area_um2"
+max = 92700
