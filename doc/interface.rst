@@ -211,12 +211,15 @@ Core reset alone (``rst_n``):
 * Every lookup, node operation, credit, launch queue and reorder entry is flushed.
 * Core-domain registers, including the command registers in the ring map below, return to
   their reset values. A migration in progress stops without a flip. A ring access to a
-  core-domain register that is in flight is cancelled, and the station's busy bit clears.
-* The ring side of each station's handshake is held in reset until the core reset has
-  passed its synchronizer into the ring domain. A ring access to a core-domain register
-  whose data word reaches its station at one of the first 4 rising edges of ``ring_clk``
-  after ``rst_n`` rises may be dropped without setting busy or overrun. From the 5th edge
-  such accesses are taken normally, so the host waits 5 ring cycles after a core reset.
+  core-domain register that is in flight is cancelled: the station's busy bit clears and
+  its overrun bit is set, since a write may be lost and a read does not reach ``RDATA``.
+* Each station takes a core-domain access only while the core reset, as it reaches the
+  ring domain through its synchronizer, is released. From at most one rising edge of
+  ``ring_clk`` after ``rst_n`` falls until at most 4 rising edges after it rises, the
+  station's busy bit reads 1, and a core-domain access is refused and sets overrun, as
+  for an access while busy. No core-domain access is lost without overrun: after a core
+  reset, the host polls ``STATUS`` until busy is 0, or repeats an access that set
+  overrun.
 * The contents of every SRAM (selector, hit counts, trie stages, handles) and every
   ring-domain register are kept.
 
@@ -479,7 +482,8 @@ Two ring accesses to core registers of      The second is dropped and sets overr
 one station within one handshake            (STATUS[1]).
 Ring access and reset of either domain      The access is cancelled, busy clears, and
                                             the register keeps its old value unless the
-                                            core had already taken the write.
+                                            core had already taken the write. A core
+                                            reset also sets overrun.
 Two key lanes to one launch queue           Both are written in one cycle if the queue
                                             has two free places, else the pair waits.
 =========================================== ===========================================

@@ -48,6 +48,8 @@ module lpm_ring_station (
   logic        overrun;
   logic [15:0] rdata;
   logic        busy;
+  logic        core_ready;
+  logic        busy_status;
   logic        request;
   logic        acknowledge_ring;
 
@@ -68,14 +70,19 @@ module lpm_ring_station (
   assign access = data_word && after_header && pending;
   assign read_access = access && !pending_write;
   assign core_access = access && pending_address[7:4] != 4'h0;
-  assign start = core_access && !busy && !acknowledge_ring;
+  // The core side takes an access only once its reset has passed into the ring domain.
+  // Until then busy reads 1, so that an access is refused with overrun as while a
+  // handshake runs, never lost without a trace.
+  assign core_ready = core_rst_ring_n;
+  assign busy_status = busy || !core_ready;
+  assign start = core_access && !busy_status && !acknowledge_ring;
   assign status_write = access && pending_write && pending_address == STATUS_ADDRESS;
   assign rdata_write = access && pending_write && pending_address == RDATA_ADDRESS;
 
   always_comb begin
     case (pending_address)
       STATUS_ADDRESS:
-        register_value = {14'd0, overrun, busy};
+        register_value = {14'd0, overrun, busy_status};
       RDATA_ADDRESS:
         register_value = rdata;
       STATION_ADDRESS:
@@ -127,11 +134,12 @@ module lpm_ring_station (
     end
   end
 
-  // status and read data
+  // status and read data: a refused access sets overrun, and so does a handshake that a
+  // core reset cuts short, since its write may be lost and its read never reaches RDATA
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n)
       overrun <= 1'b0;
-    else if (core_access && !start)
+    else if ((core_access && !start) || (busy && !core_ready))
       overrun <= 1'b1;
     else if (status_write && ring_in_data[1])
       overrun <= 1'b0;
