@@ -488,11 +488,38 @@ Two key lanes to one launch queue           Both are written in one cycle if the
                                             has two free places, else the pair waits.
 =========================================== ===========================================
 
-Partition ports
----------------
+Partition interfaces
+--------------------
 
-Every partition port is registered inside the partition. The buses below are named per
-pipeline *P* on the dispatcher and the reorder logic.
+Both partitions run on the block's two clocks, ``clk`` and ``ring_clk``. Every partition
+port goes straight into a register inside the partition or comes straight from one. The
+ring inputs are the one exception, as the configuration ring section says. The buses
+below are named per pipeline *P* on the dispatcher and the reorder logic.
+
+Each partition has four reset inputs, which the top drives from its reset synchronizers.
+Each is synchronous to the clock of the logic that it resets.
+
+======================= ========== ==============================================
+Port                    Clock      Reset
+======================= ========== ==============================================
+rst_sync_n              clk        core reset, for the core-domain logic
+rst_ring_sync_n         ring_clk   core reset, for the ring side of the station's
+                                   core-register handshake
+ring_rst_sync_n         ring_clk   ring reset, for the ring-domain logic
+ring_rst_core_sync_n    clk        ring reset, for the core side of the station's
+                                   core-register handshake
+======================= ========== ==============================================
+
+Both inputs of one reset fall within one cycle of their own clock of the block reset's
+assertion, and each rises at the second rising edge of its own clock after the release.
+So ``rst_sync_n`` rises at least two ``clk`` cycles before ``rst_ring_sync_n``, and
+``ring_rst_core_sync_n`` at least two before ``ring_rst_sync_n``. Each input is low for at
+least two cycles of its clock.
+
+A partition registers each reset input once before it acts. A reset input *holds* its
+logic at a rising edge of its clock when it was low at the rising edge before. An output
+that a reset clears is therefore 0 from the second edge at which the input is low, and a
+transfer is taken again from the second edge at which the input is high.
 
 lpm_dispatcher
 ~~~~~~~~~~~~~~
@@ -538,35 +565,196 @@ ring_in_*, ring_out_*                                in/out  ring
 lpm_pipeline
 ~~~~~~~~~~~~
 
-=========================================== ======= ==========================================
-Port                                        Dir     Function
-=========================================== ======= ==========================================
-clk, ring_clk, resets, scan_en              in      as the dispatcher
-scan_in[4:0], scan_out[4:0]                 in/out  scan chains
-pipe_id[1:0]                                in      strap: the pipeline's number
-key_in_valid                                in      key bus: key present
-key_in_dest[23:0]                           in      destination bits below the selector byte
-key_in_root[3:0], key_in_root_valid         in      root node index and its valid bit
-key_in_tag[6:0]                             in      reorder entry and lane
-credit_out                                  out     one input queue entry freed
-node_in_valid, node_in_write                in      node request present, 1 write
-node_in_tag                                 in      requester
-node_in_stage[2:0], node_in_address[7:0]    in      stage and word address
-node_in_data[56:0]                          in      write data
-node_out_valid, node_out_tag                out     node read return present, requester
-node_out_data[56:0]                         out     corrected data
-node_out_corrected, node_out_uncorrectable  out     single error corrected, double error found
-result_out_valid                            out     result present
-result_out_tag[6:0]                         out     tag as received
-result_out_hit                              out     the trie held a match
-result_out_fault                            out     the walk met an uncorrectable word
-result_out_next_hop[19:0]                   out     best match's hop
-result_out_length[5:0]                      out     best match's length
-ring_in_*, ring_out_*                       in/out  ring
-=========================================== ======= ==========================================
+=========================== ===== ========= =================================================
+Port                        Dir   Clock     Function
+=========================== ===== ========= =================================================
+clk                         in              core clock
+ring_clk                    in              ring clock
+rst_sync_n                  in    clk       core reset
+rst_ring_sync_n             in    ring_clk  core reset in the ring domain
+ring_rst_sync_n             in    ring_clk  ring reset
+ring_rst_core_sync_n        in    clk       ring reset in the core domain
+scan_en                     in              scan shift enable, 0 in function
+scan_in[4:0]                in              scan chain inputs
+scan_out[4:0]               out             scan chain outputs, no meaning in function
+pipe_id[1:0]                in              strap: the pipeline's number, constant
+key_in_valid                in    clk       a key is transferred
+key_in_dest[23:0]           in    clk       destination bits below the selector byte
+key_in_root[3:0]            in    clk       root node index in stage 0
+key_in_root_valid           in    clk       the key's subtrie has a trie
+key_in_tag[6:0]             in    clk       reorder entry [6:1] and lane [0]
+credit_out                  out   clk       one entry has left the input queue
+node_in_valid               in    clk       a node operation is transferred
+node_in_write               in    clk       1 write, 0 read
+node_in_tag                 in    clk       requester: 0 host, 1 migration
+node_in_stage[2:0]          in    clk       stage
+node_in_address[7:0]        in    clk       word address in the stage
+node_in_data[56:0]          in    clk       node entry to write
+node_out_valid              out   clk       a node read returns
+node_out_tag                out   clk       requester of the read
+node_out_data[56:0]         out   clk       node entry read, corrected
+node_out_corrected          out   clk       the word had a single error, corrected
+node_out_uncorrectable      out   clk       the word had a double error
+result_out_valid            out   clk       a lookup result is present
+result_out_tag[6:0]         out   clk       the key's tag
+result_out_hit              out   clk       the trie held a matching prefix
+result_out_fault            out   clk       the walk met an uncorrectable word
+result_out_next_hop[19:0]   out   clk       next hop of the best match, 0 on a miss
+result_out_length[5:0]      out   clk       length of the best match, 0 on a miss
+ring_in_valid               in    ring_clk  ring word present
+ring_in_header              in    ring_clk  ring word is a header
+ring_in_data[15:0]          in    ring_clk  ring word
+ring_out_valid              out   ring_clk  ring word present, leaving the station
+ring_out_header             out   ring_clk  ring word is a header
+ring_out_data[15:0]         out   ring_clk  ring word
+=========================== ===== ========= =================================================
 
-At most one of ``key_in_valid`` and ``node_in_valid`` is set in a cycle. A pipeline
-returns one credit for each key or node operation, and the dispatcher never has more
-than eight outstanding to one pipeline. Because stage 0 takes one entry every cycle, the
-pipeline's input queue never holds more than one entry, and it is built as one
-register. The eight credits cover the six-cycle round trip and two bus stations.
+Transfers
+^^^^^^^^^
+
+A key or a node operation is an *entry*. An entry is transferred at a rising edge of
+``clk`` at which ``key_in_valid`` or ``node_in_valid`` is 1 and ``rst_sync_n`` does not
+hold the core. The other inputs of a bus are read only at its transfers. The pipeline has
+no ready signal. The dispatcher sets at most one of the two valid bits in a cycle, and
+sends an entry only while it holds a credit for the pipeline. It starts with eight
+credits after a core reset and never has more than eight entries outstanding.
+
+Each entry returns exactly one credit. ``credit_out`` is 1 for one cycle, from the second
+edge after the entry's transfer, so two entries transferred in consecutive cycles give
+two consecutive cycles of ``credit_out``. The eight credits cover the six-cycle round
+trip and two bus stations.
+
+Entries pass the stages in the order of their transfers, one stage every three cycles.
+Stage *s* reads or writes its SRAM for the entry at edge ``E + 2 + 3s``, where *E* is the
+transfer edge. Because the entries keep their order at every stage, a lookup reads each
+word as written by every node write transferred before it, and by none transferred after
+it.
+
+A node write encodes ``node_in_data`` under the SEC-DED code and stores the word at
+``node_in_address`` of stage ``node_in_stage``. It takes the flips that ``INJECT`` holds
+after its transfer edge. They clear at the next edge, unless a host write of ``INJECT``
+takes effect there, which then stands. It returns nothing but its credit. A node
+read returns the word at edge ``E + 2 + 3 * STAGES``. ``node_out_valid`` is 1 for one
+cycle with ``node_out_tag`` equal to the read's ``node_in_tag``, ``node_out_data`` holding
+the decoded entry and the two flags of the decoder. A single error is corrected. With a
+double error the data bits are returned as stored.
+
+A key with ``key_in_root_valid`` at 1 walks the trie as the walk section says, from node
+``key_in_root`` of stage 0. At stage *s* it reads word ``{node, bits}[7:0]``, where *bits*
+are the stride's bits of ``key_in_dest``, so the node's bits above the stage's width are
+dropped. The result is presented at edge ``E + 2 + 3 * STAGES``:
+
+=================== =======================================================================
+Output              Value
+=================== =======================================================================
+result_out_valid    1 for one cycle
+result_out_tag      ``key_in_tag``
+result_out_hit      1 if the walk read a word with ``hop_v`` set that was not uncorrectable
+result_out_fault    1 if the walk met an uncorrectable word, where it ended
+result_out_next_hop hop of the last such word, else 0
+result_out_length   length of that word, else 0
+=================== =======================================================================
+
+A key with ``key_in_root_valid`` at 0 reads no word and returns hit, fault, next hop and
+length all 0.
+
+Outputs while their valid is 0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+================================================ ===============================================
+Outputs                                          Value while their valid bit is 0
+================================================ ===============================================
+result_out_tag, _hit, _fault, _next_hop, _length the last result's, or 0 if none since the last
+                                                 core reset
+node_out_tag, _data, _corrected, _uncorrectable  the last node read's, or 0 if none since the
+                                                 last core reset
+ring_out_header, ring_out_data                   ``ring_in_header`` and ``ring_in_data`` one ring
+                                                 cycle earlier (0 while the ring reset holds)
+================================================ ===============================================
+
+Timing
+^^^^^^
+
+Edges are rising edges of ``clk`` for the core buses and of ``ring_clk`` for the ring.
+*E* is an entry's transfer edge and *D* the ring edge that takes the data word of a
+core-register access that the station starts. The figures that cross between the clocks
+hold with both clocks at their stated periods. A ``clk`` edge at the same instant as *D*
+counts as before it.
+
+=================================================== ===================================
+Event                                               Edge
+=================================================== ===================================
+``credit_out`` is 1 for the entry                   from ``E + 2`` to ``E + 3``
+SRAM read or write of stage *s*                     ``E + 2 + 3s``
+an error that the read at stage *s* finds is        ``E + 6 + 3s``
+counted
+result or node read return, for one cycle           ``E + 2 + 3 * STAGES`` (``E + 26``)
+ring word leaves the station                        one ring edge after it enters
+core-register write takes effect in the core,       fourth ``clk`` edge after *D*
+or a read samples the register
+the read's value is loaded into ``RDATA``           ``D + 3``
+``busy`` reads 1                                    at data words from ``D + 1`` to
+                                                    ``D + 6``, and 0 from ``D + 7``
+=================================================== ===================================
+
+Ring station
+^^^^^^^^^^^^
+
+The pipeline's station number is ``1 + pipe_id``. Each rising edge of ``ring_clk`` passes
+the ring word on to the outputs. ``ring_out_header`` and ``ring_out_data`` repeat
+``ring_in_header`` and ``ring_in_data`` of the edge before, whatever ``ring_in_valid``,
+except that a read of one of the station's registers replaces the data word as the
+configuration ring section says. ``ring_out_valid`` is 1 for a valid header and for a
+valid data word whose previous valid word was a header. Any other word leaves with
+``ring_out_valid`` at 0, which drops a data word without a header.
+
+A core-domain access is started only when its data word finds ``busy`` at 0 and the core
+reset released, as the reset rules below say. Any other core-domain access is refused and
+sets ``overrun``.
+
+Resets
+^^^^^^
+
+Core reset (``rst_sync_n`` with ``rst_ring_sync_n``):
+
+* At every edge at which ``rst_sync_n`` holds the core, ``credit_out``, every ``node_out``
+  and every ``result_out`` output is cleared to 0, and ``CORRECTED_COUNT``,
+  ``UNCORRECTABLE_COUNT`` and ``INJECT`` return to 0. The data outputs stay 0 until the
+  next return or result.
+* A transfer is refused at every edge at which ``rst_sync_n`` holds the core, and also at
+  an edge at which ``rst_sync_n`` is low, since the next edge holds. The last edge at which
+  ``rst_sync_n`` is low and the first at which it is high again refuse a transfer. The
+  second edge at which it is high takes one. A refused entry returns no credit and has no
+  effect.
+* An entry in flight is discarded at the first edge that holds the core. Each of its
+  actions at that edge or later is lost: its credit, the SRAM write or read of a later
+  stage, its error counts and its result or return. A node write lands only if its stage's
+  edge ``E + 2 + 3s`` is not held. The SRAM contents are kept.
+* While ``rst_ring_sync_n`` holds the station's core side, ``STATUS`` reads ``busy`` 1 and
+  a core-domain access is refused and sets ``overrun``. The first data word that the
+  station can take for a core register comes at the second edge at which
+  ``rst_ring_sync_n`` is high.
+* If ``rst_ring_sync_n`` holds the station's core side while ``busy`` is 1, the access is
+  cut short: ``busy`` clears and ``overrun`` is set. An access that the core did not take
+  keeps ``busy`` at 1 until the cut, and a read cut short before ``D + 3`` leaves
+  ``RDATA`` unchanged. A write that the core took before the reset is cleared with the
+  core registers.
+* Apart from ``busy`` and ``overrun``, the ring outputs and the ring-domain registers are
+  not affected.
+
+Ring reset (``ring_rst_sync_n`` with ``ring_rst_core_sync_n``):
+
+* At every edge at which ``ring_rst_sync_n`` holds the ring side, every ring output is
+  cleared to 0, ``STATUS`` and ``RDATA`` return to 0, and a word or a frame held in the
+  station is dropped.
+* Ring input is ignored at every edge that ``ring_rst_sync_n`` holds and at the five
+  edges after the last of them. The seventh edge at which ``ring_rst_sync_n`` is high again
+  takes ring input, and ``ring_out_valid`` stays 0 until then. ``ring_out_header`` and
+  ``ring_out_data`` repeat the ring input again from the second edge at which
+  ``ring_rst_sync_n`` is high.
+* A core-register access in flight is cancelled and ``busy`` clears. A write that the core
+  took before ``ring_rst_core_sync_n`` held its side stands.
+* The core buses, the SRAMs and the core-domain registers are not affected.
+
+The station's core side waits for both resets. The pairing rules above make sure that it
+is released before the ring side can start an access.
