@@ -8,7 +8,7 @@ set channel_width 10.0
 set partition_widths {
   lpm_dispatcher 45.0
   lpm_pipeline   84.0
-  top            46.0
+  top            40.0
 }
 
 # the top owns M6 in the middle third of every partition's height
