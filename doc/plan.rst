@@ -4,9 +4,11 @@ Strengite-LPM plan
 Strengite-LPM finds the longest matching prefix of IPv4 destinations for one packet pipe
 of a router. It accepts two keys a cycle on a 1.06 GHz core clock, walks each key through
 a multibit trie in one of four identical pipelines, and returns the results in arrival
-order. It is built in ASAP7 as a top level, ``lpm_engine``, with two hardened partitions,
-``lpm_dispatcher`` and ``lpm_pipeline``, the second placed four times. Ports, registers
-and behaviour are specified in doc/interface.rst and are not repeated here.
+order. It is built in ASAP7 as one hard block, ``lpm_engine``, which holds two hardened
+partitions, ``lpm_dispatcher`` and ``lpm_pipeline`` (placed four times), and the top's own
+reorder logic, and which signs off flat. The router ASIC carries eight engines, one per
+packet pipe. Ports, registers and behaviour are specified in *Strengite-LPM interface* and
+are not repeated here.
 
 The table is split in the manner of *IP Address Lookup with Programmable Finite-State
 Machines*, section IV.A, where a large lookup machine is broken into smaller machines of
@@ -15,35 +17,56 @@ of 256 subtries, and each subtrie is walked in one pipeline, one SRAM stage per 
 so every lookup takes the same number of cycles. Strides and prefix expansion follow
 section II.B of the same paper.
 
+Each measured figure names its source. Runs 1 to 21 of the run table were made on the
+earlier 489 um die. Synthesis, the floorplan and the flow's routed timing at commit
+3f2bd3e built the present 483 um die, whose whole sign-off runs are still to come.
+
 Levels and memories
 -------------------
 
-=============== ============================ ========================================= ========= ========
-Level           Instances                    Memories                                  Estimated Sign-off
-                                                                                       cells     setting
-=============== ============================ ========================================= ========= ========
-lpm_engine      top, with ``u_reorder``      1 fakeregfile_64x64 (reorder handles)     13,000    26,000
-lpm_dispatcher  ``u_dispatcher``             2 fakeram7_256x34 (selector copies A, B), 18,000    36,000
-                                             1 fakeram7_256x32 (hit counts)
-lpm_pipeline    ``u_pipeline_0`` to          8 fakeram_256x64 (one per stage)          21,000    42,000
-                ``u_pipeline_3``                                                       each      each
-=============== ============================ ========================================= ========= ========
+=============== ===================== ========================================= ========== ====== =======
+Level           Instances             Memories                                  Cells      Flops  Cell
+                                                                                                  limit
+=============== ===================== ========================================= ========== ====== =======
+lpm_engine      top, with             1 fakeregfile_64x64 (reorder handles)     17,751 of  4,660  26,000
+                ``u_reorder``                                                   its own
+lpm_dispatcher  ``u_dispatcher``      2 fakeram7_256x34 (selector copies A, B), 15,209     5,112  36,000
+                                      1 fakeram7_256x32 (hit counts)
+lpm_pipeline    ``u_pipeline_0`` to   8 fakeram_256x64 (one per stage)          11,662     3,709  42,000
+                ``u_pipeline_3``                                                each       each   each
+=============== ===================== ========================================= ========== ====== =======
 
-The cell counts are the estimates of the statement of work (about 115,000 in all, the
-top's being its own logic only), and every figure below that rests on them is an estimate
-until the first synthesis gives measured counts. The sign-off settings
-(signoff/NAME.limits.toml) allow twice the estimates.
+Cells and flops are those of synthesis at 3f2bd3e, 79,608 cells for the engine with four
+pipelines. The cell limits of the specification's locked limits are twice the first
+estimates of 13,000, 18,000 and 21,000 cells (about 115,000 in all), which every level
+stays well below.
+
+Size at eight stages
+~~~~~~~~~~~~~~~~~~~~
 
 ``STAGES`` may be 5 to 8. Stage 0 always takes 4 bits, so a 4-bit root index serves
 every value. A pipeline holds one 256x64 SRAM per stage, so the engine holds
-``4 * STAGES + 4`` SRAMs.
+``4 * STAGES + 4`` SRAMs. The first synthesis counted 9,186 cells in the pipeline at six
+stages, well below its estimate, and each stage adds about 1,250 cells, so ``STAGES`` is 8
+in this release.
 
-The first synthesis (tools/logs/synthesis.rst) counted 9,186 cells in the pipeline at six
-stages, 14,240 in the dispatcher and 18,069 of the top's own, all well below the
-estimates. Each stage adds about 1,250 cells, so eight stages (11,696 cells) bring the
-pipeline nearest its estimate, and ``STAGES`` is 8 in this release. The engine then holds
-36 SRAMs, its partitions are taller (see the floorplan), and the uncontended latency is
-34 cycles against a limit of 36.
+The first plan was drawn at six stages, and its figures of 28 SRAMs, an uncontended
+latency of 28 cycles and a die of 432 x 168 um no longer hold. At eight stages they are:
+
+======================= ============ ============= ================================================
+Figure                  Six stages   Eight stages  Source
+======================= ============ ============= ================================================
+SRAMs                   28           36            the RTL's stage generate loop, and the routed
+                                                   netlists at 3f2bd3e (8 per pipeline, 3 in the
+                                                   dispatcher, 1 in the top)
+SRAM area               18,189 um²   23,807 um²    the SRAMs' abstracts
+uncontended latency     28 cycles    34 cycles     ``10 + 3 * STAGES``, measured by the bench in
+                                                   runs 18, 20 and 21 and by ``make targets`` at
+                                                   3f2bd3e (limit 36)
+partition height        156 um       179.82 um     floorplan at 3f2bd3e
+die                     432 x 168 um 483 x 191.82  floorplan at 3f2bd3e (92,649 um², goal at most
+                                     um            92,700 um²)
+======================= ============ ============= ================================================
 
 Data flow
 ---------
@@ -101,9 +124,9 @@ Edge        Event                                               Level
 =========== =================================================== ============
 
 Six edges precede stage 0, each stage adds three, and four follow the last stage, so the
-uncontended latency is ``10 + 3 * STAGES`` cycles (34 at eight stages). The specification's
-limit is ``12 + 3 * STAGES``. The two spare cycles allow one bus station on the key bus
-and one on the result bus, should the top's wires need them.
+uncontended latency is ``10 + 3 * STAGES`` cycles. The specification's limit is
+``12 + 3 * STAGES``. The two spare cycles allow one bus station on the key bus and one on
+the result bus, should the top's wires need them. The routed top needs none.
 
 Throughput
 ----------
@@ -131,7 +154,8 @@ the pipeline at 5, enters the input queue at 6 and leaves it at 7, where ``credi
 registered. The dispatcher registers ``credit_in`` at 8, counts it at 9 and can launch on
 it at 10. A credit therefore returns six cycles after the launch that spent it, and eight
 credits keep one launch a cycle going with two to spare. A station on the key bus and one
-on the credit wire use those two. A third station in the loop would cost one cycle in nine.
+on the credit wire would use those two. A third station in the loop would cost one cycle
+in nine.
 
 Launch queue
 ~~~~~~~~~~~~
@@ -141,9 +165,9 @@ pipeline receives 16 keys in eight cycles and launches one a cycle, so eight key
 when the last pair arrives, and that pair needs two more places. Ten places are needed,
 and while the first pipeline drains its eight, the second fills. With 16 places no pair
 waits. With four places the queue fills within three pairs, and the engine then takes one
-key a cycle until the burst ends. This burst gives one pipeline two keys a cycle for eight
-cycles, which is beyond the eight-cycle window that doc/interface.rst guarantees. That
-window alone needs six places.
+key a cycle until the burst ends. The burst gives one pipeline 16 keys in eight cycles and
+none in the next eight, so it lies within the 16-cycle window over which the specification
+guarantees two keys a cycle, and that guarantee alone needs the ten places.
 
 Under random half load each key goes to a pipeline at random, and each pipeline takes half
 a key a cycle on average. The chance that a queue holds k keys then falls by a factor of
@@ -153,15 +177,15 @@ places less than once in 10\ :sup:`12`.
 Reorder depth
 ~~~~~~~~~~~~~
 
-An entry is allocated at edge 4 and retires at edge ``10 + 3 * STAGES`` (34 at eight
-stages), when its pair moves into the egress register. The release is registered then,
-taken by the dispatcher one edge later, counted at the next and spent at the one after,
-so an entry returns ``3 * STAGES + 9`` cycles after allocation (33 at eight stages). Stations on the key, result and release paths add three, which gives
-36 cycles at eight stages. At one allocation a cycle that many entries are in flight.
-Retirement is in order, so a key that waits behind 15 others in a full launch queue, with
-up to four node operations between them, holds every later entry for about 20 more cycles.
-The worst case needs 56 entries. The 64 entries leave eight to spare at eight stages and
-14 at six, with stations counted.
+An entry is allocated at edge 4 and retires at edge ``10 + 3 * STAGES``, when its pair
+moves into the egress register. The release is registered then, taken by the dispatcher
+one edge later, counted at the next and spent at the one after, so an entry returns
+``3 * STAGES + 9`` cycles after allocation (33 at eight stages). Stations on the key,
+result and release paths would add three, which gives 36 cycles. At one allocation a
+cycle that many entries are in flight. Retirement is in order, so a key that waits behind
+15 others in a full launch queue, with up to four node operations between them, holds
+every later entry for about 20 more cycles. The worst case needs 56 entries, and the 64
+entries leave eight to spare with stations counted.
 
 Top-level buses
 ---------------
@@ -185,56 +209,110 @@ release      1     one reorder entry retired
 ============ ===== ===========================================================
 
 Each pipeline has 206 top wires, 824 for four. The dispatcher's east edge carries 680 of
-them and the 106 of the allocation bus and release wire. With clocks, resets, test and
-the ring (18 wires a hop), a pipeline has 262 pins and the dispatcher 957. The ring runs
-between neighbouring stations and crosses no partition.
+them and the 106 of the allocation bus and release wire. With clocks, resets, scan and
+the ring (18 wires a hop), a pipeline has 261 signal pins and the dispatcher 956, as
+their abstracts at 3f2bd3e show. The ring runs between neighbouring stations and crosses
+no partition.
 
-The top reserves the middle third of every partition's height on M6 for its east-west
-buses (die y 58 to 110 um). M6 is horizontal with a pitch of 0.064 um in the kit's
-technology LEF, so the 52 um band holds 812 tracks.
+M6 band
+~~~~~~~
+
+The top reserves M6 in the middle third of every partition's height for its east-west
+buses, from 59.94 to 119.88 um in the partition (die y 65.89 to 125.83 um). The height of
+666 rows divides into thirds of 222 rows, so the band's edges lie on row boundaries. M6
+is horizontal with a pitch of 0.064 um, so the band holds 936 tracks.
 
 ============= ======================================================== ===== =========
-Band over     Wires                                                    Total Use
+Band over     Wires                                                    Total Share
 ============= ======================================================== ===== =========
-pipeline 0    pipelines 1 to 3 (3 x 170), allocation and release (106) 616   76%
-pipeline 1    pipelines 2 and 3 (340), allocation (106), result (36)   482   59%
-pipeline 2    pipeline 3 (170), allocation (106), results (72)         348   43%
-pipeline 3    allocation (106), results of pipelines 0 to 2 (108)      214   26%
+pipeline 0    pipelines 1 to 3 (3 x 170), allocation and release (106) 616   66%
+pipeline 1    pipelines 2 and 3 (340), allocation (106), result (36)   482   51%
+pipeline 2    pipeline 3 (170), allocation (106), results (72)         348   37%
+pipeline 3    allocation (106), results of pipelines 0 to 2 (108)      214   23%
 ============= ======================================================== ===== =========
 
-The stock global-routing adjustment of 0.25 leaves 609 of the 812 tracks, seven short of
-the load over pipeline 0, so the top's flow sets the M6 adjustment to 0.15 (690 tracks).
-The band's wires are straight and meet no pin or via over a partition, which allows the
-smaller reserve. If the top's global route still overflows there, the node requests move
-to two beats of 35 bits, which needs a change of the partition ports. Each partition's
-abstract must show the band open on M6, so it is written from the real shapes and not
-with whole layers blocked.
+With a fifth of the tracks held back, the global route overflowed at the band's edges
+over pipeline 0, so the top's flow keeps 15% of the M2 to M6 tracks in reserve and 10% of
+M7's. That offers 795 of the band's tracks against 616. The band's wires are straight and
+meet no pin or via over a partition, which allows the smaller reserve. The routed loads
+are given in *Strengite-LPM bus plan*, section Routing. Each partition's abstract must
+show the band open on M6, so it is written from the real shapes and not with whole layers
+blocked.
 
 Floorplan
 ---------
 
-The die is 489 x 191.82 um (2.55:1) at eight stages. The partitions are 666 rows
-(179.82 um) tall and sit in one row, 6 um from the north and south edges of the die, with
-10 um channels between them. Four 256x64 SRAMs stack to 168 um in a pipeline column, and
-666 rows leave a strip of logic rows below the columns for the walk from stage 3 to
-stage 4.
+The partitions are 666 rows (179.82 um) tall and sit in one row between 6 um margins,
+with 10 um channels between them. The dispatcher is at the west and the top region at the
+east. Bus stations, repeaters and the top's clock buffers are placed in the channels, the
+margins and the top region only. No feedthrough is planned, because the four pipelines
+share one netlist and a feedthrough added to one would exist in all four.
 
-=============== ======== ========= ===========================================================
-Region          x (um)   Width     Contents
-=============== ======== ========= ===========================================================
-lpm_dispatcher  6        45 um     one SRAM column at its west edge, logic to the east
-pipelines 0 to  61, 155, 84 um     two SRAM columns of four, flush with the west and east
-3               249, 343 each      edges
-top region      437      46 um     reorder logic and its register file, egress registers,
-                                   reset synchronizers, top station
-=============== ======== ========= ===========================================================
+=============== ========= ========= ===========================================================
+Region          x (um)    Width     Contents
+=============== ========= ========= ===========================================================
+lpm_dispatcher  6.000     45 um     one SRAM column at its west edge, logic to the east
+pipelines 0 to  61.008,   84 um     two SRAM columns of four, flush with the west and east
+3               154.992,  each      edges
+                249.024,
+                343.008
+top region      437.0     40 um     reorder logic and its register file, egress registers,
+                                    reset synchronizers, top station
+=============== ========= ========= ===========================================================
 
-Bus stations, repeaters and the top's clock buffers are placed in the channels, the
-margins and the top region only. No feedthrough is planned. Because the four pipelines
-share one netlist, a feedthrough added to one would exist in all four.
+Each partition's origin is moved to the nearest multiple of 0.048 um across (the M5 pitch)
+and of 0.192 um up (the common multiple of the M4 and M6 pitches), so that its pins lie on
+the top's tracks. The partitions therefore stand at y = 5.952 um, and the channels measure
+9.98 to 10.03 um (``make targets`` at 3f2bd3e).
 
-The reserved M6 band is the middle third of the partition height, from 59.94 to 119.88 um
-in each partition (die y 65.94 to 125.88 um). It holds 936 M6 tracks.
+Height
+~~~~~~
+
+A 256x64 SRAM is 42 um tall, and stacked SRAMs stand 0.48 um apart, so a pipeline column
+of four is 169.44 um. Below it the walk from stage 3 to stage 4 needs a strip of
+full-width logic rows. 666 rows of 0.27 um give 179.82 um and a strip of 10.37 um, and the
+die is the partition height and the two margins, 191.82 um.
+
+Widths
+~~~~~~
+
+Each width holds the level's cells and SRAMs at 52% of the partition area when placement
+starts, after scan flops have replaced plain ones and taps are placed. The width at 52% is
+that area over 0.52 times the height of 179.82 um.
+
+=============== =========== ============ =========== ========= ====== ============
+Region          Synthesized Cells at the SRAMs (um²) Width at  Width  Starting
+                cells (um²) floorplan                52%              utilization
+                            (um²)
+=============== =========== ============ =========== ========= ====== ============
+lpm_pipeline    1,838.8     2,158.9      5,617.9     83.2 um   84 um  51.5%
+lpm_dispatcher  2,553.5     2,974.8      1,101.2     43.6 um   45 um  50.4%
+top region      3,145.8     3,497.8      234.1       39.9 um   40 um  51.9%
+=============== =========== ============ =========== ========= ====== ============
+
+Synthesized areas are those of synthesis at 3f2bd3e, and the floorplan areas and starting
+utilizations those of ``make targets`` at 3f2bd3e, whose target is 52% within 2 points.
+The two partition widths were set from the first placement at eight stages, which held
+2,242 and 3,075 um² of cells with port buffers and repair, and they stay within the
+target. The top region started at 45.2% when it was 46 um wide, and it was narrowed to
+40 um at 3f2bd3e.
+
+The SRAMs measure 16.72 x 42 um (256x64), 8.93 x 42 um (256x34), 8.36 x 42 um (256x32)
+and 8.36 x 28 um (64x64). The die width is the two margins, five channels and the six
+regions, 12 + 50 + 45 + 4 x 84 + 40 = 483 um, and the die is 483 x 191.82 um (2.52:1).
+
+Margins and channels
+~~~~~~~~~~~~~~~~~~~~
+
+The 6 um margins carry the block's own pins and the clock leaves to the partitions' clock
+pins, which lie on their south and north edges. The margins keep rows only at the
+channels' ends, beside the dispatcher and over the top region, because repair's buffers on
+a bus that crossed a partition had been legalized into margin rows at the die edge.
+
+The 10 um channels (the specification allows 12 um) hold the top's repeaters and the
+BUFx4 that drives each partition core input, which stands half a channel (5 um) out from
+its pin. A channel offers 156 M7 tracks to the jogs between the band and the pins above
+and below it, and M7 over the partitions is open to the top outside its supply straps.
 
 SRAM placement
 ~~~~~~~~~~~~~~
@@ -242,9 +320,9 @@ SRAM placement
 Every SRAM column starts at the partition's north edge. Stacked SRAMs stand 0.48 um (ten
 M4 tracks) apart, because a wire into the lowest pin of one breaks the spacing to the one
 below when they abut, and each SRAM lies on the M4 track pitch, where the router can reach
-its pins. A pipeline column (169.44 um) leaves a 10.37 um strip of full-width logic rows at
-the south, and the dispatcher's column (126.96 um) leaves 52.85 um. The kit's SRAMs have
-all their pins on one edge on M4, which faces the partition's logic.
+its pins. A pipeline column leaves a 10.37 um strip of full-width logic rows at the south,
+and the dispatcher's column (126.96 um) leaves 52.85 um. The kit's SRAMs have all their
+pins on one edge on M4, which faces the partition's logic.
 
 =============== ============= ============================= ===============
 Partition       Column        Order from the north          Orientation
@@ -253,7 +331,8 @@ lpm_dispatcher  west edge     selector A, selector B, hit   MY, pins east
                               counts
 lpm_pipeline    west edge     stages 0, 1, 2, 3             MY, pins east
 lpm_pipeline    east edge     stages 7, 6, 5, 4             R0, pins west
-top region      east part     register file                 R0, pins west
+top region      east edge     register file, centred in     R0, pins west
+                              height
 =============== ============= ============================= ===============
 
 The walk runs down the west column, across the south strip and up the east column, so
@@ -263,11 +342,14 @@ M4 only, and M5 and M6 pass over them.
 Pins
 ~~~~
 
-The top's ports lie on the die edge opposite the logic they serve: keys on the west
-edge and results on the east edge (M4 and M6), ``ring_in`` above the dispatcher and
-``ring_out`` above the top region on the north edge, ``ring_clk`` and ``ring_rst_n`` at
-the middle of the north edge, and ``clk``, ``rst_n`` and the test ports on the south edge
-(M5 and M7). Each scan port sits below the level that holds its chain.
+The top's ports lie on the die edge beside the logic they serve. Keys enter on the west
+edge, two thirds on M6 above the band and one third on M4 below it, and results leave on
+the east edge on M6. ``ring_in`` lies on the north edge above the dispatcher and
+``ring_out`` above the top region. ``clk`` and ``ring_clk`` sit at the middle of the south
+and north edges, with ``scan_en`` and ``test_mode`` beside ``clk``. ``rst_n`` and
+``ring_rst_n`` enter over the top region, where their synchronizers and the test bypass
+sit. Every north and south port is on M5, and each scan port sits below the level that
+holds its chain.
 
 ============================ ======= ================================================ ======
 Partition pins               Edge    Placement                                        Layers
@@ -281,58 +363,37 @@ pipeline key, credit, node   west    over the SRAM column, above the band       
 requests (109)
 pipeline read return (61)    west    over the SRAM column, below the band             M6
 pipeline results (36)        east    over the SRAM column, above the band             M6
-ring, ring resets, pipe_id   north   over the logic                                   M5
-clk, core resets, test       south   clk at the middle of the edge                    M5
+ring, ring-domain resets,    north   over the logic                                   M5
+``pipe_id``
+clk, core-domain resets,     south   clk at the middle of the edge                    M5
+scan
 ============================ ======= ================================================ ======
 
 M4 pins on an edge lie only where no SRAM covers it. The pipeline's read return is on M6,
-because in the 10.37 um strip below its west column the grid's via stacks at the edge
-leave fewer free M4 tracks than its 61 pins. The dispatcher's 616 band pins rise straight
-into the band in the channel beside pipeline 0. The band holds 1,248 M4 tracks, so these
-pins need a minimum spacing of one track. The other top wires leave the band on M7 jogs in
-the channels. A channel carries up to 103 jogs above or below the band (a pipeline's 85 and
-half of its neighbour's results) against 156 M7 tracks in 10 um, and M7 over the
-partitions is free for the top as well.
+because in the strip below its west column the grid's via stacks at the edge leave fewer
+free M4 tracks than its 61 pins. The dispatcher's 616 band pins rise straight into the
+band in the channel beside pipeline 0. The band holds 1,248 M4 tracks, so these pins need
+a minimum spacing of one track. The other top wires leave the band on M7 jogs.
 
-Partitions route M1 to M6 and keep M6 empty in the band. The top routes M1 to M7, with
+Partitions route M2 to M6 and keep M6 empty in the band. The top routes M2 to M7, with
 its buses on M6 in the band and its jogs on M7, and M8 and M9 carry its supply grid.
-
-Areas
-~~~~~
-
-Each width holds the level's placed cells and its SRAMs at 52% of the partition area. The
-placed cells are the synthesized cells with scan flops in place of plain ones, taps, port
-buffers and timing repair, which add 22 to 31% to the synthesized area. The width is
-the placed area over 0.52 times the height, rounded to a whole micron.
-
-=============== ============ ============ =========== =========== ======== ============
-Region          Synthesized  Placed cells SRAMs (um²) Area (um²)  Width    Utilization
-                cells (um²)  (um²)
-=============== ============ ============ =========== =========== ======== ============
-lpm_dispatcher  2,493        3,075        1,101       8,092       45 um    51.6%
-lpm_pipeline    1,840        2,242        5,618       15,105      84 um    52.0%
-top region      3,110        4,079        234         8,272       46 um    52.1%
-=============== ============ ============ =========== =========== ======== ============
-
-The SRAMs measure 16.72 x 42 um (256x64), 8.93 x 42 um (256x34), 8.36 x 42 um (256x32)
-and 8.36 x 28 um (64x64). The die width is the two margins, five channels and the six
-regions, 12 + 50 + 45 + 4 x 84 + 46 = 489 um, and the die height is the partition height
-and the two margins.
 
 Clocking
 --------
 
-``clk`` (0.943 ns) enters at the middle of the south edge, which lies in the channel
-between pipelines 1 and 2. Its root buffer sits at the south end of that channel, and a
-trunk runs east and west in the south margin to each partition's clock pin at the middle
-of its south edge and to the top region's own tree. The branches run from about 43 um
-(pipelines 1 and 2) to about 193 um (the dispatcher and the top region). The trunk is
-balanced to the registers, not to the pins, so each branch allows for the insertion delay
-that its partition's timing view gives.
+``clk`` (0.943 ns) enters at the middle of the south edge, in the channel between
+pipelines 1 and 2, and ``ring_clk`` (4.0 ns) at the middle of the north edge. Each clock
+has a trunk of its own from a root beside its port. A buffer in each of the next channels
+out feeds a leaf for each pipeline beside it, and the west one also the dispatcher's leaf,
+one channel further. The branches run from about 45 um (pipelines 1 and 2) to about
+210 um (the dispatcher and the top region). The top region has a tree of its own. Delay
+cells on the top region's root or on a partition's leaf bring every group of registers,
+on either clock, to the latest group, so the trees meet at every level as the partitions'
+own trees meet inside them.
 
-``ring_clk`` (4.0 ns) enters at the middle of the north edge and is built the same way in
-the north margin to each partition's ring clock pin. Between levels it clocks only the
-ring hops and the ring-domain resets, so its balance matters for hold alone.
+The mean ``clk`` arrival at the top's registers is 360.4 ps at the slow corner, and every
+partition's registers lie within 6.6 ps of it (flat timing, run 19). The limit on that
+spread is 5% of the period, 47 ps.
 
 The two clocks are asynchronous. They meet only at these crossings:
 
@@ -364,7 +425,9 @@ shift 10 ns      10 ns      1          1
 
 In shift both clocks come from the tester in phase, so a chain may run through registers
 of both clocks. Each chain crosses between the clocks at most once, with a partition's
-ring-domain registers kept together at one end of one chain.
+ring-domain registers kept together at one end of one chain. The ring clock is delayed at
+its root in each partition until its mean arrival meets the core tree's, because scan
+paths from ring to core registers otherwise missed hold.
 
 Resets
 ------
@@ -387,8 +450,9 @@ own logic does the same with those it uses. These registers are ordinary scan re
 and every level leaves reset in the same cycle of each domain. The handshake registers at
 both ends of a crossing are reset by either reset, so a reset of one domain cancels an
 access in flight and leaves no half-finished request. The outcome of each reset alone is
-specified in doc/interface.rst. The paths from ``rst_n`` and ``ring_rst_n`` to the
-synchronizers are bounded by ``set_max_delay`` of 0.943 ns, without a hold check.
+specified in *Strengite-LPM interface*, section Reset. The paths from ``rst_n`` and
+``ring_rst_n`` to the synchronizers are bounded by ``set_max_delay`` of 0.943 ns, without
+a hold check.
 
 Timing budgets
 --------------
@@ -398,7 +462,8 @@ Setup and hold are signed off at SS, 0.63 V, 100 C and at FF.
 =================================== =============================================
 Item                                Value
 =================================== =============================================
-setup uncertainty                   28 ps on clk, 120 ps on ring_clk
+setup uncertainty                   3% of the period, 28 ps on clk and 120 ps on
+                                    ring_clk
 hold uncertainty                    8 ps
 derate, cells and nets              5%, early and late
 derate, SRAMs                       10%, because their views are typical only
@@ -424,47 +489,88 @@ input pin to register, in the receiving partition     150 ps
 
 A partition's constraints therefore set 765 ps of input and output delay on every ``clk``
 port, counted from the mean clock arrival at its registers, and that budget holds in every
-placed instance. Ring ports keep the same share of their period inside (636 ps on
-``ring_clk``), and in shift a partition port keeps 1 ns inside. The longest top wire is the allocation bus, about
-350 um. Unrepeated on M6 it has about 4.2 kΩ and 62 fF by the platform's figures, a
-distributed delay near 130 ps, so a few repeaters keep it well inside 615 ps.
+placed instance. Ring ports keep the same share of their period inside, 150 ps scaled by
+4.0/0.943 to 636 ps on ``ring_clk``, and in shift a partition port keeps 1 ns inside. In
+flat timing of the top the worst partition segment is 142.0 ps at the dispatcher and
+140.7 ps at a pipeline (run 19).
+
+The longest top wire is an allocation bit of 519 um. Unrepeated on M6 it would have about
+6.2 kΩ and 91 fF by the platform's figures, a distributed delay near 280 ps, so repair's
+repeaters keep it well inside 615 ps. The least bus slack in flat timing is 115.0 ps of
+setup (read return 3) and 45.8 ps of hold (read return 0), as given in *Strengite-LPM bus
+plan* from run 19.
 
 At the top ports, a key has 515 ps to the dispatcher's input register, of which the
 dispatcher takes 150. The egress registers have 445 ps to the result ports, and the ring
 ports 2.28 ns inside the block.
 
+The flow's own timing after routing at 3f2bd3e, on extracted wires, is:
+
+=============== ================== ==================
+Level           Setup at SS (ps)   Hold at FF (ps)
+=============== ================== ==================
+lpm_pipeline    +3.2               +1.9
+lpm_dispatcher  +2.5               +0.3
+lpm_engine      +63.5              +10.2
+=============== ================== ==================
+
+The top ends with no router markers. Sign-off's figures on the 489 um die are those of
+runs 18, 20 and 21.
+
 Power and IR drop
 -----------------
 
 At full rate a 256x64 SRAM takes 2.5 mW, a 256x34 or 256x32 1.5 mW and the 64x64
-2 mW. That is 15 mW of SRAM in a pipeline, 4.5 mW in the dispatcher and 2 mW in the top,
-66.5 mW in all. Logic power comes from the testbench's sustained workload.
+2 mW. That is 20 mW of SRAM in a pipeline, 4.5 mW in the dispatcher and 2 mW in the top,
+86.5 mW in all. Sign-off adds these figures to each SRAM's own Liberty power, and logic
+power comes from the testbench's sustained workload. The pipeline takes 47.5 mW, 43.9 mW
+of it in its SRAMs (run 18), the dispatcher 20.2 mW (run 20) and the engine 225.1 mW
+(run 21).
 
 The static drop is at most 3% of the supply on each rail, shared as 1% inside a partition
 and 2% at the top, because the drops of the two levels add. A partition's grid has M1 and
 M2 rails, M5 straps that also cross the SRAMs' M4 supply pins, and M6 straps outside the
-band, which are its supply pins. The top's M7, M8 and M9 grid lands on those M6 straps.
+band, which are its supply pins. The top's M7, M8 and M9 grid lands on those M6 straps,
+and the chip's grid lands on the top's M9 straps.
+
+================================ ========== ================= ================================
+Level                            Limit      Measured          Source
+================================ ========== ================= ================================
+lpm_pipeline                     1%         0.52%             run 18
+lpm_dispatcher                   1%         0.70%             run 20
+lpm_engine, own grid             2%         1.61% (VSS),      run 21
+                                            1.26% (VDD)
+worst partition with the top     3%         2.31%             ``make targets`` on runs 20, 21
+================================ ========== ================= ================================
+
+The top's worst point lies at pipeline 1's supply pins just below the band.
+
+SRAMs in the band
+~~~~~~~~~~~~~~~~~
 
 The band's rows have no M6 strap, so the SRAMs there are fed through M5 from above and
-below the band. Every column covers the whole band, so 52 um of SRAM draws its current
-there, 4.4 mA for a 256x64 column and 2.7 mA for the dispatcher's column at 0.7 V. With
+below the band. Every column covers the whole band, so 59.94 um of SRAM draws its current
+there, 5.0 mA for a 256x64 column and 3.0 mA for the dispatcher's column at 0.7 V. With
 the current spread evenly and fed from both ends, the drop is an eighth of that current
-times the resistance of the band's M5. At 0.46 Ω per square (the platform's M5 figure,
-so the drops are estimates) the drop as a share of 0.7 V is:
+times the resistance of the band's M5. At 0.46 Ω per square (the platform's M5 figure)
+the drop as a share of 0.7 V is:
 
 =============== ==================================== ============ =========
 Column          M5 of each rail over the column      Resistance   Drop
 =============== ==================================== ============ =========
-256x64          0.93 um (stock, 0.12 um every        25.9 Ω       2.0%
-                2.16 um)
-256x64          1.9 um                               12.7 Ω       1.0%
-256x64          2.95 um (three straps of 0.984 um)   8.2 Ω        0.64%
-dispatcher      1.97 um (two straps of 0.984 um)     12.2 Ω       0.58%
+256x64          1.9 um, the floorplan check's least  14.6 Ω       1.3%
+256x64          3.48 um (VSS) and 4.18 um (VDD),     8.0 Ω,       0.72%,
+                straps of 0.696 um every 2.88 um     6.6 Ω        0.60%
+dispatcher      2.09 um, straps of 0.696 um every    13.3 Ω       0.72%
+                2.4 um
 =============== ==================================== ============ =========
 
-At 1.9 um the SRAMs alone would use the partition's whole 1%. M5 therefore carries three
-0.984 um straps of each rail over every 256x64 column and two over the dispatcher's
-column, at least through the band's rows.
+The straps over each column are joined into one along its length, so they feed the
+band's rows from both ends. The floorplan check's least width of 1.9 um per rail was set
+for the 52 um band of the first plan. On the 59.94 um band the same estimate asks for
+2.5 um to stay within 1%, and the straps as built exceed it. Sign-off finds each
+partition's worst point in the logic and not over a column, so the estimate is
+pessimistic.
 
 The logic's M5 straps are pairs of 0.504 um straps every 5.4 um, with a via stack at
 every rail, and they carry the band's rows as the SRAM straps carry the columns. The
@@ -475,7 +581,7 @@ every 2.7 um, and the last is 1.6 um from the east edge.
 ============== ================================ =============== ==============
 Partition      Logic's M5 pairs                 Static drop     Logic power
 ============== ================================ =============== ==============
-lpm_pipeline   every 5.4 um                     0.53%           3.7 mW
+lpm_pipeline   every 5.4 um                     0.52%           3.7 mW
 lpm_dispatcher every 2.7 um over the east half  0.70%           6.8 mW
 ============== ================================ =============== ==============
 
@@ -488,25 +594,27 @@ synchronous active-low reset. SDFH has only a QN output, so the data is inverted
 register of a chain, and the shift test expects the pattern at ``scan_out`` inverted when
 a chain has an odd length.
 
-A chain holds at most 1,100 registers and stays inside one partition or the top. A load
-takes 11 µs at 10 ns.
+A chain holds at most 1,100 registers and stays inside one partition or the top. The
+chains are balanced within each level:
 
-=============== ======== ================ ==================
-Level           Chains   Scan bits        Registers at most
-=============== ======== ================ ==================
-lpm_dispatcher  6        [5:0]            6,600
-u_pipeline_p    5 each   [10:6], [15:11], 5,500 each
-                         [20:16], [25:21]
-top             6        [31:26]          6,600
-=============== ======== ================ ==================
+=============== ======== ================ ================== =========
+Level           Chains   Scan bits        Registers a chain  Registers
+=============== ======== ================ ================== =========
+lpm_dispatcher  6        [5:0]            852                5,112
+u_pipeline_p    5 each   [10:6], [15:11], 742, the last 741  3,709
+                         [20:16], [25:21]                    each
+top             6        [31:26]          776, the last 772  4,652
+=============== ======== ================ ================== =========
 
-The top's chains carry its 3,840 result registers among the rest. At most 28% of the
-cells at every level are SLVT.
+``make scan-shift`` on the layouts of runs 18, 20 and 21 shifted 256 bits through every
+chain. The longest chain of 852 registers loads in 8.5 µs at 10 ns. No level uses SLVT
+cells (``make targets`` at 3f2bd3e), against a limit of 28% at every level.
 
 Changes made at design review
 -----------------------------
 
-The review of the first plan led to these changes, which doc/interface.rst carries:
+The review of the first plan led to these changes, which *Strengite-LPM interface*
+carries:
 
 * Launch queues hold 16 keys instead of 4, because four places stall the burst case and
   lose about one cycle in 400 at random half load.
@@ -525,3 +633,5 @@ The review of the first plan led to these changes, which doc/interface.rst carri
 * Ring handshakes are four-phase and end within 8 ring cycles. Every handshake signal
   returns to its reset level after each access, so a reset of either side leaves both
   ends idle.
+* At least 1.9 um of M5 per rail runs over each SRAM column in the band's rows, because
+  the stock M5 pattern dropped about 2% there against the partition's 1%.
