@@ -1,11 +1,13 @@
 Integration notes
 =================
 
-Strengite-LPM is delivered as one hard block, ``lpm_engine``, for each packet pipe of the
-router ASIC. The block contains its own hardened partitions (``lpm_dispatcher`` and four
-instances of ``lpm_pipeline``), so the chip sees a single macro with the ports of
-doc/interface.rst. This page covers what the chip must provide around it. The structure,
-floorplan and budgets are in doc/plan.rst.
+Strengite-LPM is delivered as one hard block, ``lpm_engine``, and the router ASIC places
+eight of them, one for each packet pipe. The block contains its own hardened partitions
+(``lpm_dispatcher`` and four instances of ``lpm_pipeline``) and signs off flat, so the
+chip sees a single macro with the ports of *Strengite-LPM interface*, section Top-level
+ports. The structure, floorplan and budgets behind the figures below are in
+*Strengite-LPM plan*. Figures name their source: a run of the run table, made on the
+earlier 489 um die, or the flow at commit 3f2bd3e, which built the present 483 um die.
 
 Hand-off views
 --------------
@@ -30,40 +32,225 @@ The chip's flat timing must read the partitions as netlists with their own paras
 (``read_spef -path`` for each pipeline instance), because the block's own views are
 written from one corner each and leave out the crossing paths inside the block.
 
-Placement and pins
-------------------
+Outline and pins
+----------------
 
-Keys enter on the west edge and results leave on the east edge. The ring enters and
-leaves on the north edge. ``clk`` is at the middle of the south edge and ``ring_clk`` at
-the middle of the north edge, with the scan controls beside ``clk``. ``rst_n`` enters on
-the south edge and ``ring_rst_n`` on the north edge, both over the reorder logic, where
-their synchronizers sit. Pin layers and coordinates are
-in the block's LEF. Keep the chip's own wires out of the block's M1 to M7, which the block
-uses for signals.
+The block is a rectangle of 483 x 191.82 um (92,649 um²), with its origin at the lower
+left corner (floorplan at 3f2bd3e). It routes its signals on M2 to M7 and its supply grid
+on M8 and M9, so the chip keeps its own wires off M1 to M9 over the block. Chip cells keep
+at least 0.5 um from the outline, the halo that the block keeps around its own partitions.
+
+The block was signed off in R0. MX, MY and R180 keep every pin on a layer of its
+preferred direction and are allowed, and a rotation by 90 degrees is not. The block's
+pins lie on its own tracks, which meet the chip's only where the origin is a multiple of
+0.048 um across (the M5 pitch) and of 0.192 um up (the common multiple of the M4 and M6
+pitches), as the block places its own partitions. The outline is not a whole number of
+those steps (483 um is 10,062.5 M5 pitches), so a mirrored block needs an origin at which
+its mirrored pins again lie on the chip's tracks. A pin off the chip's tracks leaves the
+router no access point. The M9 landing points below mirror with the block.
+
+Keys enter on the west edge and results leave on the east edge. The ring enters above
+the dispatcher and leaves above the reorder logic on the north edge. ``clk`` and
+``ring_clk`` are at the middle of the south and north edges, with ``scan_en`` and
+``test_mode`` beside ``clk``. ``rst_n`` and ``ring_rst_n`` enter over the reorder logic,
+where their synchronizers sit. Every pin reaches 0.4 um in from the edge. The routed DEF
+gives each pin's place, and at 3f2bd3e they span:
+
+=================================== ===== ===== ===== ============================================
+Ports                               Pins  Edge  Layer Span along the edge (um)
+=================================== ===== ===== ===== ============================================
+``key_*``, first 76 in name order   76    west  M6    y 127.1 to 190.5, above the band
+``key_*``, last 39 in name order    39    west  M4    y 1.2 to 64.7, below the band
+``res_*``                           107   east  M6    y 36.2 to 155.6
+``ring_in_*``                       18    north M5    x 6.3 to 50.7, over the dispatcher
+``ring_out_*``                      18    north M5    x 437.2 to 481.8, over the reorder logic
+``ring_clk``                        1     north M5    x 241.9
+``ring_rst_n``                      1     north M5    x 440.1
+``clk``                             1     south M5    x 241.9
+``scan_en``, ``test_mode``          2     south M5    x 243.8 and 249.3
+``rst_n``                           1     south M5    x 440.0
+``scan_in``, ``scan_out`` [5:0]     12    south M5    x 7.2 to 49.8, under the dispatcher
+``scan_in``, ``scan_out`` [6+5p to  10    south M5    under pipeline p: x 62.2 to 143.8, 156.2 to
+10+5p]                              each              237.8, 250.2 to 331.8, 344.2 to 425.8
+``scan_in``, ``scan_out`` [31:26]   12    south M5    x 437.2 to 481.8, under the reorder logic
+``VDD``, ``VSS``                    \-    top   M9    straps over the whole block
+=================================== ===== ===== ===== ============================================
+
+The key ports are ``key_valid``, ``key_ready``, ``key_dest_L`` and ``key_handle_L``. The
+band is the middle third of the partitions' height (die y 65.89 to 125.83 um), which the
+block keeps on M6 for its own buses.
 
 Power
 -----
 
-The block's grid ends in M8 and M9 straps, which carry ``VDD`` and ``VSS``. The chip's
-grid must land on them from above. The specification allows a static drop of 3% of the
-supply on each rail, which the block shares out as 1% inside a partition and 2% at the
-top level. The chip's own drop comes on top of that and must be budgeted separately.
+The block's supply pins are its M9 straps, 1.6 um wide and the full height of the block.
+Each rail has a strap every 10.8 um, ``VSS`` centred at x = 4.0 + 10.8k um (4.0 to
+479.2 um) and ``VDD`` at x = 7.2 + 10.8k um (7.2 to 471.6 um). Below them the M8 straps,
+also 1.6 um wide, run every 5.4 um, ``VSS`` centred at y = 4.0 + 5.4j um and ``VDD`` at
+y = 6.7 + 5.4j um. The chip's grid lands on the M9 straps from above.
 
-Clocks and resets
------------------
+Sign-off judges the block's drop with ideal supplies at landing points 43.2 um apart in
+both directions, on every fourth M9 strap of a rail where it crosses every eighth M8
+strap of the same rail. The ``VDD`` points start at (7.2, 7.2) um and the ``VSS`` points
+at (4.0, 25.6) um, so the two rails' rows lie 18.4 um apart. The chip must feed every
+one of these points, or a denser set, for the block's figures to hold.
 
-``clk`` (1.06 GHz) and ``ring_clk`` (250 MHz) are asynchronous to each other. The block
-balances its own clock tree from the ``clk`` pin, so the chip only needs to deliver
-``clk`` with the insertion delay that the block's timing view states. ``rst_n`` and
-``ring_rst_n`` may be asserted asynchronously. Each is synchronized inside the block, so
-the chip needs no reset synchronizer of its own. The reset rules, and what each reset
-alone does, are in doc/interface.rst.
+The static drop is at most 3% of the supply on each rail, and the block shares all of it
+out as 1% inside a partition and 2% in the top's own grid, because the two add:
+
+================================= ========= ============================ =========================
+Share                             Budget    Measured                     Source
+================================= ========= ============================ =========================
+partition                         1%        0.70% (dispatcher),          runs 20 and 18
+                                            0.52% (pipeline)
+top grid, from the landing points 2%        1.61% (VSS), 1.26% (VDD)     run 21
+block                             3%        2.31%                        ``make targets`` on runs
+                                                                         20 and 21
+chip, down to the landing points  none      \-                           \-
+================================= ========= ============================ =========================
+
+The block therefore leaves the chip no share of the 3%. The chip's own drop down to the
+M9 landing points comes on top of it and must be budgeted by the chip. The 0.69% that the
+block did not use was measured on the 489 um die and is not promised. One engine takes
+225.1 mW (run 21), about 320 mA at 0.7 V, and eight take about 1.8 W.
+
+Clocks
+------
+
+``clk`` (0.943 ns, 1.06 GHz) and ``ring_clk`` (4.0 ns, 250 MHz) are asynchronous to each
+other in function. The block builds a tree for each from its pin and balances every
+partition against the top's own registers. The chip must treat each clock pin as a sink
+whose registers see the clock later by the block's insertion delay, which sign-off
+measures as the mean arrival at the top's registers (run 21):
+
+============ ============ ============ ============
+Clock        SS           TT           FF
+============ ============ ============ ============
+``clk``      360.4 ps     266.2 ps     213.7 ps
+``ring_clk`` 366.8 ps     265.9 ps     208.8 ps
+============ ============ ============ ============
+
+Every partition's ``clk`` registers lie within 6.6 ps of the top's at the slow corner
+(flat timing, run 19). Each ring hop between two engines is timed on ``ring_clk`` alone,
+so the chip delivers ``ring_clk`` to all eight engines as one clock from one source.
+
+In shift the tester drives both clocks at 10 ns in phase, and the block times the scan
+paths between ``clk`` and ``ring_clk`` registers as synchronous, with both edges at their
+pins at once and 8 ps of hold uncertainty. The chip must bring the two clocks to the two
+pins in phase. Flat hold in shift is +1.2 ps at the slow corner (run 19), inside pipeline
+2 from a ``clk`` register to a ``ring_clk`` scan input, so any lag of ``ring_clk`` behind
+``clk`` at the block comes straight out of it.
+
+Port timing
+-----------
+
+The block's port constraints count from the mean clock arrival at its registers, with a
+BUFx4_ASAP7_75t_R driving every input and 5 fF on every output. The chip therefore
+drives each input with at least that strength close to the pin, and keeps each output's
+load within 5 fF, or times the difference itself. Each period less its setup uncertainty
+(28 ps on ``clk``, 120 ps on ``ring_clk``) is split between the chip and the block:
+
+================================================= ======== ============ =========== ==========
+Ports                                             Mode     Outside,     Outside,    Inside
+                                                           max          min
+================================================= ======== ============ =========== ==========
+``key_valid``, ``key_dest_L``, ``key_handle_L``,  func     400 ps       0           515 ps
+``res_ready``, ``scan_in``, ``scan_en``
+``key_ready``, ``res_*``, ``scan_out``            func     470 ps       0           445 ps
+``ring_in_*``, ``ring_out_*``                     func     1.6 ns       0           2.28 ns
+every port but the resets                         shift    4.0 ns       0           5.97 ns on
+                                                                                    ``clk``,
+                                                                                    5.88 ns on
+                                                                                    ``ring_clk``
+================================================= ======== ============ =========== ==========
+
+A minimum of 0 means that data from the chip changes no earlier than the block's mean
+clock arrival, and that the block's outputs change no earlier than it. These shares hold
+when the chip's clock at its registers that face the block matches that arrival. A chip
+clock that leads it shortens the chip's own time at the outputs and the block's hold
+margin at the inputs, and one that lags shortens the chip's own time at the inputs and
+its hold margin at the outputs. On run 21 the block's margins at its ports were:
+
+========================== ============================= =============================
+Ports                      Setup at SS                   Hold at FF
+========================== ============================= =============================
+core inputs                127.3 ps (``res_ready``)      20.5 ps (``res_ready``)
+core outputs               145.6 ps (``res_next_hop_1``) 42.4 ps (``res_handle_0``)
+``ring_in_*``              1.80 ns                       42.1 ps
+``ring_out_*``             2.09 ns                       47.0 ps
+========================== ============================= =============================
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are independent. Each may be asserted at any time for at
+least two cycles of its own clock, with the other clock running or stopped. Each is
+synchronized inside the block into both clock domains, so the chip needs no reset
+synchronizer of its own. Assertion acts at once, so the chip must drive each reset free
+of glitches, from a register or a filtered pad. The block bounds the path from each reset
+pin to its synchronizers by one core period without a hold check, so the release needs
+no timing from the chip.
+
+========================= ===========================================================
+Event                     Block
+========================= ===========================================================
+``rst_n`` falls           ``key_ready`` and ``res_valid`` fall within 3 cycles, and
+                          every lookup and node operation in flight is lost
+``rst_n`` rises           ``key_ready`` returns within 8 cycles, and ring accesses to
+                          core-domain registers are refused, with busy and overrun set,
+                          until at most 4 ring edges after the release
+``ring_rst_n`` falls      ``ring_out_valid`` falls within 3 ring cycles, and any word
+                          held in a station is dropped
+``ring_rst_n`` rises      ring input is ignored at the first 8 ring edges and taken at
+                          the 9th
+========================= ===========================================================
+
+A core reset keeps the contents of every SRAM and every ring-domain register. An engine
+in ring reset passes nothing on, so on a chained ring the chip releases the ring reset
+of every engine in the chain together, and the host sends its first frame no earlier than
+the 9th ring edge after that release. The full rules are in *Strengite-LPM interface*,
+section Reset.
+
+Configuration ring
+------------------
+
+The ring carries one 18-bit word per ring cycle (``valid``, ``header`` and
+``data[15:0]``). Inside the block a word passes six stations, the dispatcher (station 0),
+pipelines 0 to 3 (stations 1 to 4) and the top (station 5), and each delays it by one ring
+cycle. The chip chains the engines by wiring each engine's ``ring_out_*`` to the next
+engine's ``ring_in_*``, bit for bit. The host drives ``ring_in_*`` of the first engine and
+takes ``ring_out_*`` of the last, so a word returns 48 ring cycles after it left, plus any
+register that the chip adds. Every station acts on words as they arrive, so a register
+between engines only lengthens the ring.
+
+A station's number is fixed (its ``STATION`` register is read only), and the specification
+gives the block no engine number. On a chain of eight engines a frame addressed to
+station s therefore reaches station s of every engine. A write is taken by all eight, and
+a read is answered by each engine in turn, each replacing the data word, so the host
+receives the value of the last engine in the chain. A shared chain thus serves writes
+that every engine should take, such as a common routing table, but it cannot address one
+engine. Reading one engine's registers (its ``STATUS``, hit counts or error counters) or
+giving one engine a migration of its own needs a ring for each engine from the host, or a
+switch of the chip that passes each frame to one engine only. ``STATUS`` on a shared chain
+shows only the last engine's busy bit, so after a write to a core-domain register the host
+lets 8 ring cycles pass once the data word has come back from the chain, the bound on a
+handshake with both clocks running, before the next core-domain access to those stations.
+
+The block keeps 2.28 ns inside each ring port, and those shares do not add up for a
+direct hop, since two of them exceed the 3.88 ns of a ring period less its uncertainty.
+On run 21 the block's own paths took 0.19 ns behind ``ring_out`` and 0.48 ns ahead of
+the first register behind ``ring_in`` at the slow corner, which leaves about 3.2 ns for
+the wire between two engines and their ``ring_clk`` skew. A direct hop must therefore be
+timed by the chip with the block's port paths, or registered on ``ring_clk`` between the
+engines, which gives each side its 1.6 ns. The hold margin of a direct hop is about the
+sum of the two ports' margins above, some 80 ps at the fast corner, less the ``ring_clk``
+skew between the two engines.
 
 Programming
 -----------
 
-The host reaches every table through the configuration ring, which may be chained with
-other blocks on the chip. After both resets the host must:
+The host reaches every table through the configuration ring. After both resets the host
+must:
 
 1. write each subtrie's trie nodes to the pipelines that will hold it (node commands),
    child nodes before the entries that point at them,
@@ -80,8 +267,61 @@ the command is no longer pending or active.
 Test
 ----
 
-The block has 32 scan chains, each on one ``scan_in`` and one ``scan_out`` bit, and at
-most 1,100 registers long. Chains invert at every scan register, because the kit's scan
-register has an inverting output. ``test_mode`` must be 1 during scan test, which routes
-``rst_n`` and ``ring_rst_n`` straight to the registers, and 0 in function. Clock gates
-open while ``scan_en`` is 1.
+The block has 32 scan chains, each on one ``scan_in`` and one ``scan_out`` bit, and none
+longer than 1,100 registers. Every register is on a chain except the two of each reset
+synchronizer. Chains invert at every scan register, because the kit's scan register has
+only an inverting output, so a chain of odd length delivers its pattern inverted at
+``scan_out``.
+
+================================== ================ ==================================
+Scan bits                          Level            Registers a chain
+================================== ================ ==================================
+[5:0]                              dispatcher       852
+[10:6], [15:11], [20:16], [25:21]  pipelines 0 to 3 742, and 741 on bits 10, 15, 20
+                                                    and 25, which invert
+[31:26]                            top              776, and 772 on bit 31
+================================== ================ ==================================
+
+``make scan-shift`` on the layouts of runs 18, 20 and 21 shifted 256 bits through every
+chain. The longest chain loads in 852 shift cycles, 8.52 µs at 10 ns. Eight engines have
+256 chains, which the chip's test access must reach.
+
+========================== ============================= =================================
+Signal                     Function                      Scan shift
+========================== ============================= =================================
+``test_mode``              0                             1
+``scan_en``                0                             1
+``rst_n``, ``ring_rst_n``  as under Resets               1
+``clk``, ``ring_clk``      0.943 and 4.0 ns,             10 ns each, in phase at the pins
+                           asynchronous
+========================== ============================= =================================
+
+``test_mode`` stays at 1 throughout scan test, where it bypasses the reset synchronizers
+so that ``rst_n`` and ``ring_rst_n`` reach every register straight from the pins.
+``scan_en`` also drives the test enable of every clock gate, so every register shifts.
+
+Estimates
+---------
+
+The SRAMs are the kit's abstract memories. Their Liberty views are typical only (0.7 V,
+25 C), they have no layout, and their power is only what Liberty and the specification's
+figure for each SRAM state. The figures that rest on them are estimates:
+
+=============================== ==========================================================
+Figure                          What rests on the SRAM models
+=============================== ==========================================================
+setup and hold of paths through the typical view, used at SS and FF with a 10% derate
+an SRAM                         (clock to output 218 ps, 240 ps derated)
+power, 225.1 mW an engine       each SRAM's Liberty power plus 2.5 mW (256x64), 1.5 mW
+(run 21)                        (256x34, 256x32) or 2 mW (64x64), so that the SRAMs take
+                                43.9 of a pipeline's 47.5 mW (run 18)
+static drop, under Power        the same power, drawn at the SRAMs' pins
+DRC and LVS                     the SRAMs taken as black boxes with their LEF pins
+SRAM behaviour in simulation    the block's own behavioural models, in which a write
+                                replaces the word, because the kit's models OR each write
+                                into the old word
+=============================== ==========================================================
+
+The block's GDS holds each SRAM as an empty cell, which the chip's GDS merge must fill with
+the real memory's layout. A real memory with other timing, power or pins calls for the
+block to be built and signed off again.
