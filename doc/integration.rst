@@ -92,8 +92,10 @@ y = 6.7 + 5.4j um. The chip's grid lands on the M9 straps from above.
 Sign-off judges the block's drop with ideal supplies at landing points 43.2 um apart in
 both directions, on every fourth M9 strap of a rail where it crosses every eighth M8
 strap of the same rail. The ``VDD`` points start at (7.2, 7.2) um and the ``VSS`` points
-at (4.0, 25.6) um, so the two rails' rows lie 18.4 um apart. The chip must feed every
-one of these points, or a denser set, for the block's figures to hold.
+at (4.0, 25.6) um, so the two rails' rows lie 18.4 um apart. The die ends before the
+twelfth ``VDD`` column of that pitch, at 482.4 um, so the last ``VDD`` column lands on
+the rail's last strap at x = 471.6 um. The chip must feed every one of these points, or
+a denser set, for the block's figures to hold.
 
 The static drop is at most 3% of the supply on each rail, and the block shares all of it
 out as 1% inside a partition and 2% in the top's own grid, because the two add:

@@ -76,19 +76,20 @@ lib = { slow = "build/lpm_dispatcher/lpm_dispatcher_slow.lib", typical = "build/
 
 # The chip's grid lands on the top's M9 straps 43.2 um apart along each rail,
 # where a strap crosses an M8 strap of the same rail, with the two rails' rows
-# 18.4 um apart.
+# 18.4 um apart. The 483 um die ends before the twelfth VDD column of that
+# pitch, so the last VDD column lands on the rail's last strap at 471.6 um.
 [power]
 sources.VDD = [
   ["M9", 7.2, 7.2], ["M9", 50.4, 7.2], ["M9", 93.6, 7.2], ["M9", 136.8, 7.2], ["M9", 180.0, 7.2], ["M9", 223.2, 7.2],
-  ["M9", 266.4, 7.2], ["M9", 309.6, 7.2], ["M9", 352.8, 7.2], ["M9", 396.0, 7.2], ["M9", 439.2, 7.2], ["M9", 482.4, 7.2],
+  ["M9", 266.4, 7.2], ["M9", 309.6, 7.2], ["M9", 352.8, 7.2], ["M9", 396.0, 7.2], ["M9", 439.2, 7.2], ["M9", 471.6, 7.2],
   ["M9", 7.2, 50.4], ["M9", 50.4, 50.4], ["M9", 93.6, 50.4], ["M9", 136.8, 50.4], ["M9", 180.0, 50.4], ["M9", 223.2, 50.4],
-  ["M9", 266.4, 50.4], ["M9", 309.6, 50.4], ["M9", 352.8, 50.4], ["M9", 396.0, 50.4], ["M9", 439.2, 50.4], ["M9", 482.4, 50.4],
+  ["M9", 266.4, 50.4], ["M9", 309.6, 50.4], ["M9", 352.8, 50.4], ["M9", 396.0, 50.4], ["M9", 439.2, 50.4], ["M9", 471.6, 50.4],
   ["M9", 7.2, 93.6], ["M9", 50.4, 93.6], ["M9", 93.6, 93.6], ["M9", 136.8, 93.6], ["M9", 180.0, 93.6], ["M9", 223.2, 93.6],
-  ["M9", 266.4, 93.6], ["M9", 309.6, 93.6], ["M9", 352.8, 93.6], ["M9", 396.0, 93.6], ["M9", 439.2, 93.6], ["M9", 482.4, 93.6],
+  ["M9", 266.4, 93.6], ["M9", 309.6, 93.6], ["M9", 352.8, 93.6], ["M9", 396.0, 93.6], ["M9", 439.2, 93.6], ["M9", 471.6, 93.6],
   ["M9", 7.2, 136.8], ["M9", 50.4, 136.8], ["M9", 93.6, 136.8], ["M9", 136.8, 136.8], ["M9", 180.0, 136.8], ["M9", 223.2, 136.8],
-  ["M9", 266.4, 136.8], ["M9", 309.6, 136.8], ["M9", 352.8, 136.8], ["M9", 396.0, 136.8], ["M9", 439.2, 136.8], ["M9", 482.4, 136.8],
+  ["M9", 266.4, 136.8], ["M9", 309.6, 136.8], ["M9", 352.8, 136.8], ["M9", 396.0, 136.8], ["M9", 439.2, 136.8], ["M9", 471.6, 136.8],
   ["M9", 7.2, 180.0], ["M9", 50.4, 180.0], ["M9", 93.6, 180.0], ["M9", 136.8, 180.0], ["M9", 180.0, 180.0], ["M9", 223.2, 180.0],
-  ["M9", 266.4, 180.0], ["M9", 309.6, 180.0], ["M9", 352.8, 180.0], ["M9", 396.0, 180.0], ["M9", 439.2, 180.0], ["M9", 482.4, 180.0],
+  ["M9", 266.4, 180.0], ["M9", 309.6, 180.0], ["M9", 352.8, 180.0], ["M9", 396.0, 180.0], ["M9", 439.2, 180.0], ["M9", 471.6, 180.0],
 ]
 sources.VSS = [
   ["M9", 4.0, 25.6], ["M9", 47.2, 25.6], ["M9", 90.4, 25.6], ["M9", 133.6, 25.6], ["M9", 176.8, 25.6], ["M9", 220.0, 25.6],
