@@ -1,0 +1,94 @@
+source flow/handoff/views.tcl
+set corner $::env(CORNER)
+set mode $::env(MODE)
+
+# The kit's Liberty puts timing groups on some output pins, which the timer
+# passes by with a warning of its own. It is held back for the kit alone.
+suppress_message STA 1212
+foreach lib $cell_libs($corner) {
+  read_liberty $lib
+}
+unsuppress_message STA 1212
+foreach lib [macro_libs $corner] {
+  read_liberty $lib
+}
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $macro_lefs] {
+  read_lef $lef
+}
+
+# the constraints stand alone, with no helper and no path of this machine
+set constraints $views/$level/${level}_$mode.sdc
+set file [open $constraints]
+set text [read $file]
+close $file
+if {[regexp -line {^\s*(source|include)\s.*|.*(/opt/|/work/|/var/|/tmp/|/home/|/root/|build/|mean_arrival).*} $text line]} {
+  error "$constraints does not stand alone: $line"
+}
+
+read_verilog $views/$level/$level.v
+link_design $level
+read_spef $views/$level/${level}_$corner.spef
+read_sdc $constraints
+check_setup -verbose -multiple_clock -no_clock -no_input_delay -loops -generated_clocks
+
+# A driver without parasitics counts where its net has a load; unused outputs
+# such as adder carries have no wire to extract.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set loaded 0
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+    incr loaded
+  }
+}
+
+# In shift the timer passes no rising edge through a clock gate whose SE is
+# held at 1, so the registers behind the gates go untimed there. Their count
+# is reported, and only function must have none.
+with_output_to_variable report { check_setup -unconstrained_endpoints }
+set unconstrained 0
+regexp {There are (\d+) unconstrained endpoints} $report -> unconstrained
+
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "readback %s %s %s: %d loaded drivers without parasitics, %d unconstrained endpoints, setup %.1f ps, hold %.1f ps" \
+  $level $mode $corner $loaded $unconstrained $setup $hold]
+
+# Function must time as sign-off timed it, within the spread that the choice
+# of reference pin gives.
+set faults {}
+if {$loaded} {
+  lappend faults "$loaded loaded drivers have no parasitics"
+}
+if {$mode eq "func"} {
+  if {$unconstrained} {
+    lappend faults "$unconstrained endpoints are unconstrained"
+  }
+  set found 0
+  set file [open $views/signoff_slack.txt]
+  foreach line [split [read -nonewline $file] \n] {
+    lassign $line signoff_level signoff_mode signoff_corner signoff_setup signoff_hold
+    if {$signoff_level eq $level && $signoff_mode eq $mode && $signoff_corner eq $corner} {
+      set found 1
+      puts [format "readback %s %s %s: sign-off timed setup %.1f ps, hold %.1f ps" $level $mode $corner \
+        $signoff_setup $signoff_hold]
+      if {abs($setup - $signoff_setup) > 5 || abs($hold - $signoff_hold) > 5} {
+        lappend faults "slack differs from sign-off's by more than 5 ps"
+      }
+    }
+  }
+  close $file
+  if {!$found} {
+    lappend faults "sign-off's slack is not known"
+  }
+}
+if {[llength $faults]} {
+  error "the views of $level in $mode at $corner: [join $faults {; }]"
+}

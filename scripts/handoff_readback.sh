@@ -1,0 +1,28 @@
+#!/bin/bash
+set -uo pipefail
+
+failed=0
+for log in "$@"; do
+  if [ ! -s "$log" ]; then
+    echo "FAIL readback: $log is missing or empty"
+    failed=1
+    continue
+  fi
+  faults=$(grep -ciE '\b(warning|error)\b' "$log")
+  summary=$(grep -E '^readback ' "$log")
+  if [ "$faults" -ne 0 ]; then
+    echo "FAIL readback: $faults warnings or errors in $log, the first:"
+    grep -iE '\b(warning|error)\b' "$log" | head -3 | sed 's/^/  /'
+    failed=1
+  elif [ -z "$summary" ]; then
+    echo "FAIL readback: $log ends without its summary"
+    failed=1
+  else
+    echo "$summary"
+  fi
+done
+
+if [ $failed -ne 0 ]; then
+  exit 1
+fi
+echo "PASS readback: $# sessions read every view without a warning or an error"
