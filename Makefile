@@ -4,6 +4,7 @@ SHELL := bash
 .SECONDEXPANSION:
 
 include tools/tools.mk
+include tools/handoff.mk
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
 endif
@@ -154,6 +155,11 @@ bus-slack:
 	    > build/lpm_engine/bus_slack_$$corner.log 2>&1 & \
 	done; wait
 	cat build/lpm_engine/bus_slack_slow.txt build/lpm_engine/bus_slack_fast.txt
+
+# hand-off views for chip integration, read back and listed in a manifest
+.PHONY: handoff
+handoff:
+	$(MAKE) --no-print-directory -j $(THREADS) $(HANDOFF_DIR)/MANIFEST
 
 # sign-off, one level at a time
 SIGNOFF = signoff run signoff/$(1).toml -j 8 --out build/signoff/$(1)
