@@ -9,28 +9,155 @@ ports. The structure, floorplan and budgets behind the figures below are in
 *Strengite-LPM plan*. Figures name their source: a run of the run table, made on the
 earlier 489 um die, or the flow at commit 3f2bd3e, which built the present 483 um die.
 
-Hand-off views
---------------
+Hand-off
+--------
 
-``make signoff`` rebuilds every level from a clean checkout and leaves these files in
-``build/``. None of them is committed.
+``make handoff`` writes the views that the chip takes into ``build/handoff/LEVEL/``, for
+``lpm_engine``, ``lpm_dispatcher`` and ``lpm_pipeline``, from each level's final database
+and from sign-off's extraction of the same layout. Every run writes every file again and
+reads it back, in under four minutes with ``THREADS=4``. Nothing under ``build/`` is
+committed.
 
-================================== =================================================================
-File                               Contents
-================================== =================================================================
-build/lpm_engine/final.gds         layout of the block, partitions included
-build/lpm_engine/final.def         routed top level
-build/LEVEL/final.v                netlist of each level, with scan
-build/signoff/LEVEL/parasitics/    parasitics of each level at each corner, as extracted by sign-off
-build/LEVEL/LEVEL.lef              abstract of each partition
-build/LEVEL/LEVEL_CORNER.lib       timing view of each partition, one corner a file
-constraints/lpm_engine_func.sdc    function mode constraints
-constraints/lpm_engine_shift.sdc   scan shift constraints
-================================== =================================================================
+================================ ============================================================
+File                             Use
+================================ ============================================================
+LEVEL/LEVEL.gds                  Layout. The block's holds the partitions' own layouts, and
+                                 each SRAM is an empty cell (see Estimates).
+LEVEL/LEVEL.lef                  Abstract with signal pins and routing obstructions. The
+                                 block's supply pins are all its M8 and M9 straps, and M8 and
+                                 M9 are obstructed between them. A partition's are its M6
+                                 straps with their stubs at the edge on M1 and M2.
+LEVEL/LEVEL_CORNER.lib           Timing model at the slow, typical or fast corner, each
+                                 written in a session of its own from the function
+                                 constraints without ``set_driving_cell``.
+                                 ``lpm_engine_CORNER.lib`` is the chip's timing view of the
+                                 block. A partition's is the view that the block was built
+                                 and signed off with.
+LEVEL/LEVEL.v                    Routed netlist with scan, without fill, tap and decap cells.
+LEVEL/LEVEL_CORNER.spef          Sign-off's extraction at that corner, from the run that
+                                 timed the layout. The kit has one set of RC rules, so the
+                                 three are alike.
+LEVEL/LEVEL_func.sdc,            Constraints of function and of scan shift that stand alone.
+LEVEL/LEVEL_shift.sdc
+LEVEL/LEVEL.def                  Routed layout, against which the abstract is read back.
+MANIFEST                         Each file of the level folders with its SHA-256 and origin,
+                                 the commit and state of the work tree, the run, the newest
+                                 commit when each layout was written, and the read-back's
+                                 verdict.
+readback.txt                     One line for each read-back session, and the verdict.
+inputs.txt, signoff_runs.txt     Origin of each copied file, and the sign-off run taken for
+                                 each level.
+signoff_slack.txt                Sign-off's setup and hold slack for each level, mode and
+                                 corner, which the read-back is held to.
+run.txt, logs/, work/            Start of the run, the sessions' logs, and intermediate files
+                                 (constraints and abstract as first written, a wrapper for
+                                 each model).
+compare.txt, compare/            The block's model against flat timing, written by
+                                 ``make handoff-compare``.
+fails/                           Bad copies of the pipeline's views and their logs, written by
+                                 ``make handoff-fails``.
+================================ ============================================================
 
-The chip's flat timing must read the partitions as netlists with their own parasitics
-(``read_spef -path`` for each pipeline instance), because the block's own views are
-written from one corner each and leave out the crossing paths inside the block.
+The parasitics come from the sign-off run whose report lists the checksum of the level's
+``final.def`` and whose timing ran, the level's whole run first and then the newest other
+run. ``make handoff`` stops before writing anything if no run has timed the layout, if the
+level's GDS is not the one that the run judged, or, for the block, if a partition's GDS,
+abstract or timing view is not the one that the block was signed off with.
+
+The constraints are written by ``write_sdc`` after the level's own constraints have been
+read on its final database with sign-off's parasitics at all three corners. Every
+variable and the mean clock arrival are thereby resolved, so the port delays count from
+the register clock pin nearest the mean arrival at every corner (``-reference_pin``),
+where sign-off picks one for each corner. ``set_driving_cell`` names no library, so that
+the file reads at any corner. The files name ports, leaf pins and library cells only.
+
+OpenROAD reads every timing view back for each level, mode and corner: the kit's Liberty,
+the partitions' and SRAMs' views, the LEFs, the netlist, the SPEF and the constraints. Any
+warning or error fails the run, as does a driver with a load but no parasitics, an
+unconstrained endpoint in function, or a setup or hold slack more than 5 ps from
+sign-off's. Each level's timing model and abstract are also linked together in a wrapper
+with the netlist's ports. The router reads each abstract with its DEF, and the abstract's
+signal pins must equal the layout's and each supply pin must lie on its own net's straps.
+``make handoff-fails`` shows each of these checks failing on a bad copy. On the layouts of
+runs 18, 20 and 21 every session read clean, and in function each level timed within
+1.6 ps of sign-off's slack at every corner.
+
+In shift the constraints hold ``scan_en`` at 1, and OpenSTA then passes no rising edge
+through the clock gates, so it leaves the registers behind them untimed: 3,798 endpoints
+of the pipeline, 4,909 of the dispatcher and 3,602 of the block are unconstrained.
+Sign-off times those registers by its own means. Without that case analysis the
+pipeline had no unconstrained endpoint, at the cost of timing the function paths in shift
+as well.
+
+A chip that times the block flat reads the three netlists with each level's SPEF, the
+pipeline's once under each of its four instances (``read_spef -path``).
+
+What the block's timing model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model holds arcs at the block's ports and the insertion delay of each clock pin, in
+function only. It was written from the block's final database and sign-off's extraction,
+with the partitions taken from their timing views. It leaves out:
+
+* Paths inside the partitions and the top's own paths between registers. They were signed
+  off with each level, and flat timing covers the paths across the partitions' edges.
+* Scan. ``scan_en`` and ``test_mode`` have no arcs, and shift is timed at the block.
+* The bounds between ``clk`` and ``ring_clk``. Every data port has arcs to its own clock
+  alone, and ``rst_n`` and ``ring_rst_n`` have a setup arc to each clock for the one-period
+  bound to their synchronizers, with no hold arc.
+* Exact SRAM timing. At the slow and fast corners the SRAMs and the register file are
+  their typical views under a 10% derate (see Estimates), and an arc that passes through
+  one carries that estimate.
+
+The model's delay arcs carry no derate, while its setup and hold arcs match flat timing
+as they stand. The chip must therefore derate the block's cell as any cell, by the 5% of
+the function constraints, and apply no derate to its checks. With the model's cell
+derate set to 1 in the comparison below, the latest ``key_ready`` output read 518.7 ps
+against 542.8 ps flat at the slow corner.
+
+``make handoff-compare`` times a few ports in the model and in the netlists and joined
+parasitics of ``make flat-timing``, with the clock's edge at its pin, no uncertainty, a
+10 ps input transition and 5 fF on each output. A setup requirement is how long before
+the edge data must reach the pin (negative if it may come after), a hold requirement how
+long after the edge it must stay, and an output time when the pin changes after the
+edge. Each row is at the corner that binds it:
+
+================= =============== ====== ========== ========= ============
+Port              Check           Corner Model (ps) Flat (ps) Model - flat
+================= =============== ====== ========== ========= ============
+key_valid[0]      setup           slow   -66.8      -64.9     -1.9
+key_valid[0]      hold            fast   118.3      116.4     +1.9
+key_dest_0[0]     setup           slow   -108.8     -108.3    -0.5
+key_dest_0[0]     hold            fast   140.1      141.0     -0.9
+key_handle_0[0]   setup           slow   -119.2     -119.0    -0.2
+key_handle_0[0]   hold            fast   146.6      147.9     -1.3
+res_ready         setup           slow   35.7       35.6      +0.1
+res_ready         hold            fast   153.6      153.4     +0.2
+ring_in_valid     setup           slow   122.7      121.6     +1.1
+ring_in_valid     hold            fast   106.0      105.4     +0.6
+ring_in_data[0]   setup           slow   -88.7      -89.7     +1.0
+ring_in_data[0]   hold            fast   129.1      124.5     +4.6
+key_ready         latest output   slow   544.7      542.8     +1.9
+key_ready         earliest output fast   280.2      281.2     -1.0
+res_valid[0]      latest output   slow   545.0      544.5     +0.5
+res_valid[0]      earliest output fast   260.5      260.7     -0.2
+res_next_hop_0[0] latest output   slow   536.6      536.3     +0.3
+res_next_hop_0[0] earliest output fast   257.0      257.0     +0.0
+res_handle_0[0]   latest output   slow   484.5      484.3     +0.2
+res_handle_0[0]   earliest output fast   237.3      237.5     -0.2
+ring_out_valid    latest output   slow   482.5      482.5     +0.0
+ring_out_valid    earliest output fast   236.2      236.5     -0.3
+ring_out_data[0]  latest output   slow   514.5      514.5     +0.0
+ring_out_data[0]  earliest output fast   244.9      245.3     -0.4
+================= =============== ====== ========== ========= ============
+
+The model is within 2 ps of flat timing at every port but one, and is optimistic by at
+most 1.9 ps (setup at ``key_valid``) and 1.3 ps (hold at ``key_handle_0``). The hold
+requirement of ``ring_in_data[0]`` is 4.6 ps larger in the model, on the safe side. The
+figures come from the 489 um layouts of runs 18 (pipeline), 20 (dispatcher) and 21
+(block), whose DEFs were written when c42a5da, 35c8f9b and 853f250 were the newest
+commits. Later commits changed the RTL, flow and outline, ccf38e8 and 3f2bd3e among them,
+so the figures must be taken again on the rebuilt layouts.
 
 Outline and pins
 ----------------
