@@ -738,7 +738,7 @@ Core reset (``rst_sync_n`` with ``rst_ring_sync_n``):
   cut short: ``busy`` clears and ``overrun`` is set. An access that the core did not take
   keeps ``busy`` at 1 until the cut, and a read cut short before ``D + 3`` leaves
   ``RDATA`` unchanged. A write that the core took before the reset is cleared with the
-  core registers.
+  core registers, and the core never takes a cut access once the reset is over.
 * Apart from ``busy`` and ``overrun``, the ring outputs and the ring-domain registers are
   not affected.
 
