@@ -48,49 +48,24 @@
     }
   ],
   "bench": {
-    "top": "lpm_engine_tb",
+    "top": "lpm_pipeline_tb",
     "files": [
-      "rtl/lpm_sram_256x34.sv",
-      "rtl/lpm_sram_256x32.sv",
-      "rtl/lpm_ingress.sv",
-      "rtl/lpm_selector.sv",
-      "rtl/lpm_dispatch.sv",
-      "rtl/lpm_launch_queue.sv",
-      "rtl/lpm_launch_arbiter.sv",
-      "rtl/lpm_hit_counter.sv",
-      "rtl/lpm_migration.sv",
-      "rtl/lpm_node_arbiter.sv",
-      "rtl/lpm_dispatcher_registers.sv",
-      "rtl/lpm_dispatcher.sv",
-      "rtl/lpm_reset_sync.sv",
-      "rtl/lpm_regfile_64x64.sv",
-      "rtl/lpm_reorder_slot.sv",
-      "rtl/lpm_reorder.sv",
-      "rtl/lpm_egress.sv",
-      "rtl/lpm_engine.sv",
       "models/fakeram_256x64.sv",
-      "models/fakeram7_256x34.sv",
-      "models/fakeram7_256x32.sv",
-      "models/fakeregfile_64x64.sv",
-      "tb/lpm_model_pkg.sv",
-      "tb/lpm_engine_tb.sv"
+      "tb/lpm_pipeline_model_pkg.sv",
+      "tb/lpm_pipeline_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_pipeline_0",
     "data": [],
-    "seconds": 40,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
-      "+test=burst",
-      "+test=hot",
-      "+test=latency",
-      "+test=migration",
-      "+test=updates",
-      "+test=backpressure",
+      "+test=workload +seed=2",
       "+test=ecc",
+      "+test=saturate",
       "+test=core_reset",
+      "+test=core_reset +seed=2",
       "+test=ring_reset",
-      "+test=hitcount"
+      "+test=ring_reset +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
