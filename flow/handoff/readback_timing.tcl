@@ -17,7 +17,7 @@ foreach lef [concat $::env(SC_LEF) $macro_lefs] {
   read_lef $lef
 }
 
-# the constraints stand alone, with no helper and no path of this machine
+# the constraints stand alone, sourcing nothing and naming no path of this machine
 set constraints $views/$level/${level}_$mode.sdc
 set file [open $constraints]
 set text [read $file]
