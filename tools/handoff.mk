@@ -84,9 +84,9 @@ handoff-compare:
 # Bad copies of the pipeline's views must fail: a DEF that sign-off has not
 # timed, a constraint on a missing port, a pin moved in the abstract, a net
 # missing from the parasitics with the clock 13 ps short, constraints that
-# source the helper, and a supply pin of the top moved off its strap.
+# source sign-off's procedures, and a supply pin of the top moved off its strap.
 HANDOFF_FAILS = $(HANDOFF_DIR)/fails
-HANDOFF_FAIL_CASES = port values helper
+HANDOFF_FAIL_CASES = port values sourced
 HANDOFF_FAIL_TIMING = LEVEL=lpm_pipeline MODE=func CORNER=slow HANDOFF_DIR=$(HANDOFF_FAILS)/$(1) $(OPENROAD) -no_splash \
   -exit flow/handoff/readback_timing.tcl > $(HANDOFF_FAILS)/$(1)/timing.log 2>&1 \
   || echo "Error: the session ended with status $$?" >> $(HANDOFF_FAILS)/$(1)/timing.log
@@ -117,9 +117,9 @@ handoff-fails:
 	  > $(HANDOFF_FAILS)/values/lpm_pipeline/lpm_pipeline_slow.spef
 	awk '$$1 == "create_clock" && $$3 == "clk" { $$5 -= 13 } { print }' $(HANDOFF_DIR)/lpm_pipeline/lpm_pipeline_func.sdc \
 	  > $(HANDOFF_FAILS)/values/lpm_pipeline/lpm_pipeline_func.sdc
-	cd $(HANDOFF_FAILS)/helper/lpm_pipeline && rm lpm_pipeline_func.sdc
+	cd $(HANDOFF_FAILS)/sourced/lpm_pipeline && rm lpm_pipeline_func.sdc
 	sed '1i source /opt/signoff/sdc.tcl' $(HANDOFF_DIR)/lpm_pipeline/lpm_pipeline_func.sdc \
-	  > $(HANDOFF_FAILS)/helper/lpm_pipeline/lpm_pipeline_func.sdc
+	  > $(HANDOFF_FAILS)/sourced/lpm_pipeline/lpm_pipeline_func.sdc
 	for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF_FAILS)/supply/$$level; \
 	  for file in $(HANDOFF_DIR)/$$level/*; do ln -s $(CURDIR)/$$file $(HANDOFF_FAILS)/supply/$$level/; done; \
@@ -128,14 +128,14 @@ handoff-fails:
 	awk '/PIN VDD/ { pin = 1 } /END VDD/ { pin = 0 } pin && /LAYER M9/ { m9 = 1 } \
 	  pin && m9 && /^ *RECT/ && !moved { $$2 += 0.5; $$4 += 0.5; moved = 1 } { print }' \
 	  $(HANDOFF_DIR)/lpm_engine/lpm_engine.lef > $(HANDOFF_FAILS)/supply/lpm_engine/lpm_engine.lef
-	$(call HANDOFF_FAIL_TIMING,port) & $(call HANDOFF_FAIL_TIMING,values) & $(call HANDOFF_FAIL_TIMING,helper) & \
+	$(call HANDOFF_FAIL_TIMING,port) & $(call HANDOFF_FAIL_TIMING,values) & $(call HANDOFF_FAIL_TIMING,sourced) & \
 	$(call HANDOFF_FAIL_LAYOUT,port,lpm_pipeline) & $(call HANDOFF_FAIL_LAYOUT,supply,lpm_engine); wait
 	! scripts/handoff_readback.sh $(foreach case,$(HANDOFF_FAIL_CASES),$(HANDOFF_FAILS)/$(case)/timing.log) \
 	  $(HANDOFF_FAILS)/port/layout.log $(HANDOFF_FAILS)/supply/layout.log | tee $(HANDOFF_FAILS)/check.log
 	grep -q "port 'credit_outx' not found" $(HANDOFF_FAILS)/port/timing.log
 	grep -q 'credit_out differs in shape' $(HANDOFF_FAILS)/port/layout.log
 	grep -q 'loaded drivers have no parasitics; slack differs from sign-off' $(HANDOFF_FAILS)/values/timing.log
-	grep -q 'does not stand alone: source /opt/signoff/sdc.tcl' $(HANDOFF_FAILS)/helper/timing.log
+	grep -q 'does not stand alone: source /opt/signoff/sdc.tcl' $(HANDOFF_FAILS)/sourced/timing.log
 	grep -q 'VDD has a pin off its straps on M9' $(HANDOFF_FAILS)/supply/layout.log
 	test "$$(grep -c '^FAIL readback: ' $(HANDOFF_FAILS)/check.log)" -eq 5
 	echo "PASS handoff-fails: each bad copy fails the hand-off for its own reason"
