@@ -524,43 +524,241 @@ transfer is taken again from the second edge at which the input is high.
 lpm_dispatcher
 ~~~~~~~~~~~~~~
 
-==================================================== ======= =========================================
-Port                                                 Dir     Function
-==================================================== ======= =========================================
-clk, ring_clk                                        in      clocks
-rst_sync_n                                           in      core reset, synchronous to clk
-ring_rst_sync_n                                      in      ring reset, synchronous to ring_clk
-rst_ring_sync_n                                      in      core reset, synchronized to ring_clk
-ring_rst_core_sync_n                                 in      ring reset, synchronized to clk
-scan_en                                              in      scan shift enable
-scan_in[5:0], scan_out[5:0]                          in/out  scan chains
-key_* (as the top)                                   in/out  key ingress
-key_out_P_valid                                      out     key bus P: key present
-key_out_P_dest[23:0]                                 out     destination bits below the selector byte
-key_out_P_root[3:0]                                  out     root node index
-key_out_P_root_valid                                 out     the subtrie has a trie
-key_out_P_tag[6:0]                                   out     [6:1] reorder entry, [0] lane
-credit_in_P                                          in      one input queue entry of pipeline P freed
-node_out_P_valid                                     out     node request present
-node_out_P_write                                     out     1 write, 0 read
-node_out_P_tag                                       out     requester: 0 host, 1 migration
-node_out_P_stage[2:0]                                out     stage
-node_out_P_address[7:0]                              out     word address
-node_out_P_data[56:0]                                out     write data
-node_in_P_valid                                      in      node read return present
-node_in_P_tag                                        in      requester, as sent
-node_in_P_data[56:0]                                 in      corrected data
-node_in_P_corrected                                  in      a single error was corrected
-node_in_P_uncorrectable                              in      the word had a double error
-alloc_out_valid                                      out     one reorder entry allocated
-alloc_out_lanes[1:0]                                 out     lanes of the key transfer
-alloc_out_handle_L[23:0]                             out     handles
-alloc_out_default_hit[1:0]                           out     the lane's subtrie has a default
-alloc_out_default_hop_L[19:0]                        out     default next hop
-alloc_out_default_length_L[5:0] out  default length          
-release_in                                           in      one reorder entry retired
-ring_in_*, ring_out_*                                in/out  ring
-==================================================== ======= =========================================
+The dispatcher takes key transfers at the block's key ports, reads the selector entry of
+each key, allocates one reorder entry for each key transfer and sends each key to one
+pipeline over the key bus of that pipeline. It drives the node bus of each pipeline for
+host and migration node operations, takes the node read returns, and holds station 0 of
+the configuration ring. ``P`` stands for a pipeline (0 to 3) and ``L`` for a lane (0 or 1).
+
+Cycle relations count rising edges of ``clk``, or of ``ring_clk`` for the ring ports and
+for ``ring_rst_sync_n`` and ``rst_ring_sync_n``. A signal is at a value at edge *n* when
+the register that receives it takes that value at edge *n*. A pulse lasts one cycle.
+
+Ports
+^^^^^
+
+======================================== ===== ========= ==============================================
+Port                                     Dir   Clock     Function
+======================================== ===== ========= ==============================================
+clk                                      in              core clock
+ring_clk                                 in              ring clock
+rst_sync_n                               in    clk       core reset
+ring_rst_sync_n                          in    ring_clk  ring reset
+rst_ring_sync_n                          in    ring_clk  core reset in the ring domain
+ring_rst_core_sync_n                     in    clk       ring reset in the core domain
+scan_en                                  in    clk       scan shift enable, 0 in function
+scan_in[5:0]                             in    clk       scan chain inputs
+scan_out[5:0]                            out   clk       scan chain outputs, no meaning in function
+key_valid[1:0]                           in    clk       a key is offered on lane 0, lane 1
+key_ready                                out   clk       keys are accepted this cycle
+key_dest_L[31:0]                         in    clk       destination of lane L
+key_handle_L[23:0]                       in    clk       packet handle of lane L
+key_out_P_valid                          out   clk       key bus P carries a key
+key_out_P_dest[23:0]                     out   clk       bits [23:0] of the key's destination
+key_out_P_root[3:0]                      out   clk       ``root`` of the key's selector entry
+key_out_P_root_valid                     out   clk       ``root_v`` of the key's selector entry
+key_out_P_tag[6:0]                       out   clk       [6:1] reorder entry, [0] lane
+credit_in_P                              in    clk       pipeline P returns one credit
+node_out_P_valid                         out   clk       node bus P carries a node operation
+node_out_P_write                         out   clk       1 write, 0 read
+node_out_P_tag                           out   clk       requester, 0 host, 1 migration
+node_out_P_stage[2:0]                    out   clk       stage
+node_out_P_address[7:0]                  out   clk       word address in the stage
+node_out_P_data[56:0]                    out   clk       node entry to write
+node_in_P_valid                          in    clk       pipeline P returns a node read
+node_in_P_tag                            in    clk       ``node_out_P_tag`` of the read
+node_in_P_data[56:0]                     in    clk       corrected node entry
+node_in_P_corrected                      in    clk       a single error was corrected
+node_in_P_uncorrectable                  in    clk       the word had a double error
+alloc_out_valid                          out   clk       one reorder entry is allocated
+alloc_out_lanes[1:0]                     out   clk       ``key_valid`` of the key transfer
+alloc_out_handle_L[23:0]                 out   clk       ``key_handle_L`` of the key transfer
+alloc_out_default_hit[1:0]               out   clk       lane L's subtrie has a default prefix
+alloc_out_default_hop_L[19:0]            out   clk       ``default_hop``, 0 without a default
+alloc_out_default_length_L[5:0]          out   clk       ``default_len``, 0 without a default
+release_in                               in    clk       one reorder entry is retired
+ring_in_valid                            in    ring_clk  ring word present
+ring_in_header                           in    ring_clk  ring word is a header
+ring_in_data[15:0]                       in    ring_clk  ring word
+ring_out_valid                           out   ring_clk  as ring_in, toward pipeline 0's station
+ring_out_header                          out   ring_clk
+ring_out_data[15:0]                      out   ring_clk
+======================================== ===== ========= ==============================================
+
+Key ingress
+^^^^^^^^^^^
+
+``key_valid``, ``key_ready``, ``key_dest_L`` and ``key_handle_L`` are the key ports of
+the block and follow its rules (see Key transfer). ``key_ready`` comes from a register and
+does not depend on ``key_valid``.
+
+Key buses
+^^^^^^^^^
+
+A key passes on key bus P at each edge at which ``key_out_P_valid`` is 1. The pipeline
+cannot refuse it. The key goes to the owner or the replica of its subtrie (see Dispatch). ``key_out_P_tag`` holds the key's reorder entry in [6:1] and its lane
+in [0].
+
+Each key or node operation on pipeline P spends one credit. The dispatcher holds 8 credits
+for each pipeline after reset and regains one at each edge at which ``credit_in_P`` is 1.
+It launches nothing on pipeline P while it holds no credit for it, and at most 8 keys and
+node operations are outstanding on a pipeline. When the dispatcher holds no credit for P,
+a credit at edge *N* allows a launch at edge *N* + 3 at the earliest. The pipeline must
+return one credit for each key or node operation it takes, and no more. The dispatcher
+does not check this.
+
+Allocation bus
+^^^^^^^^^^^^^^
+
+``alloc_out_valid`` is 1 at one edge for each key transfer, in the order of the
+transfers. The reorder logic cannot refuse it. The *n*-th allocation after reset, counted
+from 0, is reorder entry *n* mod 64, and each key of that transfer carries the entry in
+its tag. ``alloc_out_lanes`` equals the transfer's ``key_valid``.
+
+For a lane set in ``alloc_out_lanes``, ``alloc_out_default_hit[L]`` is 1 when the lane's
+selector entry has a ``default_len`` of 8 or less. ``alloc_out_default_hop_L`` and
+``alloc_out_default_length_L`` then hold ``default_hop`` and ``default_len``, and both
+are 0 when there is no default. For a lane not set in ``alloc_out_lanes``,
+``alloc_out_default_hit[L]`` is 0 and that lane's handle, hop and length carry no
+meaning.
+
+The dispatcher holds 64 reorder entries after reset, spends one for each allocation and
+regains one at each edge at which ``release_in`` is 1. An allocation and a release at
+the same edge are both counted. When all 64 entries are allocated, a release at edge *N*
+allows an allocation at edge *N* + 3 at the earliest. The reorder logic must give one
+release for each entry, in allocation order.
+
+Keys and allocations
+^^^^^^^^^^^^^^^^^^^^
+
+A key does not reach its key bus before the allocation of its reorder entry. When no
+earlier key is waiting and credits are held, a key transfer at edge *A* gives
+``alloc_out_valid`` at *A* + 4, and each of its keys reaches its key bus at *A* + 4 as
+well. When both keys go to one pipeline, lane 1
+follows at *A* + 5. Each pipeline receives its keys in allocation order, and lane 0 before
+lane 1 within one transfer. A key can wait in its pipeline's launch queue, which holds 16
+keys, for a credit or for node operations. A bench must therefore match keys to
+allocations by their tags rather than by edges.
+
+Node buses
+^^^^^^^^^^
+
+A node operation passes on node bus P at each edge at which ``node_out_P_valid`` is 1.
+It spends a credit like a key. ``key_out_P_valid`` and ``node_out_P_valid`` are not 1 at
+the same edge. A node operation that waits for pipeline P is launched after at most
+four more keys on key bus P. ``node_out_P_data`` holds the entry for a write and carries
+no meaning for a read. A write is not answered.
+
+Pipeline P answers each read with one pulse of ``node_in_P_valid``, in the order in which
+the reads were sent, with ``node_in_P_tag`` equal to the read's ``node_out_P_tag``. The
+dispatcher takes a return at any edge and cannot refuse one. A host read completes on
+the first return with tag 0. A migration takes returns with tag 1 from its source pipeline
+only, and an uncorrectable return stops it. A return with tag 1 while no migration read is
+outstanding is taken as migration data and misaligns every write of the next migration,
+which then does not end before a core reset. The dispatcher does not check the tags.
+
+Ring
+^^^^
+
+The dispatcher is station 0. It takes one ring word at each ring edge and gives it at
+``ring_out`` one ring edge later, with the framing, read replacement, ``busy`` and
+``overrun`` rules of the ring (see Configuration ring).
+
+Outputs while not valid
+^^^^^^^^^^^^^^^^^^^^^^^
+
+============================== ========================================== ================================================================
+Output                         While its valid is 0                       In reset
+============================== ========================================== ================================================================
+``key_out_P_dest``             may change at any edge                     not reset, unknown after power-up until the first key transfer
+``key_out_P_root``             may change at any edge                     as ``key_out_P_dest``
+``key_out_P_tag``              may change at any edge                     as ``key_out_P_dest``
+``key_out_P_root_valid``       holds the last key's value                 0
+``node_out_P_write``           holds the last operation's value           0
+``node_out_P_tag``             holds the last operation's value           0
+``node_out_P_stage``           holds the last operation's value           not reset, unknown after power-up until the first node operation
+``node_out_P_address``         holds the last operation's value           as ``node_out_P_stage``
+``node_out_P_data``            holds the last operation's value           as ``node_out_P_stage``
+``alloc_out_lanes``            holds the last allocation's value          0
+``alloc_out_default_hit``      holds the last allocation's value          0
+``alloc_out_handle_L``         holds the last allocation's value          not reset, unknown after power-up until the first allocation
+``alloc_out_default_hop_L``    holds the last allocation's value          as ``alloc_out_handle_L``
+``alloc_out_default_length_L`` holds the last allocation's value          as ``alloc_out_handle_L``
+``ring_out_header``            ``ring_in_header`` of the ring edge before 0 during the ring reset
+``ring_out_data``              ``ring_in_data`` of the ring edge before   0 during the ring reset
+============================== ========================================== ================================================================
+
+``rst_sync_n`` resets the core outputs and ``ring_rst_sync_n`` the ring outputs. A data
+word that does not follow a header leaves with ``ring_out_valid`` at 0 and its bits
+unchanged.
+
+Resets
+^^^^^^
+
+The four reset inputs are active low and synchronous to their clocks. For each reset, *F*
+is the first edge of its clock at which the input is 0, and *R* the first edge at which it
+is 1 again.
+
+``rst_sync_n`` resets the core domain.
+
+* Outputs at *F* + 1 still come from normal operation. From *F* + 2 to *R* + 1,
+  ``key_ready``, ``key_out_P_valid``, ``key_out_P_root_valid``, ``node_out_P_valid``,
+  ``node_out_P_write``, ``node_out_P_tag``, ``alloc_out_valid``, ``alloc_out_lanes`` and
+  ``alloc_out_default_hit`` are 0.
+* A key that has not reached the allocation bus by *F* + 1 is dropped without an
+  allocation. This includes a key transfer at *F* + 1, where ``key_ready`` can still be 1.
+* Every launch queue, node command and migration is cleared, and the counts restart at 8
+  credits for each pipeline and 64 reorder entries. ``credit_in_P``, ``release_in`` and
+  ``node_in_P_valid`` have no effect at any edge from *F* to *R*, and are taken from
+  *R* + 1. The pipelines and the reorder logic must therefore drop everything in flight at
+  the same edges.
+* ``key_ready`` first returns to 1 at *R* + 2, which is the first edge that can take a key
+  transfer. The first allocation is at *R* + 6 at the earliest, with reorder entry 0.
+* The core-domain registers of station 0 return to their reset values. The ring ports keep
+  running.
+
+``rst_ring_sync_n`` gives the core reset to station 0's ring side.
+
+* No output is forced. A ``STATUS`` read whose data word is taken from *F* + 1 to *R*
+  shows ``busy`` at 1. A core-domain access whose data word is taken in that window is
+  refused and sets ``overrun``. A refused read still has its data word replaced by 0 and
+  leaves ``RDATA`` unchanged.
+* An access whose handshake is still running at *F* + 1 is cut short. ``busy`` clears and
+  ``overrun`` is set, whether or not the core had already taken a write.
+* The first core-domain access taken after the release is one whose data word is taken at
+  *R* + 1.
+* Each time ``rst_sync_n`` falls, ``rst_ring_sync_n`` must fall as well, and it must not
+  rise before ``rst_sync_n`` has been taken as 1. Otherwise an access that reaches the
+  core side while it is in reset is not answered, and ``busy`` stays at 1 until the next
+  reset.
+
+``ring_rst_sync_n`` resets the ring domain.
+
+* Words at ``ring_out`` at *F* + 1 still come from normal operation. From *F* + 2 to
+  *R* + 1, ``ring_out_valid``, ``ring_out_header`` and ``ring_out_data`` are 0.
+* Ring input is ignored at every ring edge from *F* + 1 to *R* + 5. The first word taken
+  is at *R* + 6, and it leaves at *R* + 7.
+* ``STATUS`` and ``RDATA`` return to 0. A core-domain access in flight is cancelled on
+  the ring side and ``busy`` clears without ``overrun``. A write that reaches the core
+  stands.
+* The key, node and allocation buses are not affected.
+
+``ring_rst_core_sync_n`` gives the ring reset to station 0's core side.
+
+* No port in the ``clk`` domain is affected, and the core-domain registers keep their
+  values.
+* A core-domain access that the ring side starts while ``ring_rst_core_sync_n`` is 0
+  waits with ``busy`` at 1, and completes after the release.
+
+=========================== ===================================================================
+Reset                       First transfers after the release at *R*
+=========================== ===================================================================
+``rst_sync_n``              key transfer at *R* + 2, first allocation at *R* + 6,
+                            ``credit_in_P``, ``release_in`` and ``node_in_P_valid`` from *R* + 1
+``rst_ring_sync_n``         core-domain access whose data word is taken at *R* + 1
+``ring_rst_sync_n``         ring word at *R* + 6
+``ring_rst_core_sync_n``    a waiting core-domain access completes
+=========================== ===================================================================
 
 lpm_pipeline
 ~~~~~~~~~~~~
