@@ -341,6 +341,10 @@ foreach bterm [$block getBTerms] {
   while {[lindex $source 0] eq "pin"} {
     set iterm [lindex $source 1]
     set inst [$iterm getInst]
+    if {[string match DLL* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "Q"} {
+      set source [driver_through_buffers [[$inst findITerm D] getNet]]
+      continue
+    }
     if {![dict exists $flops [$inst getName]] || [[$iterm getMTerm] getName] ne "QN"} {
       lappend faults "chain $chain runs through [$inst getName]"
       break

@@ -20,6 +20,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clk and ring_clk registers, each clocked by the launching register's clock"
+
 [[macro]]
 name = "fakeram7_256x34"
 model = ["models/fakeram7_256x34.sv"]

@@ -44,37 +44,165 @@ proc scan_swap {table} {
   return $count
 }
 
-# The flops are cut into one strip by x for each chain. A chain climbs the west
-# half of its strip and comes down the east half, so both its ends lie near the
-# scan pins on the south edge. Chains may pass between clk and ring_clk flops,
-# because the tester runs both clocks in phase during shift.
+# The clock port behind a flop, through buffers, inverters and clock gates, so
+# that a gated branch of clk counts as clk.
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set inverted 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "[$bterm getName][expr {$inverted ? { inverted} : {}}]"
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} { break }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF|HB|CKBUF)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+      set inverted [expr {!$inverted}]
+    } elseif {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  error "the clock of [$inst getName] does not come from a clock port"
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# west half up, east half down
+proc serpentine {items} {
+  set items [lsort -integer -index 0 $items]
+  set half [expr {[llength $items] / 2}]
+  set up [lsort -integer -index 1 [lrange $items 0 [expr {$half - 1}]]]
+  set down [lsort -integer -decreasing -index 1 [lrange $items $half end]]
+  return [concat $up $down]
+}
+
+# the island goes into the gap of the path where it adds the least wire
+proc insert_island {path island} {
+  set best ""
+  for {set gap 1} {$gap < [llength $path]} {incr gap} {
+    set before [lindex $path [expr {$gap - 1}]]
+    set after [lindex $path $gap]
+    foreach order [list $island [lreverse $island]] {
+      set cost [expr {[manhattan $before [lindex $order 0]] + [manhattan [lindex $order end] $after]
+        - [manhattan $before $after]}]
+      if {$best eq "" || $cost < $best} {
+        set best $cost
+        set result [concat [lrange $path 0 [expr {$gap - 1}]] $order [lrange $path $gap end]]
+      }
+    }
+  }
+  return $result
+}
+
+# The flops of the clock that most flops take (clk), on which the constraints
+# time the scan ports, are cut into one strip by x for each chain. A chain
+# climbs the west half of its strip and comes down the east half, so both its
+# ends lie near the scan pins on the south edge. The flops of each other clock
+# stay together as one island in the chain whose strip holds the island's
+# middle, and that chain takes fewer flops of its own to keep the lengths even.
+# Chains of ring_clk flops alone were tried, but their scan ports, timed on clk,
+# then reached the ring flops at the north edge across the die and missed setup
+# in function by up to 88 ps after the clock tree.
 proc scan_stitch {chains limit base chain_file} {
   set block [ord::get_db_block]
-  set flops {}
+  set domains {}
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       lassign [$inst getLocation] x y
-      lappend flops [list $x $y $inst]
+      dict lappend domains [clock_source $inst] [list $x $y $inst]
     }
   }
-  set length [expr {int(ceil(double([llength $flops]) / $chains))}]
+  set total 0
+  set port_clock ""
+  dict for {clock flops} $domains {
+    incr total [llength $flops]
+    if {$port_clock eq "" || [llength $flops] > [llength [dict get $domains $port_clock]]} {
+      set port_clock $clock
+    }
+  }
+  set length [expr {int(ceil(double($total) / $chains))}]
   if {$length > $limit} {
-    error "[llength $flops] scan flops do not fit $chains chains of $limit"
+    error "$total scan flops do not fit $chains chains of $limit"
   }
 
-  set flops [lsort -integer -index 0 $flops]
+  set everything [lsort -integer -index 0 [concat {*}[dict values $domains]]]
+  set sizes {}
+  set bounds {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $total / $chains}]
+    set next [expr {($chain + 1) * $total / $chains}]
+    lappend sizes [expr {$next - $first}]
+    lappend bounds [lindex $everything [expr {$next - 1}] 0]
+  }
+
+  set islands [lrepeat $chains {}]
+  dict for {clock flops} $domains {
+    if {$clock eq $port_clock} { continue }
+    set middle [lindex [lsort -integer -index 0 $flops] [expr {[llength $flops] / 2}] 0]
+    set host 0
+    while {$host < $chains - 1 && $middle > [lindex $bounds $host]} {
+      incr host
+    }
+    lset islands $host [linsert [lindex $islands $host] end $flops]
+    lset sizes $host [expr {[lindex $sizes $host] - [llength $flops]}]
+    if {[lindex $sizes $host] < 2} {
+      error "the [llength $flops] flops on $clock leave chain [expr {$base + $host}] too few flops on $port_clock for its ends"
+    }
+  }
+
+  set flops [lsort -integer -index 0 [dict get $domains $port_clock]]
+  set start 0
+  set latches 0
   set out [open $chain_file w]
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set strip [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-    set half [expr {[llength $strip] / 2}]
-    set up [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+    set size [lindex $sizes $chain]
+    set path [serpentine [lrange $flops $start [expr {$start + $size - 1}]]]
+    incr start $size
+    foreach island [lindex $islands $chain] {
+      set path [insert_island $path [serpentine $island]]
+    }
     set port [expr {$base + $chain}]
-    set members [stitch_chain $port [lmap item [concat $up $down] {lindex $item 2}]]
+    lassign [stitch_chain $port [lmap item $path {lindex $item 2}] $port_clock] members added
+    incr latches $added
     puts $out "$port [llength $members] [lmap inst $members {$inst getName}]"
   }
   close $out
-  return $chains
+  return "$chains, longest $length, lockup latches $latches"
+}
+
+# A lockup latch takes the launching flop's clock and is open only while that
+# clock is low. The bit that the flop launches at a rising edge therefore
+# reaches the flop of the other clock half a cycle later, however far apart the
+# two trees' arrivals lie.
+proc lockup_latch {launch data name} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] $name]
+  lassign [$launch getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  set group [$launch getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $latch
+  }
+  [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+  [$latch findITerm D] connect $data
+  set net [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $net
+  return $net
 }
 
 proc distance_to_port {inst name} {
@@ -84,13 +212,14 @@ proc distance_to_port {inst name} {
 }
 
 # The flops nearest the scan pins open and close the chain, to keep the port
-# paths short. The tail must not be a synchronizer's first stage, nor a flop
-# whose output is already a port or drives more than a few loads, because its
-# loads move onto the scan_out port net.
-proc stitch_chain {chain members} {
+# paths short, and both are on the clock of the scan ports. The tail must not be
+# a synchronizer's first stage, nor a flop whose output is already a port or
+# drives more than a few loads, because its loads move onto the scan_out port net.
+proc stitch_chain {chain members port_clock} {
   set block [ord::get_db_block]
   set head ""
   foreach inst $members {
+    if {[clock_source $inst] ne $port_clock} { continue }
     set distance [distance_to_port $inst "scan_in\[$chain\]"]
     if {$head eq "" || $distance < $best} {
       set head $inst
@@ -102,6 +231,7 @@ proc stitch_chain {chain members} {
   set tail ""
   foreach inst [lrange $members 1 end] {
     set net [[$inst findITerm QN] getNet]
+    if {[clock_source $inst] ne $port_clock} { continue }
     if {[string match *first_stage* [$inst getName]]} { continue }
     if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 4)} { continue }
     set distance [distance_to_port $inst "scan_out\[$chain\]"]
@@ -117,7 +247,15 @@ proc stitch_chain {chain members} {
   lappend members $tail
 
   set previous [port_net "scan_in\[$chain\]"]
+  set launch ""
+  set latches 0
   foreach inst $members {
+    set clock [clock_source $inst]
+    if {$launch ne "" && $clock ne [clock_source $launch]} {
+      set previous [lockup_latch $launch $previous "scan_lockup_${chain}_$latches"]
+      incr latches
+    }
+    set launch $inst
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
     if {$previous eq "NULL"} {
@@ -165,5 +303,5 @@ proc stitch_chain {chain members} {
     $iterm connect $output
   }
   odb::dbNet_destroy $previous
-  return $members
+  return [list $members $latches]
 }
