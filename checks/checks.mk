@@ -20,6 +20,19 @@ scan-shift-fails:
 	  $(wordlist 2,3,$(scan_levels)) | tee $(CHECKS_DIR)/scan_fails/check.log
 	grep -q '^FIGURE scan_shift_failed_chains 4$$' $(CHECKS_DIR)/scan_fails/check.log
 
+# The pipeline's core_reset_n register is moved from clk to ring_clk in a copy of its
+# netlist, which must leave its chain crossing between the clocks without a lockup latch.
+.PHONY: scan-crossing-fails
+scan-crossing-fails:
+	mkdir -p $(CHECKS_DIR)/scan_crossing_fails
+	sed '/^ SDFH[^ ]* \\core_reset_n\$$_DFF_P_ /,/;/ s/\.CLK([^)]*)/.CLK(ring_clk)/' $(call check_netlist,lpm_pipeline) \
+	  > $(CHECKS_DIR)/scan_crossing_fails/lpm_pipeline.v
+	! SIMULATOR="$(SIM)" checks/scan_shift.sh $(CHECKS_DIR)/scan_crossing_fails \
+	  $(CHECKS_DIR)/scan_crossing_fails/lpm_pipeline.v:build/lpm_pipeline/scan_chains.txt \
+	  $(wordlist 2,3,$(scan_levels)) | tee $(CHECKS_DIR)/scan_crossing_fails/check.log
+	grep -q '^FAIL scan_chains: lpm_pipeline chain [0-9]* crosses from .*core_reset_n.* without a lockup latch$$' \
+	  $(CHECKS_DIR)/scan_crossing_fails/check.log
+
 # control outputs known after reset, on the RTL and the synthesized netlists
 .PHONY: xprop xprop-rtl xprop-netlist xprop-fails
 xprop: xprop-rtl xprop-netlist

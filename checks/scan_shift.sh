@@ -25,8 +25,11 @@ for level in "$@"; do
 done
 
 python3 checks/cell_variants.py "$out/cell_variants.v" "$cells"/asap7sc7p5t_*.v "$cells/empty.v" || exit 1
+# A chain fault still lets the shift run, as long as the lengths were written.
+rm -f "$out/chain_lengths.svh"
 python3 checks/scan_chains.py "$out/chain_lengths.svh" "$@" | tee "$out/chains.log"
-if [ "${PIPESTATUS[0]}" -ne 0 ]; then
+chains_status=${PIPESTATUS[0]}
+if [ ! -s "$out/chain_lengths.svh" ]; then
   exit 1
 fi
 
@@ -45,5 +48,9 @@ grep -E '^(PASS|FAIL|FIGURE)' shift.log
 if [ $status -ne 0 ] || ! grep -q '^PASS scan_shift' shift.log; then
   grep -E 'error' shift.log | head -10
   echo "FAIL scan_shift: the simulation ended without a pass (exit $status, log $out/shift.log)"
+  exit 1
+fi
+if [ "$chains_status" -ne 0 ]; then
+  echo "FAIL scan_shift: the chains shift, but the netlist check of the chains failed"
   exit 1
 fi
