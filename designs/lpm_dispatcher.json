@@ -89,6 +89,7 @@
       "+test=backpressure",
       "+test=ecc",
       "+test=core_reset",
+      "+test=reset_access",
       "+test=ring_reset",
       "+test=hitcount"
     ]

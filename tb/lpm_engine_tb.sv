@@ -840,6 +840,10 @@ module lpm_engine_tb;
   logic        ring_slot_header [RING_SLOTS];
   logic [15:0] ring_slot_data [RING_SLOTS];
   int          ring_slot_id [RING_SLOTS];
+  bit          ring_slot_frame [RING_SLOTS];
+  int          ring_slot_station [RING_SLOTS];
+  bit          ring_slot_write [RING_SLOTS];
+  logic [7:0]  ring_slot_address [RING_SLOTS];
 
   logic [15:0] ring_capture_data [CAPTURES];
   bit          ring_capture_valid [CAPTURES];
@@ -850,8 +854,13 @@ module lpm_engine_tb;
   bit          ring_in_reset = 1'b0;
   longint      ring_fall_edge = -100;
   longint      ring_rise_edge = -100;
-  bit          overrun_expected [6];
+  realtime     ring_edge_time = 0;
+  lpm_station_model station_model = new();
   int          status_station [int];
+  int          status_busy [int];
+  int          status_overrun [int];
+  int          status_checked [int];
+  longint      status_edge [int];
   logic [15:0] capture_expected [int];
   logic [15:0] capture_mask [int];
   string       capture_what [int];
@@ -865,14 +874,16 @@ module lpm_engine_tb;
       ring_slot_header[i] = 1'b0;
       ring_slot_data[i] = '0;
       ring_slot_id[i] = 0;
+      ring_slot_frame[i] = 1'b0;
+      ring_slot_station[i] = 0;
+      ring_slot_write[i] = 1'b0;
+      ring_slot_address[i] = '0;
     end
     for (int i = 0; i < CAPTURES; i++) begin
       ring_capture_data[i] = '0;
       ring_capture_valid[i] = 1'b0;
       ring_entry_edge[i] = 0;
     end
-    for (int i = 0; i < 6; i++)
-      overrun_expected[i] = 1'b0;
     for (int p = 0; p < PIPELINES; p++) begin
       model_corrected[p] = 0;
       model_uncorrectable[p] = 0;
@@ -915,7 +926,7 @@ module lpm_engine_tb;
           fail($sformatf("read of a core-domain or empty address left the ring with %h, not 0", ring_out_data));
         ring_capture_data[ring_slot_id[slot]] = ring_out_data;
         ring_capture_valid[ring_slot_id[slot]] = 1'b1;
-        if (status_station.exists(ring_slot_id[slot]))
+        if (status_checked.exists(ring_slot_id[slot]))
           check_status(ring_slot_id[slot], ring_out_data);
         if (capture_expected.exists(ring_slot_id[slot]))
           check_capture(ring_slot_id[slot], ring_out_data);
@@ -928,6 +939,7 @@ module lpm_engine_tb;
     int slot;
     int kind;
     ring_cycle++;
+    ring_edge_time = $realtime;
 
     if (ring_rst_n !== 1'b1) begin
       if (!ring_in_reset) begin
@@ -947,6 +959,7 @@ module lpm_engine_tb;
     ring_slot_header[slot] = ring_in_header;
     ring_slot_data[slot] = ring_in_data;
     ring_slot_id[slot] = ring_in_id;
+    ring_slot_frame[slot] = 1'b0;
     if (ring_in_reset || ring_cycle < ring_rise_edge + RING_IGNORE) begin
       kind = RING_IDLE;
       ring_previous_header = 1'b0;
@@ -965,6 +978,10 @@ module lpm_engine_tb;
       station = ring_previous_word[15:13];
       address = ring_previous_word[7:0];
       ring_entry_edge[ring_in_id] = ring_cycle;
+      ring_slot_frame[slot] = 1'b1;
+      ring_slot_station[slot] = int'(station);
+      ring_slot_write[slot] = ring_previous_word[12];
+      ring_slot_address[slot] = address;
       if (station > 3'd5 || ring_previous_word[12])
         kind = RING_SAME;
       else if (address >= 8'h10 || address > REG_STATION)
@@ -992,12 +1009,90 @@ module lpm_engine_tb;
     end
   end
 
+  // station model, half a ring cycle behind, once every rst_n change up to the edge is known
+
+  realtime     rst_change_time [$];
+  bit          rst_change_level [$];
+  bit          rst_level = 1'b0;
+
+  always @(rst_n) begin
+    rst_change_time.push_back($realtime);
+    rst_change_level.push_back(rst_n === 1'b1);
+  end
+
+  always @(negedge ring_clk) begin
+    longint now;
+    bit low_between;
+    bit level_before;
+    bit ring_quiet;
+    now = ring_cycle;
+
+    // core reset over the ring cycle that ended at this edge
+    low_between = !rst_level;
+    while (rst_change_time.size() > 0 && rst_change_time[0] < ring_edge_time) begin
+      rst_level = rst_change_level.pop_front();
+      void'(rst_change_time.pop_front());
+      if (!rst_level)
+        low_between = 1'b1;
+    end
+    level_before = rst_level;
+    while (rst_change_time.size() > 0 && rst_change_time[0] == ring_edge_time) begin
+      rst_level = rst_change_level.pop_front();
+      void'(rst_change_time.pop_front());
+    end
+
+    // words that a ring reset drops, and the quiet cycles after it
+    ring_quiet = (ring_in_reset && now > ring_fall_edge) ||
+                 (!ring_in_reset && now <= ring_rise_edge + RING_IGNORE);
+    if (ring_quiet) begin
+      station_model.ring_reset();
+    end else begin
+      for (int station = 0; station < STATIONS; station++) begin
+        int slot;
+        int id;
+        bit status_clear;
+        bit rdata_write;
+        bit access;
+        int busy_rule;
+        int overrun_rule;
+        logic [15:0] rdata;
+        slot = int'((now - station) % RING_SLOTS);
+        if (now - station < 1 || ring_slot_edge[slot] != now - station || !ring_slot_frame[slot] ||
+            ring_slot_station[slot] != station) begin
+          station_model.station_edge(station, now, 1'b0, 1'b0, 16'h0000, 1'b0, 1'b0);
+          continue;
+        end
+        id = ring_slot_id[slot];
+        if (ring_slot_address[slot] == REG_STATUS && !ring_slot_write[slot] && id != 0) begin
+          station_model.status_rule(station, now, busy_rule, overrun_rule);
+          status_busy[id] = busy_rule;
+          status_overrun[id] = overrun_rule;
+          status_checked[id] = station;
+          status_edge[id] = now;
+        end
+        if (ring_slot_address[slot] == REG_RDATA && !ring_slot_write[slot] && id != 0 &&
+            !capture_expected.exists(id) && station_model.rdata_rule(station, rdata)) begin
+          capture_expected[id] = rdata;
+          capture_mask[id] = 16'hffff;
+          capture_what[id] = $sformatf("station %0d RDATA", station);
+        end
+        status_clear = ring_slot_address[slot] == REG_STATUS && ring_slot_write[slot] && ring_slot_data[slot][1];
+        rdata_write = ring_slot_address[slot] == REG_RDATA && ring_slot_write[slot];
+        access = ring_slot_address[slot] >= 8'h10;
+        station_model.station_edge(station, now, status_clear, rdata_write, ring_slot_data[slot], access,
+                                   ring_slot_write[slot]);
+      end
+    end
+    station_model.core_edge(now, low_between, level_before, rst_level);
+  end
+
   function automatic int ring_new_id();
     int id;
     id = ring_next_id;
     ring_next_id = ring_next_id % (CAPTURES - 1) + 1;
     ring_capture_valid[id] = 1'b0;
     status_station.delete(id);
+    status_checked.delete(id);
     capture_expected.delete(id);
     return id;
   endfunction
@@ -1067,14 +1162,27 @@ module lpm_engine_tb;
 
   task automatic check_status(input int id, input logic [15:0] status);
     int station;
-    station = status_station[id];
-    status_station.delete(id);
-    handshakes_checked++;
-    if (status[1] && !overrun_expected[station])
+    longint read_edge;
+    station = status_checked[id];
+    read_edge = status_edge[id];
+    status_checked.delete(id);
+    if (status_station.exists(id)) begin
+      status_station.delete(id);
+      handshakes_checked++;
+    end
+    if (status[1] && status_overrun[id] == 0)
       fail($sformatf("station %0d shows overrun: a core-domain access was dropped", station));
-    if (status[0])
-      fail($sformatf("station %0d still busy %0d ring cycles after a core-domain access", station,
-                     HANDSHAKE_LIMIT + 1));
+    if (!status[1] && status_overrun[id] == 1)
+      fail($sformatf("station %0d STATUS reads %h at ring cycle %0d, without the overrun of an access it did not take",
+                     station, status, read_edge));
+    if (status[0] && status_busy[id] == 0)
+      fail($sformatf("station %0d busy at ring cycle %0d, with the core reset released and no handshake running",
+                     station, read_edge));
+    if (!status[0] && status_busy[id] == 1)
+      fail($sformatf("station %0d STATUS reads %h at ring cycle %0d, not busy under a handshake or a core reset",
+                     station, status, read_edge));
+    status_busy.delete(id);
+    status_overrun.delete(id);
   endtask
 
   task automatic check_capture(input int id, input logic [15:0] value);
@@ -3244,7 +3352,6 @@ module lpm_engine_tb;
     core_write(STATION_DISPATCHER, REG_SAMPLE, 16'h0013);
     core_write(STATION_DISPATCHER, REG_MIG_TARGET, 16'h02ab);
     core_write(1, REG_INJECT, 16'h0a05);
-    overrun_expected[2] = 1'b1;
     ring_write(2, REG_CORRECTED_COUNT, 16'h1111);
     ring_write(2, REG_CORRECTED_COUNT, 16'h2222);
     ring_drain();
@@ -3269,7 +3376,6 @@ module lpm_engine_tb;
     if (value[1] !== 1'b1)
       fail("the overrun bit did not survive a core reset");
     ring_write(2, REG_STATUS, 16'h0002);
-    overrun_expected[2] = 1'b0;
     ring_drain();
     ring_read(2, REG_STATUS, value);
     if (value[1:0] !== 2'b00)
@@ -3325,15 +3431,16 @@ module lpm_engine_tb;
     core_reset(4);
     wait_ring_cycles(2 * HANDSHAKE_LIMIT);
     ring_read(STATION_DISPATCHER, REG_STATUS, value);
-    if (value[1:0] !== 2'b00)
+    if (value[1:0] !== 2'b10)
       fail($sformatf("station 0 STATUS is %h after a core reset cancelled its handshake", value));
+    ring_write(STATION_DISPATCHER, REG_STATUS, 16'h0002);
     expect_core(STATION_DISPATCHER, REG_SAMPLE, 16'hffff, 16'h0016, "SAMPLE after a reset during its write");
     core_write(STATION_DISPATCHER, REG_SAMPLE, 16'h0015);
     expect_core(STATION_DISPATCHER, REG_SAMPLE, 16'hffff, 16'h0015, "SAMPLE written after the reset");
 
-    // a core write whose data word reaches its station while rst_n is low is cancelled, wherever
-    // rst_n rises in the clk cycle after that word. rst_n falls in the ring cycle before, so that
-    // the station still starts the handshake.
+    // a core write whose data word reaches its station while rst_n is low is cut short with
+    // overrun, wherever rst_n rises in the clk cycle after that word. rst_n falls in the ring
+    // cycle before, so that the station still starts the handshake.
     for (int i = 0; i < 10; i++) begin
       int station;
       logic [7:0] address;
@@ -3360,8 +3467,9 @@ module lpm_engine_tb;
         fail($sformatf("bench: the data word entered at ring cycle %0d, not %0d", ring_entry_edge[id], entry));
       wait_ring_cycles(RING_IGNORE);
       ring_read(station, REG_STATUS, value);
-      if (value[1:0] !== 2'b00)
+      if (value[1:0] !== 2'b10)
         fail($sformatf("station %0d STATUS is %h after a core reset around its write's data word", station, value));
+      ring_write(station, REG_STATUS, 16'h0002);
       expect_core(station, address, mask, 16'h0000,
                   $sformatf("a write cancelled by a core reset that rose %0d ps after its data word", 50 + 90 * i));
     end
@@ -3374,6 +3482,191 @@ module lpm_engine_tb;
     expect_core(STATION_TOP, REG_RESULTS_LEFT, 16'hffff, 16'(transfers_since_reset), "RESULTS_LEFT");
     if (keys_dropped == 0)
       $display("no key was accepted after rst_n fell");
+  endtask
+
+  // core-domain accesses at each ring edge around a core reset
+
+  localparam int RESET_RING_CYCLES = 2;
+  // from the last edge before rst_n falls to the 6th after it rises
+  localparam int WINDOW_EDGES = RESET_RING_CYCLES + 7;
+
+  localparam int WINDOW_READ = 0;
+  localparam int WINDOW_WRITE = 1;
+  localparam int WINDOW_STATUS = 2;
+
+  // an access refused, or a STATUS read that found busy
+  bit window_seen [3][STATIONS][WINDOW_EDGES];
+
+  function automatic logic [7:0] window_address(input int station, input int op);
+    if (op == WINDOW_STATUS)
+      return REG_STATUS;
+    if (station == STATION_DISPATCHER)
+      return op == WINDOW_WRITE ? REG_MIG_TARGET : REG_SAMPLE;
+    if (station == STATION_TOP)
+      return REG_RESULTS_LEFT;
+    return REG_INJECT;
+  endfunction
+
+  // the value of a window register after a core reset
+  function automatic logic [15:0] window_reset_value(input int station, input int op);
+    return station == STATION_DISPATCHER && op == WINDOW_READ ? 16'h0016 : 16'h0000;
+  endfunction
+
+  // the flip bits of INJECT stay clear, so that no node write is changed
+  function automatic logic [15:0] window_write_value(input int station, input int round);
+    if (station == STATION_DISPATCHER)
+      return 16'h0100 | 16'(round + 1);
+    return {2'b00, 6'(station), 2'b00, 6'(round + 1)};
+  endfunction
+
+  function automatic string window_edge_name(input int position);
+    if (position <= RESET_RING_CYCLES)
+      return $sformatf("fall+%0d", position);
+    return $sformatf("rise+%0d", position - RESET_RING_CYCLES);
+  endfunction
+
+  // rst_n falls 1.5 ns after ring edge fall and rises RESET_RING_CYCLES later, and station s
+  // takes its access at edge fall + round - s
+  task automatic reset_access_round(input int op, input int round);
+    int access_id [STATIONS];
+    int status_id [STATIONS];
+    int rdata_id [STATIONS];
+    bit offered [STATIONS];
+    logic [15:0] status [STATIONS];
+    logic [15:0] value;
+    int other_id;
+    longint last_access;
+    longint fall;
+
+    // markers in RDATA, which only a read that completes replaces
+    ring_drain();
+    if (op == WINDOW_READ)
+      for (int station = 0; station < STATIONS; station++)
+        ring_write_now(station, REG_RDATA, 16'hc0de ^ 16'(station));
+    ring_drain();
+
+    // one idle word, then a frame or two idle words for each station from 5 down to 0, so that
+    // station s takes its data word at edge last_access - s
+    @(negedge ring_clk);
+    last_access = ring_cycle + 2 + 2 * STATIONS;
+    ring_push_idle(1);
+    for (int station = STATIONS - 1; station >= 0; station--) begin
+      offered[station] = round - station >= 0 && round - station < WINDOW_EDGES;
+      if (offered[station])
+        ring_push_frame(station, op == WINDOW_WRITE, window_address(station, op),
+                        op == WINDOW_WRITE ? window_write_value(station, round) : 16'(random_word()),
+                        access_id[station]);
+      else
+        ring_push_idle(2);
+    end
+    fall = last_access - round;
+    #((fall - ring_cycle) * RING_PERIOD_NS - 0.5);
+    rst_n = 1'b0;
+    #(RESET_RING_CYCLES * RING_PERIOD_NS);
+    rst_n = 1'b1;
+    core_reset_taken();
+    ring_drain();
+    while (ring_cycle < last_access + HANDSHAKE_LIMIT + 2)
+      @(negedge ring_clk);
+    for (int station = 0; station < STATIONS; station++)
+      if (offered[station] && ring_entry_edge[access_id[station]] + station != fall + round - station)
+        fail($sformatf("bench: station %0d took its access at fall+%0d, not fall+%0d", station,
+                       ring_entry_edge[access_id[station]] + station - fall, round - station));
+
+    // STATUS, then overrun cleared
+    for (int station = 0; station < STATIONS; station++)
+      ring_push_frame(station, 1'b0, REG_STATUS, 16'(random_word()), status_id[station]);
+    for (int station = 0; station < STATIONS; station++)
+      ring_push_frame(station, 1'b1, REG_STATUS, 16'h0002, other_id);
+    for (int station = 0; station < STATIONS; station++)
+      ring_wait_capture(status_id[station], status[station]);
+
+    // what each write left in its register, and what each read left in RDATA
+    if (op == WINDOW_WRITE) begin
+      for (int station = 0; station < STATION_TOP; station++)
+        ring_push_frame(station, 1'b0, window_address(station, WINDOW_WRITE), 16'(random_word()), other_id);
+      ring_push_idle(HANDSHAKE_LIMIT);
+      for (int station = 0; station < STATIONS; station++)
+        ring_push_frame(station, 1'b0, REG_STATUS, 16'(random_word()), other_id);
+    end
+    for (int station = 0; station < STATIONS; station++)
+      ring_push_frame(station, 1'b0, REG_RDATA, 16'(random_word()), rdata_id[station]);
+
+    for (int station = 0; station < STATIONS; station++) begin
+      int position;
+      logic [15:0] expected;
+      logic [15:0] mask;
+      string what;
+      position = round - station;
+      what = $sformatf("%s at station %0d, %s", op == WINDOW_WRITE ? "a write" : "a read", station,
+                       window_edge_name(position));
+      ring_wait_capture(rdata_id[station], value);
+      if (!offered[station] || op == WINDOW_STATUS) begin
+        if (status[station][1:0] !== 2'b00)
+          fail($sformatf("station %0d STATUS is %h after no core-domain access", station, status[station]));
+        if (offered[station]) begin
+          ring_wait_capture(access_id[station], value);
+          window_seen[op][station][position] = value[0];
+        end
+        continue;
+      end
+      if (status[station][0] !== 1'b0)
+        fail($sformatf("%s: STATUS %h still busy", what, status[station]));
+      window_seen[op][station][position] = status[station][1];
+      if (op == WINDOW_WRITE) begin
+        if (station == STATION_TOP)
+          continue;
+        mask = station == STATION_DISPATCHER ? 16'h03ff : 16'h3f3f;
+        expected = status[station][1] ? window_reset_value(station, op) : window_write_value(station, round);
+      end else begin
+        mask = 16'hffff;
+        expected = status[station][1] ? 16'hc0de ^ 16'(station) : window_reset_value(station, op);
+      end
+      if ((value & mask) !== (expected & mask))
+        fail($sformatf("%s: STATUS %h, but %s reads %h, expected %h", what, status[station],
+                       op == WINDOW_WRITE ? "the register" : "RDATA", value & mask, expected & mask));
+      if (station_model.outcome(station, fall + position) == OUTCOME_TAKEN && status[station][1])
+        fail($sformatf("%s was refused where the model has it taken", what));
+      if (station_model.outcome(station, fall + position) == OUTCOME_REFUSED && !status[station][1])
+        fail($sformatf("%s was taken where the model has it refused", what));
+    end
+  endtask
+
+  task automatic test_reset_access();
+    string kind [3];
+    kind[WINDOW_READ] = "read refused";
+    kind[WINDOW_WRITE] = "write refused";
+    kind[WINDOW_STATUS] = "busy";
+    for (int op = 0; op < 3; op++)
+      for (int station = 0; station < STATIONS; station++)
+        for (int position = 0; position < WINDOW_EDGES; position++)
+          window_seen[op][station][position] = 1'b0;
+    ready_mode = READY_ALWAYS;
+    wait_cycles(100);
+
+    for (int op = 0; op < 3; op++)
+      for (int round = 0; round < WINDOW_EDGES + STATIONS - 1; round++)
+        reset_access_round(op, round);
+
+    // while rst_n is low every access sets overrun, and STATUS reads busy from the second edge
+    // after the fall, since a read at the first edge still shows the level from before it. from
+    // the 5th edge after the rise neither holds.
+    for (int op = 0; op < 3; op++)
+      for (int station = 0; station < STATIONS; station++) begin
+        string list;
+        list = "";
+        for (int position = 0; position < WINDOW_EDGES; position++) begin
+          if (window_seen[op][station][position])
+            list = {list, " ", window_edge_name(position)};
+          if (position >= (op == WINDOW_STATUS ? 2 : 1) && position <= RESET_RING_CYCLES &&
+              !window_seen[op][station][position])
+            fail($sformatf("station %0d: not %s at %s, while rst_n was low", station, kind[op],
+                           window_edge_name(position)));
+          if (position >= RESET_RING_CYCLES + 5 && window_seen[op][station][position])
+            fail($sformatf("station %0d: %s at %s", station, kind[op], window_edge_name(position)));
+        end
+        $display("station %0d %s at%s", station, kind[op], list);
+      end
   endtask
 
   // a migration cancelled by reset leaves its target's copy unknown and the selector unchanged
@@ -3471,7 +3764,6 @@ module lpm_engine_tb;
     // ring-domain state to lose: overrun and RDATA
     core_write(STATION_DISPATCHER, REG_SAMPLE, 16'h0017);
     expect_core(STATION_DISPATCHER, REG_SAMPLE, 16'hffff, 16'h0017, "SAMPLE");
-    overrun_expected[4] = 1'b1;
     ring_write(4, REG_INJECT, 16'h0101);
     ring_write(4, REG_INJECT, 16'h0202);
     ring_drain();
@@ -3495,7 +3787,6 @@ module lpm_engine_tb;
     wait_ring_cycles(2);
     ring_drain();
     rise = ring_rise_edge;
-    overrun_expected[4] = 1'b0;
 
     // a write and a read in the first ring cycle allowed after the reset
     ring_hold = 1'b1;
@@ -3865,6 +4156,7 @@ module lpm_engine_tb;
       "backpressure": test_backpressure();
       "ecc": test_ecc();
       "core_reset": test_core_reset();
+      "reset_access": test_reset_access();
       "ring_reset": test_ring_reset();
       "hitcount": test_hitcount();
       default: fail($sformatf("no test named %s", test_name));

@@ -910,4 +910,230 @@ package lpm_model_pkg;
 
   endclass
 
+  // ring stations
+
+  localparam int STATIONS = 6;
+  localparam int LEVEL_UNKNOWN = 2;
+
+  localparam int OUTCOME_OPEN = 0;
+  localparam int OUTCOME_TAKEN = 1;
+  localparam int OUTCOME_REFUSED = 2;
+  localparam int OUTCOME_EITHER = 3;
+
+  typedef struct packed {
+    longint start;
+    bit     certain;
+    bit     write;
+  } handshake_t;
+
+  // the ring side of every station: whether a core-domain access is taken, and what STATUS and
+  // RDATA may read, edge by edge
+  class lpm_station_model;
+
+    int          handshake_limit = 8;
+    // the acknowledge passes two ring flip-flops before the station sees it, so a handshake
+    // that starts at edge a is still busy at edges a + 1 and a + 2
+    int          busy_least = 2;
+
+    // core reset in the ring domain: two synchronizer stages, then the partition's register
+    int          first_stage = 0;
+    int          second_stage = 0;
+    int          ready_level [64];
+    longint      ready_edge [64];
+
+    bit          overrun_may [STATIONS];
+    bit          overrun_must [STATIONS];
+    handshake_t  handshakes [STATIONS][$];
+    bit          rdata_known [STATIONS];
+    logic [15:0] rdata_value [STATIONS];
+    int          outcomes [longint];
+
+    function new();
+      for (int i = 0; i < 64; i++) begin
+        ready_level[i] = LEVEL_UNKNOWN;
+        ready_edge[i] = -1;
+      end
+      ring_reset();
+      for (int s = 0; s < STATIONS; s++)
+        rdata_known[s] = 1'b0;
+    endfunction
+
+    function automatic longint access_key(input int station, input longint ring_edge);
+      return ring_edge * STATIONS + station;
+    endfunction
+
+    // the level of core_rst_ring_n that the stations use at this edge
+    function automatic int ready_before(input longint ring_edge);
+      int slot;
+      slot = int'(ring_edge % 64);
+      return ready_edge[slot] == ring_edge ? ready_level[slot] : LEVEL_UNKNOWN;
+    endfunction
+
+    // rst_n in the ring cycle that ends at this edge: low at some time inside it, and its level
+    // just before and just after the edge, which differ only when it changed at the edge itself
+    function automatic void core_edge(input longint ring_edge, input bit low_between, input bit level_before,
+                                      input bit level_after);
+      int next;
+      if (low_between) begin
+        first_stage = 0;
+        second_stage = 0;
+      end
+      next = second_stage;
+      if (level_before && !level_after) begin
+        // the clear may reach the second stage before or after the register samples it
+        next = second_stage == 0 ? 0 : LEVEL_UNKNOWN;
+        first_stage = 0;
+        second_stage = 0;
+      end else if (!level_before && level_after) begin
+        second_stage = 0;
+        first_stage = LEVEL_UNKNOWN;
+      end else if (level_after) begin
+        second_stage = first_stage;
+        first_stage = 1;
+      end else begin
+        first_stage = 0;
+        second_stage = 0;
+      end
+      ready_level[int'((ring_edge + 1) % 64)] = next;
+      ready_edge[int'((ring_edge + 1) % 64)] = ring_edge + 1;
+    endfunction
+
+    function automatic void ring_reset();
+      for (int s = 0; s < STATIONS; s++) begin
+        overrun_may[s] = 1'b0;
+        overrun_must[s] = 1'b0;
+        for (int i = 0; i < handshakes[s].size(); i++)
+          if (outcomes[access_key(s, handshakes[s][i].start)] == OUTCOME_OPEN)
+            outcomes[access_key(s, handshakes[s][i].start)] = OUTCOME_EITHER;
+        handshakes[s].delete();
+        rdata_known[s] = 1'b1;
+        rdata_value[s] = '0;
+      end
+    endfunction
+
+    function automatic void busy_at(input int station, input longint ring_edge, output bit certain,
+                                    output bit possible);
+      certain = 1'b0;
+      possible = 1'b0;
+      for (int i = 0; i < handshakes[station].size(); i++) begin
+        if (handshakes[station][i].start + handshake_limit >= ring_edge)
+          possible = 1'b1;
+        if (handshakes[station][i].certain && handshakes[station][i].start + busy_least >= ring_edge)
+          certain = 1'b1;
+      end
+    endfunction
+
+    // STATUS as read at this edge, before the edge's own updates: 0, 1 or LEVEL_UNKNOWN
+    function automatic void status_rule(input int station, input longint ring_edge, output int busy,
+                                        output int overrun);
+      int ready;
+      bit certain;
+      bit possible;
+      ready = ready_before(ring_edge);
+      busy_at(station, ring_edge, certain, possible);
+      if (ready == 0 || certain)
+        busy = 1;
+      else if (ready == 1 && !possible)
+        busy = 0;
+      else
+        busy = LEVEL_UNKNOWN;
+      overrun = overrun_must[station] ? 1 : overrun_may[station] ? LEVEL_UNKNOWN : 0;
+    endfunction
+
+    // RDATA as read at this edge, where no read in progress may still load it
+    function automatic bit rdata_rule(input int station, output logic [15:0] value);
+      value = rdata_value[station];
+      for (int i = 0; i < handshakes[station].size(); i++)
+        if (!handshakes[station][i].write)
+          return 1'b0;
+      return rdata_known[station];
+    endfunction
+
+    // one ring edge at one station
+    function automatic void station_edge(input int station, input longint ring_edge, input bit clear,
+                                         input bit rdata_write, input logic [15:0] data, input bit access,
+                                         input bit write);
+      int ready;
+      bit certain;
+      bit possible;
+      handshake_t kept [$];
+      ready = ready_before(ring_edge);
+      busy_at(station, ring_edge, certain, possible);
+
+      // the clear goes first, since a set in the same edge wins over it
+      if (clear) begin
+        overrun_may[station] = 1'b0;
+        overrun_must[station] = 1'b0;
+      end
+
+      // handshakes end within the limit, or where the core reset reaches the ring domain
+      for (int i = 0; i < handshakes[station].size(); i++) begin
+        handshake_t shake;
+        longint key;
+        shake = handshakes[station][i];
+        key = access_key(station, shake.start);
+        if (shake.start + handshake_limit < ring_edge) begin
+          if (outcomes[key] == OUTCOME_OPEN)
+            outcomes[key] = OUTCOME_TAKEN;
+          if (!shake.write)
+            rdata_known[station] = 1'b0;
+        end else if (ready == 0) begin
+          overrun_may[station] = 1'b1;
+          if (shake.certain && shake.start + busy_least >= ring_edge) begin
+            overrun_must[station] = 1'b1;
+            outcomes[key] = OUTCOME_REFUSED;
+          end else begin
+            outcomes[key] = OUTCOME_EITHER;
+            if (!shake.write)
+              rdata_known[station] = 1'b0;
+          end
+        end else begin
+          if (ready == LEVEL_UNKNOWN) begin
+            overrun_may[station] = 1'b1;
+            outcomes[key] = OUTCOME_EITHER;
+            shake.certain = 1'b0;
+          end
+          kept.push_back(shake);
+        end
+      end
+      handshakes[station] = kept;
+
+      // the ring's write wins over a load in the same edge, but not over a later one
+      if (rdata_write) begin
+        rdata_known[station] = 1'b1;
+        rdata_value[station] = data;
+        for (int i = 0; i < handshakes[station].size(); i++)
+          if (!handshakes[station][i].write && handshakes[station][i].start + handshake_limit > ring_edge)
+            rdata_known[station] = 1'b0;
+      end
+
+      if (access) begin
+        longint key;
+        key = access_key(station, ring_edge);
+        if (ready == 0 || certain) begin
+          overrun_may[station] = 1'b1;
+          overrun_must[station] = 1'b1;
+          outcomes[key] = OUTCOME_REFUSED;
+        end else begin
+          handshake_t shake;
+          shake.start = ring_edge;
+          shake.write = write;
+          shake.certain = ready == 1 && !possible;
+          outcomes[key] = shake.certain ? OUTCOME_OPEN : OUTCOME_EITHER;
+          if (!shake.certain)
+            overrun_may[station] = 1'b1;
+          handshakes[station].push_back(shake);
+        end
+      end
+    endfunction
+
+    // OPEN while the handshake runs, -1 where no access reached the station at this edge
+    function automatic int outcome(input int station, input longint ring_edge);
+      longint key;
+      key = access_key(station, ring_edge);
+      return outcomes.exists(key) ? outcomes[key] : -1;
+    endfunction
+
+  endclass
+
 endpackage
