@@ -21,9 +21,11 @@ proc even_clock_tree {skew} {
   repair_clock_tree -max_skew $skew
 }
 
-# setup and hold on extracted wires, each round routed and extracted again
+# Setup and hold on extracted wires, each round routed and extracted again.
+# Hold keeps 2 ps in hand, because fill and the final extraction move a
+# partition's fast-corner hold by up to 0.5 ps after this repair.
 proc repair_routed {drc_report} {
-  repair_routed_timing -setup_margin 0 -hold_margin 0 \
+  repair_routed_timing -setup_margin 0 -hold_margin 2 \
     -extract_args [list -ext_model_file $::env(RCX_RULES) -for_timing] \
     -route_args [list -output_drc $drc_report]
 }
