@@ -212,7 +212,8 @@ Core reset alone (``rst_n``):
 * Core-domain registers, including the command registers in the ring map below, return to
   their reset values. A migration in progress stops without a flip. A ring access to a
   core-domain register that is in flight is cancelled: the station's busy bit clears and
-  its overrun bit is set, since a write may be lost and a read does not reach ``RDATA``.
+  its overrun bit is set, since a write may be lost and a read may not reach ``RDATA``
+  (``RDATA`` may hold either its old value or the read's).
 * Each station takes a core-domain access only while the core reset, as it reaches the
   ring domain through its synchronizer, is released. From at most one rising edge of
   ``ring_clk`` after ``rst_n`` falls until at most 4 rising edges after it rises, the
