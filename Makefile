@@ -162,7 +162,8 @@ handoff:
 	$(MAKE) --no-print-directory -j $(THREADS) $(HANDOFF_DIR)/MANIFEST
 
 # sign-off, one level at a time
-SIGNOFF = signoff run signoff/$(1).toml -j 8 --out build/signoff/$(1)
+# SIGNOFF_ARGS=--record rewrites each level's row of runs/signoff.csv
+SIGNOFF = signoff run signoff/$(1).toml -j 8 --out build/signoff/$(1) $(SIGNOFF_ARGS)
 SIGNOFF_INPUTS = build/$(1)/synth.v build/$(1)/final.def build/$(1)/final.gds \
   $(if $(filter lpm_engine,$(1)),$(foreach level,$(PARTITIONS),build/$(level)/final.gds build/$(level)/$(level).lef \
     build/$(level)/$(level)_slow.lib build/$(level)/$(level)_typical.lib build/$(level)/$(level)_fast.lib))
