@@ -6,7 +6,8 @@ pin counts against the floorplan, timing budgets across partition boundaries, th
 and power plans, and the hazards of the design's own ordering rules. Every row below is a
 fault shown with a failing case. The plan (doc/plan.rst) and the specification
 (doc/interface.rst) carry the fixes. Rows 1 to 12 come from the first reading and rows 13
-to 16 from a second reading of the ordering rules.
+to 16 from a second reading of the ordering rules. Rows 17 to 20 come from the first full
+pass through sign-off, after RTL freeze, and the runs in their last column were made.
 
 The only runs made for the review are the two Murphi models of the ordering rules
 (``make model``, described in model/README.rst). Both pass at their reduced sizes, and
@@ -168,3 +169,49 @@ checks that must show each fix. None of them was run for this review.
      - ``+test=burst``: eight pairs to pipeline 0 then eight to pipeline 1, one key of
        every pair to pipeline 0, and half the keys to pipeline 0 at random, each at 2000
        lookups per 1000 cycles.
+   * - 17
+     - A ring access to a core register whose data word reached its station in the
+       first ring edges after ``rst_n`` rose was dropped without busy or overrun, because
+       the ring side of the handshake was still held by the core reset. A host writes
+       NODE_COMMAND 3 ring cycles after a core reset ends: the write is lost, STATUS
+       reads idle with no overrun, and the node never changes.
+     - serious
+     - The station reads busy and refuses a core-register access with overrun while the
+       core reset holds its ring side, and sets overrun when a core reset cuts a
+       handshake short (ccf38e8, an RTL change after freeze). The Reset section states
+       the window.
+     - ``+test=reset_access``: a write and a read at every station at each ring edge
+       from ``rst_n`` falling to 6 edges after it rises, each either completed or
+       refused with overrun. It fails on the station before the change. The pipeline
+       bench's ``+test=core_reset`` cuts accesses at each edge of the handshake.
+   * - 18
+     - The pipeline level was judged through the engine's bench, which reads a pipeline
+       output only while its valid is high, so 9 of 30 mutants survived, among them a
+       read return's flag changing while ``node_out_valid`` was low.
+     - moderate
+     - The partition interfaces are specified port by port (Partition interfaces), and
+       the pipeline level has a bench of its own that checks every output in every cycle
+       against a reference model, hold and reset values included.
+     - The pipeline's sign-off mutant check: 22 of 30 and 18 of 20. The eight survivors
+       stay open with their reasons in signoff/pending.
+   * - 19
+     - Scan chains passed between ``clk`` and ``ring_clk`` registers 56 times in the
+       block, so shift hold depended on the two trees' arrivals. Flat shift hold at the
+       slow corner was +1.2 ps inside pipeline 2, where the top brings ``ring_clk`` about
+       22 ps after ``clk``.
+     - moderate
+     - Each level's ``ring_clk`` registers sit together inside one ``clk`` chain, with a
+       lockup latch on the launching clock at each change of clock (aafcb0d): 12
+       crossings in the block, each held for half a cycle.
+     - ``make scan-shift`` counts and checks the crossings, and ``make
+       scan-crossing-fails`` shows it refusing one without a latch. Flat shift timing
+       at both corners.
+   * - 20
+     - The top region started at 45.2% of its 46 um width against the plan's 52%, so
+       the die was 489 x 191.82 um, over the outline that the plan's areas give.
+     - minor
+     - The top region is 40 um wide (3f2bd3e) and the die 483 x 191.82 um
+       (92,649 um²). The last column of VDD supply points moved onto the rail's last
+       strap (c1abfcb).
+     - ``make targets``: the top region starts at 51.9%. The top's sign-off goal on
+       ``die_area_um2``.
