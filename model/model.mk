@@ -27,3 +27,24 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%-verifier
 	    /cover|violated|Rule |Startstate|No error|error\(s\)|states, / { print }' $@.partial; \
 	  echo "$* took $$(( $$(date +%s) - start )) s"; \
 	  test $$status -eq 0 && mv $@.partial $@
+
+# mutant proofs
+MUTANT_BUILD ?= $(MODEL_DIR)/../build/mutant_proofs
+PIPELINE_FILES = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('designs/lpm_pipeline.json'))['files']))")
+
+.PHONY: mutant-proofs mutant-read-value
+
+mutant-proofs: mutant-read-value
+	$(PYTHON_EXE) $(MODEL_DIR)/mutants/mutants.py --out $(MUTANT_BUILD) --jobs 4 --timeout 1800
+
+mutant-read-value:
+	mkdir -p $(MUTANT_BUILD)/read_value
+	$(PYTHON_EXE) -c "import sys; sys.path.insert(0, '$(MODEL_DIR)/mutants'); import mutants; \
+	  from pathlib import Path; mutants.write_gate(19, Path('$(MUTANT_BUILD)/read_value/gate'))"
+	sed 's/module fakeram_256x64/module fakeram_256x64_mutant/' models/fakeram_256x64.sv \
+	  > $(MUTANT_BUILD)/read_value/fakeram_mutant.sv
+	iverilog -g2012 -o $(MUTANT_BUILD)/read_value/sim $(PIPELINE_FILES) $(MUTANT_BUILD)/read_value/gate/*.sv \
+	  $(MODEL_DIR)/mutants/icg.sv models/fakeram_256x64.sv $(MUTANT_BUILD)/read_value/fakeram_mutant.sv \
+	  $(MODEL_DIR)/mutants/read_value_tb.sv 2> $(MUTANT_BUILD)/read_value/compile.log
+	vvp -n $(MUTANT_BUILD)/read_value/sim | tee $(MUTANT_BUILD)/read_value/sim.log
+	grep -q '^FAIL' $(MUTANT_BUILD)/read_value/sim.log

@@ -1,0 +1,16 @@
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch
+    if (!CLK)
+      enable_latch = ENA || SE;
+
+  assign GCLK = CLK && enable_latch;
+
+endmodule
