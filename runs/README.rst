@@ -40,7 +40,22 @@ Run  Level           Stage reached  WNS (ps) TNS (ps)  Hold     Overflow DRC   A
 19   lpm_engine      sign-off       +92.8    0         +7.7     0        1     93,800      top-port-slew.rst
 20   lpm_dispatcher  sign-off       +3.3     0         +1.8     4        0     8,092       dispatcher-signoff.rst
 21   lpm_engine      sign-off       +92.8    0         +7.7     0        1     93,800      top-port-slew.rst
+22   lpm_pipeline    sign-off       +3.2     0         +1.9     --       0     15,105      top-outline.rst
+22   lpm_dispatcher  sign-off       +2.5     0         +0.3     --       0     8,092       top-outline.rst
+22   lpm_engine      sign-off       +63.5    0         +10.2    --       0     92,649      top-outline.rst
+23   lpm_engine      detailed route +59.7    0         +10.2    --       1,690 92,649      top-outline.rst
+24   lpm_engine      detailed route +68.1    0         +10.6    0        0     92,649      top-outline.rst
+25   lpm_pipeline    sign-off       +0.9     0         +1.1     0        0     15,105      closure-signoff.rst
+25   lpm_dispatcher  sign-off       +2.5     0         +0.0     4        0     8,092       closure-signoff.rst
+25   lpm_engine      sign-off       +68.1    0         +10.6    0        0     92,649      closure-signoff.rst
 ==== =============== ============== ======== ========= ======== ======== ===== =========== ==========================
 
 Run 16 judged the top after its first regridding. Its record was not kept, and its
 results are superseded by run 17, which judged the rebuilt top.
+
+Runs 22 to 24 judged the top on the 483 um die and its partition abstracts; run 23 stands
+for three routes of the top on abstracts with obstructions cut back from the pins, of
+which the table gives the last. Run 25 is one ``make signoff`` and ``make checks`` from a
+clean checkout of 474eb9a with an empty build folder, and gives the figures of the
+README.
+
