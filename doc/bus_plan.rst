@@ -54,11 +54,11 @@ middle of each partition in the band.
 ============== ===== ============
 Band over      Wires Share of 936
 ============== ===== ============
-lpm_dispatcher 0     0%
-pipeline 0     616   66%
-pipeline 1     435   46%
-pipeline 2     323   35%
-pipeline 3     176   19%
+lpm_dispatcher 28    3%
+pipeline 0     613   65%
+pipeline 1     450   48%
+pipeline 2     310   33%
+pipeline 3     177   19%
 ============== ===== ============
 
 .. end of generated band
@@ -81,37 +81,37 @@ would show that level among its ends.
 
 .. generated wire
 
-============================== ==== =============== ========= ==== ======= ===== ===== ===== ===== ====== ===== ======
-Bus                            Bits Ends at         Repeaters Most Longest M2    M3    M4    M5    M6     M7    Total
-============================== ==== =============== ========= ==== ======= ===== ===== ===== ===== ====== ===== ======
-key bus 0                      37   pipeline 0      37        1    33      53    9     292   23    18     21    415
-credit 0                       1    dispatcher      1         1    11      4     0     3     0     4      0     11
-node requests 0                71   pipeline 0      71        1    57      108   23    563   59    24     57    833
-read return 0                  61   dispatcher      61        1    68      213   5     169   70    253    52    762
-results 0                      36   top             310       15   437     624   490   1,197 1,219 8,797  998   13,325
-key bus 1                      37   pipeline 1      224       7    212     197   1,068 374   1,286 3,271  496   6,691
-credit 1                       1    dispatcher      5         5    192     4     33    13    31    91     22    192
-node requests 1                71   pipeline 1      376       6    218     312   1,699 776   2,041 6,277  1,246 12,352
-read return 1                  61   dispatcher      269       8    242     248   1,188 601   1,494 5,733  1,647 10,910
-results 1                      36   top             212       12   314     430   397   997   1,341 5,811  485   9,462
-key bus 2                      37   pipeline 2      302       11   388     272   1,140 435   1,448 6,643  1,644 11,582
-credit 2                       1    dispatcher      7         7    302     10    15    13    6     179    78    302
-node requests 2                71   pipeline 2      533       9    375     802   2,458 1,906 2,794 11,293 1,558 20,810
-read return 2                  61   dispatcher      473       12   398     529   1,355 791   2,466 11,216 2,958 19,315
-results 2                      36   top             149       9    275     294   473   961   1,195 3,016  247   6,187
-key bus 3                      37   pipeline 3      401       13   515     472   1,070 649   1,561 9,818  1,802 15,372
-credit 3                       1    dispatcher      11        11   378     14    3     24    53    264    21    378
-node requests 3                71   pipeline 3      688       13   432     384   2,398 1,154 1,172 19,085 2,065 26,259
-read return 3                  61   dispatcher      601       15   520     668   1,508 1,106 2,088 16,654 2,863 24,886
-results 3                      36   top             30        4    113     50    219   327   414   206    7     1,222
-allocation                     105  top             1,012     16   519     1,119 757   2,161 837   37,196 3,411 45,480
-release                        1    dispatcher, top 11        11   467     8     11    30    4     378    35    467
-ring, dispatcher to pipeline 0 18   pipeline 0      27        4    149     155   15    351   16    610    8     1,156
-ring, pipeline 0 to 1          18   pipeline 1      39        3    76      164   18    504   25    627    4     1,343
-ring, pipeline 1 to 2          18   pipeline 2      45        8    169     91    27    526   24    769    10    1,445
-ring, pipeline 2 to 3          18   pipeline 3      45        4    163     221   27    536   22    627    8     1,440
-ring, pipeline 3 to the top    18   top             38        3    80      202   174   529   60    310    4     1,279
-============================== ==== =============== ========= ==== ======= ===== ===== ===== ===== ====== ===== ======
+============================== ==== =============== ========= ==== ======= === ===== ===== ===== ====== ===== ======
+Bus                            Bits Ends at         Repeaters Most Longest M2  M3    M4    M5    M6     M7    Total
+============================== ==== =============== ========= ==== ======= === ===== ===== ===== ====== ===== ======
+key bus 0                      37   pipeline 0      37        1    10      46  10    304   1     12     0     373
+credit 0                       1    dispatcher      1         1    11      2   0     8     0     0      0     11
+node requests 0                71   pipeline 0      71        1    63      100 84    576   16    19     75    869
+read return 0                  61   dispatcher      61        1    26      186 11    204   21    245    7     674
+results 0                      36   top             399       22   758     606 1,840 1,625 2,098 9,349  986   16,505
+key bus 1                      37   pipeline 1      210       7    208     196 1,092 396   1,028 3,381  412   6,504
+credit 1                       1    dispatcher      6         6    158     2   32    18    17    87     2     158
+node requests 1                71   pipeline 1      476       9    340     615 2,106 818   2,076 6,285  1,473 13,374
+read return 1                  61   dispatcher      304       7    244     338 1,151 610   1,830 5,634  1,243 10,807
+results 1                      36   top             342       15   470     544 1,097 1,558 1,986 6,064  315   11,564
+key bus 2                      37   pipeline 2      295       10   367     328 1,577 585   1,336 6,600  1,015 11,442
+credit 2                       1    dispatcher      8         8    330     12  22    20    55    178    42    330
+node requests 2                71   pipeline 2      760       14   482     819 3,817 2,218 3,131 12,494 2,258 24,738
+read return 2                  61   dispatcher      585       12   549     598 1,834 973   2,531 11,633 1,981 19,550
+results 2                      36   top             189       8    210     231 1,161 562   796   3,079  28    5,856
+key bus 3                      37   pipeline 3      428       14   526     324 1,964 660   1,687 9,975  1,342 15,952
+credit 3                       1    dispatcher      12        12   406     9   37    7     42    289    23    407
+node requests 3                71   pipeline 3      913       18   559     934 3,407 1,892 3,373 18,560 3,894 32,059
+read return 3                  61   dispatcher      748       15   544     770 2,874 1,013 2,470 16,925 2,699 26,752
+results 3                      36   top             22        4    79      29  162   299   358   137    82    1,068
+allocation                     105  top             1,152     15   590     827 1,852 1,968 2,162 37,936 3,622 48,367
+release                        1    dispatcher, top 19        19   603     6   48    21    2     497    30    603
+ring, dispatcher to pipeline 0 18   pipeline 0      43        5    179     262 49    439   67    837    6     1,660
+ring, pipeline 0 to 1          18   pipeline 1      55        5    162     200 49    605   18    579    6     1,457
+ring, pipeline 1 to 2          18   pipeline 2      56        5    161     236 115   692   20    453    6     1,522
+ring, pipeline 2 to 3          18   pipeline 3      41        4    162     309 22    516   20    556    5     1,427
+ring, pipeline 3 to the top    18   top             49        4    100     292 208   754   44    274    1     1,573
+============================== ==== =============== ========= ==== ======= === ===== ===== ===== ====== ===== ======
 
 .. end of generated wire
 
@@ -128,52 +128,52 @@ and hold at the fast corner.
 ============================== ================ ===============
 Bus                            Setup, slow (ps) Hold, fast (ps)
 ============================== ================ ===============
-key bus 0                      636.9            49.9
-credit 0                       655.4            51.5
-node requests 0                631.6            51.8
-read return 0                  592.4            45.8
-results 0                      122.3            145.8
-key bus 1                      383.1            156.9
-credit 1                       475.1            147.1
-node requests 1                392.1            130.6
-read return 1                  380.6            114.8
-results 1                      205.2            116.1
-key bus 2                      233.8            172.4
-credit 2                       374.8            190.4
-node requests 2                254.3            165.6
-read return 2                  236.2            154.0
-results 2                      189.0            62.5
-key bus 3                      175.2            223.0
-credit 3                       256.6            254.9
-node requests 3                187.0            207.0
-read return 3                  115.0            223.2
-results 3                      238.3            54.8
-allocation                     138.3            202.9
-release                        213.6            267.4
-ring, dispatcher to pipeline 0 3125.9           100.1
-ring, pipeline 0 to 1          3135.5           92.6
-ring, pipeline 1 to 2          2941.8           102.2
-ring, pipeline 2 to 3          3066.3           116.6
-ring, pipeline 3 to the top    3128.1           54.2
+key bus 0                      656.0            36.5
+credit 0                       645.5            66.7
+node requests 0                649.1            36.3
+read return 0                  621.0            61.6
+results 0                      91.6             103.9
+key bus 1                      400.5            130.8
+credit 1                       422.1            175.0
+node requests 1                333.6            137.9
+read return 1                  374.0            133.2
+results 1                      151.1            108.2
+key bus 2                      282.2            171.8
+credit 2                       311.7            230.4
+node requests 2                123.4            163.5
+read return 2                  156.1            212.5
+results 2                      145.8            74.6
+key bus 3                      129.1            232.7
+credit 3                       189.9            286.3
+node requests 3                97.2             175.2
+read return 3                  120.8            237.2
+results 3                      189.9            46.1
+allocation                     150.2            179.6
+release                        95.5             332.0
+ring, dispatcher to pipeline 0 3185.6           87.2
+ring, pipeline 0 to 1          3119.1           118.2
+ring, pipeline 1 to 2          3130.0           106.2
+ring, pipeline 2 to 3          3136.5           110.1
+ring, pipeline 3 to the top    3140.5           48.4
 ============================== ================ ===============
 
 .. end of generated slack
 
 .. generated summary
 
-Outside the ring, the least setup slack of a bus is 115.0 ps (read return 3), and the
-least hold slack of any bus is 45.8 ps (read return 0). The ring hops keep at least 2942
-ps of setup. The whole flat check reads 57.4 ps of setup slack in function mode at the
-slow corner and 7.1 ps of hold slack at the fast corner, on sign-off's extraction of
-every level (``build/signoff/lpm_pipeline``, ``build/signoff/lpm_dispatcher``,
+Outside the ring, the least setup slack of a bus is 91.6 ps (results 0), and the least
+hold slack of any bus is 36.3 ps (node requests 0). The ring hops keep at least 3119 ps
+of setup. The whole flat check reads 46.6 ps of setup slack in function mode at the slow
+corner and 8.8 ps of hold slack at the fast corner, on sign-off's extraction of every
+level (``build/signoff/lpm_pipeline``, ``build/signoff/lpm_dispatcher``,
 ``build/signoff/lpm_engine``).
 
 Every bus ends at its own destination alone, so no bus has a station or a feedthrough.
 
 The tables are written by ``make bus-plan`` from the routed top written at 2026-12-21
-01:12 UTC (``build/lpm_engine/final.def``, SHA-256 1e0ed841fca1), and from the flat
-timing check of 2026-12-21 03:14 UTC. The newest commit when the top was written was
-853f250, and 6f4217f changed the RTL, flow or constraints after that.
+06:05 UTC (``build/lpm_engine/final.def``, SHA-256 c6d46fb353b3), and from the flat
+timing check of 2026-12-21 07:04 UTC. The newest commit when the top was written was
+474eb9a, and no commit has changed the RTL, flow or constraints since.
 
 .. end of generated summary
 
