@@ -6,8 +6,9 @@ eight of them, one for each packet pipe. The block contains its own hardened par
 (``lpm_dispatcher`` and four instances of ``lpm_pipeline``) and signs off flat, so the
 chip sees a single macro with the ports of *Strengite-LPM interface*, section Top-level
 ports. The structure, floorplan and budgets behind the figures below are in
-*Strengite-LPM plan*. Figures name their source: a run of the run table, made on the
-earlier 489 um die, or the flow at commit 3f2bd3e, which built the present 483 um die.
+*Strengite-LPM plan*. Unless it names another source, every figure comes from run 25, in
+which a clean checkout of commit 474eb9a was built on the 483 um die, signed off, checked
+and handed off.
 
 Hand-off
 --------
@@ -78,9 +79,13 @@ unconstrained endpoint in function, or a setup or hold slack more than 5 ps from
 sign-off's. Each level's timing model and abstract are also linked together in a wrapper
 with the netlist's ports. The router reads each abstract with its DEF, and the abstract's
 signal pins must equal the layout's and each supply pin must lie on its own net's straps.
-``make handoff-fails`` shows each of these checks failing on a bad copy. On the layouts of
-runs 18, 20 and 21 every session read clean, and in function each level timed within
-1.6 ps of sign-off's slack at every corner.
+``make handoff-fails`` shows each of these checks failing on a bad copy.
+
+In run 25 ``make handoff`` took 202 s, and all 30 sessions read clean. In function each
+level timed within 0.8 ps of sign-off's slack at every corner. The manifest lists 36
+files and names the commit as ``474eb9a4cb46-dirty``, because sign-off's record of the
+run had rewritten the run table in that checkout. No file that the build reads had
+changed, and every layout was written when 474eb9a was the newest commit.
 
 In shift the constraints hold ``scan_en`` at 1, and OpenSTA then passes no rising edge
 through the clock gates, so it leaves the registers behind them untimed: 3,798 endpoints
@@ -112,8 +117,8 @@ with the partitions taken from their timing views. It leaves out:
 The model's delay arcs carry no derate, while its setup and hold arcs match flat timing
 as they stand. The chip must therefore derate the block's cell as any cell, by the 5% of
 the function constraints, and apply no derate to its checks. With the model's cell
-derate set to 1 in the comparison below, the latest ``key_ready`` output read 518.7 ps
-against 542.8 ps flat at the slow corner.
+derate set to 1 in a copy of the comparison below, the latest ``key_ready`` output read
+543.9 ps against 570.8 ps flat at the slow corner.
 
 ``make handoff-compare`` times a few ports in the model and in the netlists and joined
 parasitics of ``make flat-timing``, with the clock's edge at its pin, no uncertainty, a
@@ -122,50 +127,48 @@ the edge data must reach the pin (negative if it may come after), a hold require
 long after the edge it must stay, and an output time when the pin changes after the
 edge. Each row is at the corner that binds it:
 
-================= =============== ====== ========== ========= ============
-Port              Check           Corner Model (ps) Flat (ps) Model - flat
-================= =============== ====== ========== ========= ============
-key_valid[0]      setup           slow   -66.8      -64.9     -1.9
-key_valid[0]      hold            fast   118.3      116.4     +1.9
-key_dest_0[0]     setup           slow   -108.8     -108.3    -0.5
-key_dest_0[0]     hold            fast   140.1      141.0     -0.9
-key_handle_0[0]   setup           slow   -119.2     -119.0    -0.2
-key_handle_0[0]   hold            fast   146.6      147.9     -1.3
-res_ready         setup           slow   35.7       35.6      +0.1
-res_ready         hold            fast   153.6      153.4     +0.2
-ring_in_valid     setup           slow   122.7      121.6     +1.1
-ring_in_valid     hold            fast   106.0      105.4     +0.6
-ring_in_data[0]   setup           slow   -88.7      -89.7     +1.0
-ring_in_data[0]   hold            fast   129.1      124.5     +4.6
-key_ready         latest output   slow   544.7      542.8     +1.9
-key_ready         earliest output fast   280.2      281.2     -1.0
-res_valid[0]      latest output   slow   545.0      544.5     +0.5
-res_valid[0]      earliest output fast   260.5      260.7     -0.2
-res_next_hop_0[0] latest output   slow   536.6      536.3     +0.3
-res_next_hop_0[0] earliest output fast   257.0      257.0     +0.0
-res_handle_0[0]   latest output   slow   484.5      484.3     +0.2
-res_handle_0[0]   earliest output fast   237.3      237.5     -0.2
-ring_out_valid    latest output   slow   482.5      482.5     +0.0
-ring_out_valid    earliest output fast   236.2      236.5     -0.3
-ring_out_data[0]  latest output   slow   514.5      514.5     +0.0
-ring_out_data[0]  earliest output fast   244.9      245.3     -0.4
-================= =============== ====== ========== ========= ============
+================= ======== =============== ====== ========== ========= ============
+Port              Clock    Check           Corner Model (ps) Flat (ps) Model - flat
+================= ======== =============== ====== ========== ========= ============
+key_valid[0]      clk      setup           slow   -112.5     -110.8    -1.7
+key_valid[0]      clk      hold            fast   140.1      139.8     +0.3
+key_dest_0[0]     clk      setup           slow   -98.4      -97.6     -0.8
+key_dest_0[0]     clk      hold            fast   133.9      134.2     -0.3
+key_handle_0[0]   clk      setup           slow   -111.2     -110.9    -0.3
+key_handle_0[0]   clk      hold            fast   142.4      143.1     -0.7
+res_ready         clk      setup           slow   64.3       63.8      +0.5
+res_ready         clk      hold            fast   163.8      163.7     +0.1
+ring_in_valid     ring_clk setup           slow   146.2      140.5     +5.7
+ring_in_valid     ring_clk hold            fast   117.0      116.3     +0.7
+ring_in_data[0]   ring_clk setup           slow   -87.9      -88.0     +0.1
+ring_in_data[0]   ring_clk hold            fast   132.4      128.2     +4.2
+key_ready         clk      latest output   slow   571.1      570.8     +0.3
+key_ready         clk      earliest output fast   286.2      286.9     -0.7
+res_valid[0]      clk      latest output   slow   571.1      570.7     +0.4
+res_valid[0]      clk      earliest output fast   275.3      275.7     -0.4
+res_next_hop_0[0] clk      latest output   slow   543.7      543.7     +0.0
+res_next_hop_0[0] clk      earliest output fast   260.2      260.5     -0.3
+res_handle_0[0]   clk      latest output   slow   563.9      563.5     +0.4
+res_handle_0[0]   clk      earliest output fast   266.9      267.2     -0.3
+ring_out_valid    ring_clk latest output   slow   480.1      479.7     +0.4
+ring_out_valid    ring_clk earliest output fast   236.3      236.5     -0.2
+ring_out_data[0]  ring_clk latest output   slow   494.3      493.9     +0.4
+ring_out_data[0]  ring_clk earliest output fast   241.6      241.9     -0.3
+================= ======== =============== ====== ========== ========= ============
 
-The model is within 2 ps of flat timing at every port but one, and is optimistic by at
-most 1.9 ps (setup at ``key_valid``) and 1.3 ps (hold at ``key_handle_0``). The hold
-requirement of ``ring_in_data[0]`` is 4.6 ps larger in the model, on the safe side. The
-figures come from the 489 um layouts of runs 18 (pipeline), 20 (dispatcher) and 21
-(block), whose DEFs were written when c42a5da, 35c8f9b and 853f250 were the newest
-commits. Later commits changed the RTL, flow and outline, ccf38e8 and 3f2bd3e among them,
-so the figures must be taken again on the rebuilt layouts.
+The model is within 2 ps of flat timing at every port but two, and is optimistic by at
+most 1.7 ps (setup at ``key_valid``) and 0.7 ps (hold at ``key_handle_0``). Every output
+time is on the safe side. The setup requirement of ``ring_in_valid`` is 5.7 ps and the
+hold requirement of ``ring_in_data[0]`` 4.2 ps larger in the model, also on the safe
+side. The figures come from ``make handoff-compare`` on the layouts of run 25.
 
 Outline and pins
 ----------------
 
 The block is a rectangle of 483 x 191.82 um (92,649 um²), with its origin at the lower
-left corner (floorplan at 3f2bd3e). It routes its signals on M2 to M7 and its supply grid
-on M8 and M9, so the chip keeps its own wires off M1 to M9 over the block. Chip cells keep
-at least 0.5 um from the outline, the halo that the block keeps around its own partitions.
+left corner. It routes its signals on M2 to M7 and its supply grid on M8 and M9, so the
+chip keeps its own wires off M1 to M9 over the block. Chip cells keep at least 0.5 um
+from the outline, the halo that the block keeps around its own partitions.
 
 The block was signed off in R0. MX, MY and R180 keep every pin on a layer of its
 preferred direction and are allowed, and a rotation by 90 degrees is not. The block's
@@ -181,7 +184,7 @@ the dispatcher and leaves above the reorder logic on the north edge. ``clk`` and
 ``ring_clk`` are at the middle of the south and north edges, with ``scan_en`` and
 ``test_mode`` beside ``clk``. ``rst_n`` and ``ring_rst_n`` enter over the reorder logic,
 where their synchronizers sit. Every pin reaches 0.4 um in from the edge. The routed DEF
-gives each pin's place, and at 3f2bd3e they span:
+gives each pin's place, and they span:
 
 =================================== ===== ===== ===== ============================================
 Ports                               Pins  Edge  Layer Span along the edge (um)
@@ -227,21 +230,20 @@ a denser set, for the block's figures to hold.
 The static drop is at most 3% of the supply on each rail, and the block shares all of it
 out as 1% inside a partition and 2% in the top's own grid, because the two add:
 
-================================= ========= ============================ =========================
-Share                             Budget    Measured                     Source
-================================= ========= ============================ =========================
-partition                         1%        0.70% (dispatcher),          runs 20 and 18
-                                            0.52% (pipeline)
-top grid, from the landing points 2%        1.61% (VSS), 1.26% (VDD)     run 21
-block                             3%        2.31%                        ``make targets`` on runs
-                                                                         20 and 21
-chip, down to the landing points  none      \-                           \-
-================================= ========= ============================ =========================
+================================= ========= =================================
+Share                             Budget    Measured
+================================= ========= =================================
+partition                         1%        0.87% (pipeline), 0.77% (dispatcher)
+top grid, from the landing points 2%        1.71% (VSS), 1.34% (VDD)
+block                             3%        2.58%
+chip, down to the landing points  none      \-
+================================= ========= =================================
 
-The block therefore leaves the chip no share of the 3%. The chip's own drop down to the
-M9 landing points comes on top of it and must be budgeted by the chip. The 0.69% that the
-block did not use was measured on the 489 um die and is not promised. One engine takes
-225.1 mW (run 21), about 320 mA at 0.7 V, and eight take about 1.8 W.
+The block figure is the worst partition's drop added to the top's, as ``make checks``
+adds them. The block therefore leaves the chip no share of the 3%. The chip's own drop
+down to the M9 landing points comes on top of it and must be budgeted by the chip. The
+0.42% that the block leaves unused is not promised. One engine takes 236.3 mW, about
+340 mA at 0.7 V, and eight take about 1.9 W.
 
 Clocks
 ------
@@ -250,25 +252,41 @@ Clocks
 other in function. The block builds a tree for each from its pin and balances every
 partition against the top's own registers. The chip must treat each clock pin as a sink
 whose registers see the clock later by the block's insertion delay, which sign-off
-measures as the mean arrival at the top's registers (run 21):
+measures as the mean arrival at the top's registers:
 
 ============ ============ ============ ============
 Clock        SS           TT           FF
 ============ ============ ============ ============
-``clk``      360.4 ps     266.2 ps     213.7 ps
-``ring_clk`` 366.8 ps     265.9 ps     208.8 ps
+``clk``      369.5 ps     273.7 ps     219.8 ps
+``ring_clk`` 368.5 ps     268.9 ps     212.4 ps
 ============ ============ ============ ============
 
-Every partition's ``clk`` registers lie within 6.6 ps of the top's at the slow corner
-(flat timing, run 19). Each ring hop between two engines is timed on ``ring_clk`` alone,
-so the chip delivers ``ring_clk`` to all eight engines as one clock from one source.
+In flat timing at the slow corner, the mean ``clk`` arrival at each partition's registers
+lies at most 21.7 ps before the top's (the dispatcher, and 6.0 to 9.1 ps for the
+pipelines), and the mean ``ring_clk`` arrival within 13.3 ps of the top's. Each ring hop
+between two engines is timed on ``ring_clk`` alone, so the chip delivers ``ring_clk`` to
+all eight engines as one clock from one source.
 
-In shift the tester drives both clocks at 10 ns in phase, and the block times the scan
-paths between ``clk`` and ``ring_clk`` registers as synchronous, with both edges at their
-pins at once and 8 ps of hold uncertainty. The chip must bring the two clocks to the two
-pins in phase. Flat hold in shift is +1.2 ps at the slow corner (run 19), inside pipeline
-2 from a ``clk`` register to a ``ring_clk`` scan input, so any lag of ``ring_clk`` behind
-``clk`` at the block comes straight out of it.
+In shift the tester drives both clocks at 10 ns in phase, and the block times the paths
+between ``clk`` and ``ring_clk`` registers as synchronous, with both edges at their pins
+at once and 8 ps of hold uncertainty. Where a scan chain changes clock, a lockup latch on
+the launching clock holds the bit for half a shift cycle, so skew between the two clocks
+does not reach the chains (see Test). The capture paths between the clocks still see it.
+Flat timing in shift, reported between the two clocks on the same netlists and
+parasitics, gives these least hold margins:
+
+============================ ============ ============ ======================================
+Path                         SS           FF           Worst at
+============================ ============ ============ ======================================
+``clk`` to ``ring_clk``      +30.4 ps     +30.8 ps     the acknowledge into its synchronizer
+                                                       (pipeline 0 at SS, dispatcher at FF)
+``ring_clk`` to ``clk``      +107.8 ps    +15.8 ps     pipeline 3's ``INJECT`` register
+============================ ============ ============ ======================================
+
+The chip must bring the two clocks to the two pins in phase. A lag of ``ring_clk`` behind
+``clk`` at the block comes out of the first row and a lead out of the second, so
+``ring_clk`` may lag ``clk`` at the pins by less than 30 ps and lead it by less than
+15 ps.
 
 Port timing
 -----------
@@ -298,15 +316,18 @@ clock arrival, and that the block's outputs change no earlier than it. These sha
 when the chip's clock at its registers that face the block matches that arrival. A chip
 clock that leads it shortens the chip's own time at the outputs and the block's hold
 margin at the inputs, and one that lags shortens the chip's own time at the inputs and
-its hold margin at the outputs. On run 21 the block's margins at its ports were:
+its hold margin at the outputs. In sign-off's timing of the block the margins at its
+ports in function are:
 
 ========================== ============================= =============================
 Ports                      Setup at SS                   Hold at FF
 ========================== ============================= =============================
-core inputs                127.3 ps (``res_ready``)      20.5 ps (``res_ready``)
-core outputs               145.6 ps (``res_next_hop_1``) 42.4 ps (``res_handle_0``)
-``ring_in_*``              1.80 ns                       42.1 ps
-``ring_out_*``             2.09 ns                       47.0 ps
+core inputs                87.1 ps (``res_ready``)       16.4 ps (``res_ready``)
+core outputs               186.5 ps (``res_next_hop_1``) 51.8 ps (``res_handle_0``)
+``scan_in``                100.5 ps                      17.7 ps
+``scan_out``               120.6 ps                      68.7 ps
+``ring_in_*``              1.77 ns                       40.0 ps
+``ring_out_*``             2.10 ns                       42.8 ps
 ========================== ============================= =============================
 
 Resets
@@ -367,13 +388,13 @@ handshake with both clocks running, before the next core-domain access to those 
 
 The block keeps 2.28 ns inside each ring port, and those shares do not add up for a
 direct hop, since two of them exceed the 3.88 ns of a ring period less its uncertainty.
-On run 21 the block's own paths took 0.19 ns behind ``ring_out`` and 0.48 ns ahead of
-the first register behind ``ring_in`` at the slow corner, which leaves about 3.2 ns for
-the wire between two engines and their ``ring_clk`` skew. A direct hop must therefore be
-timed by the chip with the block's port paths, or registered on ``ring_clk`` between the
-engines, which gives each side its 1.6 ns. The hold margin of a direct hop is about the
-sum of the two ports' margins above, some 80 ps at the fast corner, less the ``ring_clk``
-skew between the two engines.
+The block's own paths take 0.18 ns behind ``ring_out`` and 0.51 ns ahead of the first
+register behind ``ring_in`` at the slow corner, which leaves about 3.2 ns for the wire
+between two engines and their ``ring_clk`` skew. A direct hop must therefore be timed by
+the chip with the block's port paths, or registered on ``ring_clk`` between the engines,
+which gives each side its 1.6 ns. The hold margin of a direct hop is about the sum of the
+two ports' margins above, some 80 ps at the fast corner, less the ``ring_clk`` skew
+between the two engines.
 
 Programming
 -----------
@@ -402,18 +423,30 @@ synchronizer. Chains invert at every scan register, because the kit's scan regis
 only an inverting output, so a chain of odd length delivers its pattern inverted at
 ``scan_out``.
 
-================================== ================ ==================================
-Scan bits                          Level            Registers a chain
-================================== ================ ==================================
-[5:0]                              dispatcher       852
-[10:6], [15:11], [20:16], [25:21]  pipelines 0 to 3 742, and 741 on bits 10, 15, 20
-                                                    and 25, which invert
-[31:26]                            top              776, and 772 on bit 31
-================================== ================ ==================================
+Each level keeps its ``ring_clk`` registers together inside one of its ``clk`` chains,
+with a lockup latch (DLLx1) on the launching clock at each change of clock. That chain
+therefore crosses twice, and the block has 12 crossings, each held by its latch. A latch
+adds no shift cycle and does not invert, so a chain's length and polarity are those of
+its scan registers alone. The chain files of run 25 give:
 
-``make scan-shift`` on the layouts of runs 18, 20 and 21 shifted 256 bits through every
-chain. The longest chain loads in 852 shift cycles, 8.52 µs at 10 ns. Eight engines have
-256 chains, which the chip's test access must reach.
+================================== ================ ======================== ============
+Scan bits                          Level            Registers a chain        ``ring_clk``
+                                                                             chain
+================================== ================ ======================== ============
+[5:0]                              dispatcher       852                      3
+[10:6], [15:11], [20:16], [25:21]  pipelines 0 to 3 742, and 741 on bits 6,  8, 13, 18,
+                                                    11, 16 and 21, which     23
+                                                    invert
+[31:26]                            top              775 on bits 26, 27, 29   27
+                                                    and 30, which invert,
+                                                    and 776 on bits 28 and
+                                                    31
+================================== ================ ======================== ============
+
+In run 25 the chain check traced every chain through the block's netlists with its 12
+crossings, and the shift check moved 256 bits through every chain. The longest chain
+loads in 852 shift cycles, 8.52 µs at 10 ns. Eight engines have 256 chains, which the
+chip's test access must reach.
 
 ========================== ============================= =================================
 Signal                     Function                      Scan shift
@@ -441,9 +474,9 @@ Figure                          What rests on the SRAM models
 =============================== ==========================================================
 setup and hold of paths through the typical view, used at SS and FF with a 10% derate
 an SRAM                         (clock to output 218 ps, 240 ps derated)
-power, 225.1 mW an engine       each SRAM's Liberty power plus 2.5 mW (256x64), 1.5 mW
-(run 21)                        (256x34, 256x32) or 2 mW (64x64), so that the SRAMs take
-                                43.9 of a pipeline's 47.5 mW (run 18)
+power, 236.3 mW an engine       each SRAM's Liberty power plus 2.5 mW (256x64), 1.5 mW
+                                (256x34, 256x32) or 2 mW (64x64), so that the SRAMs take
+                                43.9 of a pipeline's 50.4 mW
 static drop, under Power        the same power, drawn at the SRAMs' pins
 DRC and LVS                     the SRAMs taken as black boxes with their LEF pins
 SRAM behaviour in simulation    the block's own behavioural models, in which a write
