@@ -18,8 +18,9 @@ so every lookup takes the same number of cycles. Strides and prefix expansion fo
 section II.B of the same paper.
 
 Each measured figure names its source. Runs 1 to 21 of the run table were made on the
-earlier 489 um die. Synthesis, the floorplan and the flow's routed timing at commit
-3f2bd3e built the present 483 um die, whose whole sign-off runs are still to come.
+earlier 489 um die. Synthesis and the floorplan at commit 3f2bd3e set the sizes of the
+present 483 um die, and run 25 built it from a clean checkout of commit 474eb9a and
+signed off and checked every level.
 
 Levels and memories
 -------------------
@@ -28,15 +29,15 @@ Levels and memories
 Level           Instances             Memories                                  Cells      Flops  Cell
                                                                                                   limit
 =============== ===================== ========================================= ========== ====== =======
-lpm_engine      top, with             1 fakeregfile_64x64 (reorder handles)     17,751 of  4,660  26,000
+lpm_engine      top, with             1 fakeregfile_64x64 (reorder handles)     17,750 of  4,660  26,000
                 ``u_reorder``                                                   its own
-lpm_dispatcher  ``u_dispatcher``      2 fakeram7_256x34 (selector copies A, B), 15,209     5,112  36,000
+lpm_dispatcher  ``u_dispatcher``      2 fakeram7_256x34 (selector copies A, B), 15,206     5,112  36,000
                                       1 fakeram7_256x32 (hit counts)
-lpm_pipeline    ``u_pipeline_0`` to   8 fakeram_256x64 (one per stage)          11,662     3,709  42,000
+lpm_pipeline    ``u_pipeline_0`` to   8 fakeram_256x64 (one per stage)          11,654     3,709  42,000
                 ``u_pipeline_3``                                                each       each   each
 =============== ===================== ========================================= ========== ====== =======
 
-Cells and flops are those of synthesis at 3f2bd3e, 79,608 cells for the engine with four
+Cells and flops are those of synthesis in run 25, 79,572 cells for the engine with four
 pipelines. The cell limits of the specification's locked limits are twice the first
 estimates of 13,000, 18,000 and 21,000 cells (about 115,000 in all), which every level
 stays well below.
@@ -57,15 +58,14 @@ latency of 28 cycles and a die of 432 x 168 um no longer hold. At eight stages t
 Figure                  Six stages   Eight stages  Source
 ======================= ============ ============= ================================================
 SRAMs                   28           36            the RTL's stage generate loop, and the routed
-                                                   netlists at 3f2bd3e (8 per pipeline, 3 in the
+                                                   netlists of run 25 (8 per pipeline, 3 in the
                                                    dispatcher, 1 in the top)
 SRAM area               18,189 um²   23,807 um²    the SRAMs' abstracts
-uncontended latency     28 cycles    34 cycles     ``10 + 3 * STAGES``, measured by the bench in
-                                                   runs 18, 20 and 21 and by ``make targets`` at
-                                                   3f2bd3e (limit 36)
-partition height        156 um       179.82 um     floorplan at 3f2bd3e
-die                     432 x 168 um 483 x 191.82  floorplan at 3f2bd3e (92,649 um², goal at most
-                                     um            92,700 um²)
+uncontended latency     28 cycles    34 cycles     ``10 + 3 * STAGES``, measured by the bench and
+                                                   by ``make checks`` in run 25 (limit 36)
+partition height        156 um       179.82 um     floorplan at 3f2bd3e, routed in run 25
+die                     432 x 168 um 483 x 191.82  floorplan at 3f2bd3e, routed in run 25
+                                     um            (92,649 um², goal at most 92,700 um²)
 ======================= ============ ============= ================================================
 
 Data flow
@@ -211,7 +211,7 @@ release      1     one reorder entry retired
 Each pipeline has 206 top wires, 824 for four. The dispatcher's east edge carries 680 of
 them and the 106 of the allocation bus and release wire. With clocks, resets, scan and
 the ring (18 wires a hop), a pipeline has 261 signal pins and the dispatcher 956, as
-their abstracts at 3f2bd3e show. The ring runs between neighbouring stations and crosses
+their abstracts in run 25 show. The ring runs between neighbouring stations and crosses
 no partition.
 
 M6 band
@@ -263,7 +263,7 @@ top region      437.0     40 um     reorder logic and its register file, egress 
 Each partition's origin is moved to the nearest multiple of 0.048 um across (the M5 pitch)
 and of 0.192 um up (the common multiple of the M4 and M6 pitches), so that its pins lie on
 the top's tracks. The partitions therefore stand at y = 5.952 um, and the channels measure
-9.98 to 10.03 um (``make targets`` at 3f2bd3e).
+9.98 to 10.03 um (``make checks`` in run 25).
 
 Height
 ~~~~~~
@@ -292,10 +292,14 @@ top region      3,145.8     3,497.8      234.1       39.9 um   40 um  51.9%
 
 Synthesized areas are those of synthesis at 3f2bd3e, and the floorplan areas and starting
 utilizations those of ``make targets`` at 3f2bd3e, whose target is 52% within 2 points.
-The two partition widths were set from the first placement at eight stages, which held
-2,242 and 3,075 um² of cells with port buffers and repair, and they stay within the
-target. The top region started at 45.2% when it was 46 um wide, and it was narrowed to
-40 um at 3f2bd3e.
+Run 25 started at the same three utilizations. The two partition widths were set from the
+first placement at eight stages, which held 2,242 and 3,075 um² of cells with port
+buffers and repair, and they stay within the target. The top region started at 45.2% when
+it was 46 um wide, and it was narrowed to 40 um at 3f2bd3e.
+
+After routing in run 25 the pipeline holds 2,404.8 um² of cells and the dispatcher
+3,343.6 um², so that with their SRAMs sign-off finds them 53.5% and 55.6% full. The top's
+own cells, in the top region, the channels and the margins, take 5,659.6 um².
 
 The SRAMs measure 16.72 x 42 um (256x64), 8.93 x 42 um (256x34), 8.36 x 42 um (256x32)
 and 8.36 x 28 um (64x64). The die width is the two margins, five channels and the six
@@ -391,9 +395,10 @@ cells on the top region's root or on a partition's leaf bring every group of reg
 on either clock, to the latest group, so the trees meet at every level as the partitions'
 own trees meet inside them.
 
-The mean ``clk`` arrival at the top's registers is 360.4 ps at the slow corner, and every
-partition's registers lie within 6.6 ps of it (flat timing, run 19). The limit on that
-spread is 5% of the period, 47 ps.
+The mean ``clk`` arrival at the top's registers is 369.5 ps at the slow corner. The
+partitions' means lie 6.0 to 9.1 ps (pipelines) and 21.7 ps (dispatcher) below it, and
+the ``ring_clk`` means of every level lie within 13.6 ps of each other (flat timing,
+run 25). The limit on the ``clk`` spread is 5% of the period, 47 ps.
 
 The two clocks are asynchronous. They meet only at these crossings:
 
@@ -424,10 +429,14 @@ shift 10 ns      10 ns      1          1
 ===== ========== ========== ========== ===========
 
 In shift both clocks come from the tester in phase, so a chain may run through registers
-of both clocks. Each chain crosses between the clocks at most once, with a partition's
-ring-domain registers kept together at one end of one chain. The ring clock is delayed at
-its root in each partition until its mean arrival meets the core tree's, because scan
-paths from ring to core registers otherwise missed hold.
+of both clocks. Each level's ``ring_clk`` registers sit together inside one ``clk`` chain,
+with a lockup latch (DLLx1) on the launching clock at each change of clock. Each level
+therefore has two crossings and the block 12, and each latch holds its bit for half a
+shift cycle, so no crossing depends on how closely the two trees arrive. The ring clock
+is still delayed at its root in each partition until its mean arrival meets the core
+tree's. The capture paths between the clocks, which shift times as synchronous, keep at
+least +30.4 ps of hold from ``clk`` to ``ring_clk`` and +15.8 ps from ``ring_clk`` to
+``clk`` in flat timing of run 25.
 
 Resets
 ------
@@ -491,31 +500,32 @@ A partition's constraints therefore set 765 ps of input and output delay on ever
 port, counted from the mean clock arrival at its registers, and that budget holds in every
 placed instance. Ring ports keep the same share of their period inside, 150 ps scaled by
 4.0/0.943 to 636 ps on ``ring_clk``, and in shift a partition port keeps 1 ns inside. In
-flat timing of the top the worst partition segment is 142.0 ps at the dispatcher and
-140.7 ps at a pipeline (run 19).
+flat timing of the top the worst partition segment on ``clk`` is 144.7 ps at the
+dispatcher (``key_handle_1[23]``) and 148.5 ps at a pipeline (pipeline 2,
+``node_in_data[29]``), and the worst on ``ring_clk`` is 412.2 ps (run 25).
 
-The longest top wire is an allocation bit of 519 um. Unrepeated on M6 it would have about
-6.2 kΩ and 91 fF by the platform's figures, a distributed delay near 280 ps, so repair's
-repeaters keep it well inside 615 ps. The least bus slack in flat timing is 115.0 ps of
-setup (read return 3) and 45.8 ps of hold (read return 0), as given in *Strengite-LPM bus
-plan* from run 19.
+The longest top wire is a bit of the results bus of pipeline 0, 758 um as routed in
+run 25. Unrepeated on M6 it would have about 9.0 kΩ and 134 fF by the platform's figures,
+a distributed delay near 600 ps, which would leave almost nothing of 615 ps. Repair's
+repeaters (up to 22 on one bit) carry it instead. The least bus slack in flat timing is
+91.6 ps of setup (results 0) and 36.3 ps of hold (node requests 0), as given in
+*Strengite-LPM bus plan* from run 25.
 
 At the top ports, a key has 515 ps to the dispatcher's input register, of which the
 dispatcher takes 150. The egress registers have 445 ps to the result ports, and the ring
 ports 2.28 ns inside the block.
 
-The flow's own timing after routing at 3f2bd3e, on extracted wires, is:
+Sign-off's timing of each level in function, on its own extraction, is (run 25):
 
 =============== ================== ==================
 Level           Setup at SS (ps)   Hold at FF (ps)
 =============== ================== ==================
-lpm_pipeline    +3.2               +1.9
-lpm_dispatcher  +2.5               +0.3
-lpm_engine      +63.5              +10.2
+lpm_pipeline    +1.6               +0.6
+lpm_dispatcher  +3.1               +0.2
+lpm_engine      +84.9              +10.2
 =============== ================== ==================
 
-The top ends with no router markers. Sign-off's figures on the 489 um die are those of
-runs 18, 20 and 21.
+Every level ends with no router markers, and DRC and LVS are clean.
 
 Power and IR drop
 -----------------
@@ -523,9 +533,8 @@ Power and IR drop
 At full rate a 256x64 SRAM takes 2.5 mW, a 256x34 or 256x32 1.5 mW and the 64x64
 2 mW. That is 20 mW of SRAM in a pipeline, 4.5 mW in the dispatcher and 2 mW in the top,
 86.5 mW in all. Sign-off adds these figures to each SRAM's own Liberty power, and logic
-power comes from the testbench's sustained workload. The pipeline takes 47.5 mW, 43.9 mW
-of it in its SRAMs (run 18), the dispatcher 20.2 mW (run 20) and the engine 225.1 mW
-(run 21).
+power comes from the testbench's sustained workload. The pipeline takes 50.4 mW, 43.9 mW
+of it in its SRAMs, the dispatcher 20.1 mW and the engine 236.3 mW (run 25).
 
 The static drop is at most 3% of the supply on each rail, shared as 1% inside a partition
 and 2% at the top, because the drops of the two levels add. A partition's grid has M1 and
@@ -536,11 +545,11 @@ and the chip's grid lands on the top's M9 straps.
 ================================ ========== ================= ================================
 Level                            Limit      Measured          Source
 ================================ ========== ================= ================================
-lpm_pipeline                     1%         0.52%             run 18
-lpm_dispatcher                   1%         0.70%             run 20
-lpm_engine, own grid             2%         1.61% (VSS),      run 21
-                                            1.26% (VDD)
-worst partition with the top     3%         2.31%             ``make targets`` on runs 20, 21
+lpm_pipeline                     1%         0.87%             run 25
+lpm_dispatcher                   1%         0.77%             run 25
+lpm_engine, own grid             2%         1.71% (VSS),      run 25
+                                            1.34% (VDD)
+worst partition with the top     3%         2.58%             ``make checks`` in run 25
 ================================ ========== ================= ================================
 
 The top's worst point lies at pipeline 1's supply pins just below the band.
@@ -573,16 +582,18 @@ partition's worst point in the logic and not over a column, so the estimate is
 pessimistic.
 
 The logic's M5 straps are pairs of 0.504 um straps every 5.4 um, with a via stack at
-every rail, and they carry the band's rows as the SRAM straps carry the columns. The
-dispatcher's logic draws two and a half times the current per area of a pipeline's,
-most of it in the band's east half, where its bus buffers stand. There the pairs stand
-every 2.7 um, and the last is 1.6 um from the east edge.
+every rail, and they carry the band's rows as the SRAM straps carry the columns. In runs
+18 and 20 the dispatcher's logic drew two and a half times the current per area of a
+pipeline's, most of it in the band's east half, where its bus buffers stand. There the
+pairs stand every 2.7 um, and the last is 1.6 um from the east edge. In run 25 the
+pipeline's logic takes 6.5 mW on the workload of its own bench, against 3.7 mW in run 18,
+so the dispatcher now draws about 1.4 times a pipeline's current per area:
 
 ============== ================================ =============== ==============
 Partition      Logic's M5 pairs                 Static drop     Logic power
 ============== ================================ =============== ==============
-lpm_pipeline   every 5.4 um                     0.52%           3.7 mW
-lpm_dispatcher every 2.7 um over the east half  0.70%           6.8 mW
+lpm_pipeline   every 5.4 um                     0.87%           6.5 mW
+lpm_dispatcher every 2.7 um over the east half  0.77%           6.6 mW
 ============== ================================ =============== ==============
 
 Test
@@ -595,20 +606,26 @@ register of a chain, and the shift test expects the pattern at ``scan_out`` inve
 a chain has an odd length.
 
 A chain holds at most 1,100 registers and stays inside one partition or the top. The
-chains are balanced within each level:
+chains are balanced within each level. One chain of each level also holds the level's
+``ring_clk`` registers between its two lockup latches (see Clocking). A latch neither
+takes a shift cycle nor inverts, so a chain's length counts its scan registers alone.
+The chain files of run 25 give:
 
-=============== ======== ================ ================== =========
-Level           Chains   Scan bits        Registers a chain  Registers
-=============== ======== ================ ================== =========
-lpm_dispatcher  6        [5:0]            852                5,112
-u_pipeline_p    5 each   [10:6], [15:11], 742, the last 741  3,709
-                         [20:16], [25:21]                    each
-top             6        [31:26]          776, the last 772  4,652
-=============== ======== ================ ================== =========
+=============== ======== ================ =================== ========= ============
+Level           Chains   Scan bits        Registers a chain   Registers ``ring_clk``
+                                                                        chain
+=============== ======== ================ =================== ========= ============
+lpm_dispatcher  6        [5:0]            852                 5,112     bit 3
+u_pipeline_p    5 each   [10:6], [15:11], 742, the first 741  3,709     bits 8, 13,
+                         [20:16], [25:21]                     each      18 and 23
+top             6        [31:26]          775, and 776 on     4,652     bit 27
+                                          bits 28 and 31
+=============== ======== ================ =================== ========= ============
 
-``make scan-shift`` on the layouts of runs 18, 20 and 21 shifted 256 bits through every
-chain. The longest chain of 852 registers loads in 8.5 µs at 10 ns. No level uses SLVT
-cells (``make targets`` at 3f2bd3e), against a limit of 28% at every level.
+In run 25 ``make checks`` traced every chain with its 12 crossings and shifted 256 bits
+through every chain. The longest chain of 852 registers loads in 8.5 µs at 10 ns. No
+level uses SLVT cells (``make checks`` in run 25), against a limit of 28% at every
+level.
 
 Changes made at design review
 -----------------------------
