@@ -952,7 +952,10 @@ Ring reset (``ring_rst_sync_n`` with ``ring_rst_core_sync_n``):
   ``ring_out_data`` repeat the ring input again from the second edge at which
   ``ring_rst_sync_n`` is high.
 * A core-register access in flight is cancelled and ``busy`` clears. A write that the core
-  took before ``ring_rst_core_sync_n`` held its side stands.
+  took before ``ring_rst_core_sync_n`` held its side stands. A read whose core side
+  ``ring_rst_core_sync_n`` holds at two ``clk`` edges before ``D + 3`` never loads its value
+  into ``RDATA``, which holds its old value or 0 until ``ring_rst_sync_n`` holds the ring
+  side.
 * The core buses, the SRAMs and the core-domain registers are not affected.
 
 The station's core side waits for both resets. The pairing rules above make sure that it
