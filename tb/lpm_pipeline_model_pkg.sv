@@ -168,6 +168,9 @@ package lpm_pipeline_model_pkg;
     longint core_writes = 0;
     longint core_reads = 0;
     longint inject_collisions = 0;
+    longint cancelled_reads = 0;
+    longint cancelled_zero_loads = 0;
+    longint cancelled_reads_seen = 0;
     longint corrected_reads = 0;
     longint uncorrectable_reads = 0;
     bit saturated_corrected = 0;
@@ -207,6 +210,17 @@ package lpm_pipeline_model_pkg;
     bit handshake_open = 0;
     bit handshake_disturbed = 0;
     int core_edges_after_data = 0;
+    bit handshake_loaded = 0;
+
+    // a read whose core side the ring reset holds at two clk edges before D + 3 leaves RDATA
+    // at its old value or 0 until the ring side is held
+    int ring_hold_edges = 0;
+    bit read_cancelled = 0;
+    realtime cancel_time = -1.0;
+    logic [15:0] rdata_kept = '0;
+    bit rdata_read_out = 0;
+    bit rdata_read_guarded = 0;
+    logic [15:0] rdata_read_kept = '0;
 
     bit ring_valid = 0;
     bit ring_header = 0;
@@ -343,6 +357,15 @@ package lpm_pipeline_model_pkg;
         core_edges_after_data++;
       if (handshake_open && handshake_held)
         handshake_disturbed = 1;
+      if (handshake_open && now > data_time && !handshake_loaded && !fields_level.at(now)[24] && !ring_core_on) begin
+        ring_hold_edges++;
+        if (ring_hold_edges == 2) begin
+          read_cancelled = 1;
+          cancel_time = now;
+          rdata_kept = rdata;
+          cancelled_reads++;
+        end
+      end
       was_first = request_first;
       was_request_core = request_core;
       was_request_low = request_low;
@@ -549,6 +572,11 @@ package lpm_pipeline_model_pkg;
       start = core_access && !busy_status && !acknowledge_ring;
       status_write = access && pending_write && pending_address == STATUS_ADDRESS;
       rdata_write = access && pending_write && pending_address == RDATA_ADDRESS;
+      rdata_read_out = read_access && pending_address == RDATA_ADDRESS && !held;
+      rdata_read_guarded = read_cancelled;
+      rdata_read_kept = rdata_kept;
+      if (rdata_read_out && read_cancelled && handshake_loaded)
+        cancelled_reads_seen++;
       case (pending_address)
         STATUS_ADDRESS: register_value = {14'd0, overrun, busy_status};
         RDATA_ADDRESS: register_value = rdata;
@@ -568,6 +596,7 @@ package lpm_pipeline_model_pkg;
         overrun = 0;
         rdata = '0;
         station_number = '0;
+        read_cancelled = 0;
         ring_known = ring_started;
       end else begin
         ring_valid = header_word || (data_word && after_header);
@@ -584,11 +613,20 @@ package lpm_pipeline_model_pkg;
         end
         if (rdata_write) begin
           rdata = in_data;
+          rdata_kept = in_data;
         end else if (was_request && was_acknowledge_ring && !core_write) begin
           rdata = 16'(read_value_level.at(now));
           if (handshake_open && !handshake_disturbed && ring_edge != data_edge + 3)
             error = $sformatf("RDATA was loaded at D + %0d, not D + 3", ring_edge - data_edge);
+          // a hold at the instant of the load comes too late, since the ring side samples the old value
+          if (!read_cancelled || now == cancel_time)
+            read_cancelled = 0;
+          else if (rdata == 16'd0)
+            cancelled_zero_loads++;
+          handshake_loaded = 1;
         end
+        if (read_cancelled && rdata != rdata_kept && rdata != 16'd0)
+          error = $sformatf("RDATA is 0x%0h after a cancelled read, not its old value 0x%0h or 0", rdata, rdata_kept);
         if (!listening())
           quiet++;
         if (word_valid)
@@ -620,6 +658,8 @@ package lpm_pipeline_model_pkg;
         handshake_open = 1;
         handshake_disturbed = 0;
         core_edges_after_data = 0;
+        handshake_loaded = 0;
+        ring_hold_edges = 0;
       end else begin
         if (was_acknowledge_ring)
           request = 0;

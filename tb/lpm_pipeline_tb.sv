@@ -205,10 +205,19 @@ module lpm_pipeline_tb;
     ring_rst_core_sync_n <= ring_sync_clk[1];
   end
 
-  always @(negedge ring_clk) begin
-    rst_ring_sync_n <= core_sync_ring[1];
-    ring_rst_sync_n <= ring_sync_ring[1];
-  end
+  // With ring_fall_late set, ring_rst_sync_n falls just after the first ring edge after the
+  // assertion rather than at the falling edge before it. The pairing rules allow this, and it
+  // lets the core side hold up to a ring cycle ahead of the ring side.
+  bit ring_fall_late = 1'b0;
+
+  always @(posedge ring_clk or negedge ring_clk)
+    if (!ring_clk) begin
+      rst_ring_sync_n <= core_sync_ring[1];
+      if (!ring_fall_late || ring_sync_ring[1])
+        ring_rst_sync_n <= ring_sync_ring[1];
+    end else if (ring_fall_late && !ring_sync_ring[1]) begin
+      ring_rst_sync_n <= #0.05 1'b0;
+    end
 
   // core bus driver
 
@@ -397,6 +406,10 @@ module lpm_pipeline_tb;
 
   always @(negedge ring_clk)
     if (model != null && model.ring_known) begin
+      if (model.rdata_read_out && model.rdata_read_guarded && ring_out_data !== model.rdata_read_kept &&
+          ring_out_data !== 16'd0)
+        fail($sformatf("RDATA reads 0x%0h after a read that the ring reset cancelled, not its old value 0x%0h or 0",
+                       ring_out_data, model.rdata_read_kept));
       expect_bit("ring_out_valid", ring_out_valid, model.ring_valid);
       expect_bit("ring_out_header", ring_out_header, model.ring_header);
       expect_bits("ring_out_data", 64'(ring_out_data), 64'(model.ring_data));
@@ -1081,10 +1094,52 @@ module lpm_pipeline_tb;
       end
   endtask
 
+  // ring resets from D - 1 to D + 4 in steps of 0.2 ns against a read of INJECT, with RDATA
+  // read at every second edge until the ring side is held
+  task automatic sweep_read_cancel();
+    longint data_edge;
+    logic [15:0] kept;
+    logic [15:0] value;
+    for (int late = 0; late < 2; late++)
+      for (int step = 0; step < 100; step++) begin
+        wait_ring_idle();
+        kept = 16'(random_word()) | 16'h8000;
+        value = random_inject();
+        if (value == 16'd0)
+          value = 16'h0001;
+        core_access(1'b1, INJECT_ADDRESS, value);
+        ring_frame(own_station(), 1'b1, RDATA_ADDRESS, kept);
+        wait_ring_idle();
+        ring_edges(random_range(0, 3));
+        data_edge = model.ring_edge + 3;
+        ring_schedule[data_edge - 1] = scheduled_word(1'b1, header_word(own_station(), 1'b0, INJECT_ADDRESS));
+        ring_schedule[data_edge] = scheduled_word(1'b0, 16'(random_word()));
+        for (int n = 1; n < 12; n += 2) begin
+          ring_schedule[data_edge + n] = scheduled_word(1'b1, header_word(own_station(), 1'b0, RDATA_ADDRESS));
+          ring_schedule[data_edge + n + 1] = scheduled_word(1'b0, 16'(random_word()));
+        end
+        while (model.ring_edge < data_edge - 1 + step / 20)
+          ring_edges(1);
+        #(0.05 + 0.2 * (step % 20));
+        ring_fall_late = late == 1;
+        ring_block_n = 1'b0;
+        ring_edges(random_range(2, 4));
+        release_ring_reset();
+        ring_fall_late = 1'b0;
+        ring_edges(QUIET_EDGES + 4);
+        ring_frame(own_station(), 1'b0, RDATA_ADDRESS, 16'(random_word()));
+        ring_frame(own_station(), 1'b0, STATUS_ADDRESS, 16'(random_word()));
+      end
+    wait_ring_idle();
+    if (model.cancelled_reads_seen == 0)
+      fail("no RDATA read followed the load of a read that the ring reset cancelled");
+  endtask
+
   task automatic test_ring_reset();
     start_run(3);
     sweep_quiet_edges();
     sweep_ring_cut();
+    sweep_read_cancel();
 
     // random ring resets among ring frames, with the core buses busy throughout
     for (int round = 0; round < 16; round++) begin
@@ -1099,7 +1154,8 @@ module lpm_pipeline_tb;
         ring_edges(8);
     end
     read_back_registers();
-    finish_run($sformatf("%0d accesses refused", model.refused_accesses));
+    finish_run($sformatf("%0d accesses refused, %0d reads cancelled, %0d of them loading 0 into RDATA and %0d RDATA reads after it",
+                         model.refused_accesses, model.cancelled_reads, model.cancelled_zero_loads, model.cancelled_reads_seen));
   endtask
 
   initial begin
