@@ -192,8 +192,9 @@ checks that must show each fix. None of them was run for this review.
      - The partition interfaces are specified port by port (Partition interfaces), and
        the pipeline level has a bench of its own that checks every output in every cycle
        against a reference model, hold and reset values included.
-     - The pipeline's sign-off mutant check: 22 of 30 and 18 of 20. The eight survivors
-       stay open with their reasons in signoff/pending.
+     - The pipeline's sign-off mutant check: 23 of 30 and 18 of 20 (run 26). The seven
+       survivors are proved equal at every port by ``make mutant-proofs`` and stay open
+       with that reason in signoff/pending.
    * - 19
      - Scan chains passed between ``clk`` and ``ring_clk`` registers 56 times in the
        block, so shift hold depended on the two trees' arrivals. Flat shift hold at the

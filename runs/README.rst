@@ -48,6 +48,9 @@ Run  Level           Stage reached  WNS (ps) TNS (ps)  Hold     Overflow DRC   A
 25   lpm_pipeline    sign-off       +0.9     0         +1.1     0        0     15,105      closure-signoff.rst
 25   lpm_dispatcher  sign-off       +2.5     0         +0.0     4        0     8,092       closure-signoff.rst
 25   lpm_engine      sign-off       +68.1    0         +10.6    0        0     92,649      closure-signoff.rst
+26   lpm_pipeline    sign-off       +0.9     0         +1.1     0        0     15,105      closure-signoff.rst
+26   lpm_dispatcher  sign-off       +2.5     0         +0.0     4        0     8,092       closure-signoff.rst
+26   lpm_engine      sign-off       +68.1    0         +10.6    0        0     92,649      closure-signoff.rst
 ==== =============== ============== ======== ========= ======== ======== ===== =========== ==========================
 
 Run 16 judged the top after its first regridding. Its record was not kept, and its
@@ -56,6 +59,7 @@ results are superseded by run 17, which judged the rebuilt top.
 Runs 22 to 24 judged the top on the 483 um die and its partition abstracts; run 23 stands
 for three routes of the top on abstracts with obstructions cut back from the pins, of
 which the table gives the last. Run 25 is one ``make signoff`` and ``make checks`` from a
-clean checkout of 474eb9a with an empty build folder, and gives the figures of the
-README.
+clean checkout of 474eb9a with an empty build folder. Run 26 repeats it at f6b8d31,
+after the pipeline bench's last test, and gives the figures of the README and of release
+1.0.
 

@@ -1,5 +1,5 @@
-Sign-off from a clean checkout (run 25)
-=======================================
+Sign-off from a clean checkout (runs 25 and 26)
+==============================================
 
 Commit 474eb9a was cloned into a fresh folder with an empty build folder, and
 ``make -j2 signoff THREADS=4 SIGNOFF_ARGS=--record`` was run, then ``make checks
@@ -86,3 +86,22 @@ function path from ``res_ready`` in the reorder logic.
 
 Not run here: the hand-off views, built afterwards by ``make handoff`` in the same
 checkout, and the bus plan, written from this run's flat timing by ``make bus-plan``.
+
+Run 26
+------
+
+The pipeline bench then gained a sweep of ring resets across a core-register read
+(ec4bda9, ee55e78), and the same steps were repeated from a clean checkout of f6b8d31
+with an empty build folder: ``make -j2 signoff THREADS=4 SIGNOFF_ARGS=--record`` in
+3,958 s, then ``make checks`` and ``make handoff``. Every level's DEF came out with the
+checksum of run 25, and every figure above repeated, but for the pipeline's mutants::
+
+    OPEN  mutants      2 of 3 items passed, 417 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+    SIGNOFF OPEN lpm_pipeline (not signed off): 26 passed; open: mutants
+    SIGNOFF PASS lpm_dispatcher: 27 passed
+    SIGNOFF OPEN lpm_engine (not signed off): 28 passed; open: levels
+
+Run 26 is the release run (runs/release-1.0.rst). The bus plan and the integration notes
+were written from run 25, whose layouts and extraction are the same.
+

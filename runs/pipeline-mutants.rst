@@ -11,8 +11,9 @@ Attempt                                     Bench          All (of 30)     Contr
 before (run 8)                              engine         18              16
 1. reset and saturation tests (run 18)      engine         21              17
 2. the pipeline's own bench (run 25)        pipeline       22              18
-3. port-level proofs of the survivors       --             7 of 8 proved   --
-                                                           equal
+3. port-level proofs of the survivors,      pipeline       23              18
+   and a test for the one that showed
+   (run 26)
 =========================================== ============== =============== ===========
 
 Attempt 1
@@ -68,6 +69,15 @@ steps deep, beyond a bounded check with the SRAM arrays. A directed simulation
 ring reset cuts just after the data word's second ring edge, followed by a read of RDATA,
 returns 0 from the design and the cancelled read's value from the mutant.
 
+The specification now states what ``RDATA`` holds when a ring reset cancels a
+core-register read (ec4bda9), and the bench's ``ring_reset`` run sweeps ring resets from
+one edge before the read's data word to four after it, reading ``RDATA`` at every second
+edge (ee55e78). It catches mutant 19, and run 26 gives 23 of 30::
+
+    OPEN  mutants      2 of 3 items passed, 417 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+
 The seven proved survivors cannot be caught by any test within the specification's
-rules, so the pipeline cannot reach 26 of 30 with this draw. Their rows in
-signoff/pending give the proof as the reason.
+rules, so the pipeline cannot reach 26 of 30 with this draw. Their row in
+signoff/pending gives the proof as the reason. The sweep reaches the case only when
+``ring_rst_sync_n`` falls just after a rising ring edge, about six times a seed.
