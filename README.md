@@ -126,6 +126,7 @@ command installed on the machine, which is the project's sign-off.
 | `make checks` | the project's own checks: scan shift through every chain, the four-state reset run, flat timing and the targets that sign-off does not measure |
 | `make handoff` | the hand-off views of every level from the final databases and sign-off's extraction, read back and listed in a manifest (doc/integration.rst) |
 | `make model` | the Murphi models of the ordering rules (outside CI) |
+| `make mutant-proofs` | port-level proofs of the pipeline's surviving mutants under the specification's input rules (outside CI, about half an hour) |
 | `make pictures` | layout pictures of every level |
 
 `build/` holds every result and may be a link to a cache folder; nothing in it is
