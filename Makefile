@@ -161,7 +161,10 @@ bus-slack:
 handoff:
 	$(MAKE) --no-print-directory -j $(THREADS) $(HANDOFF_DIR)/MANIFEST
 
-# sign-off, one level at a time
+# release 1.1's change to the routed top
+include eco/eco.mk
+
+# sign-off, one level at a time, then the changed top
 # SIGNOFF_ARGS=--record rewrites each level's row of runs/signoff.csv
 SIGNOFF = signoff run signoff/$(1).toml -j 8 --out build/signoff/$(1) $(SIGNOFF_ARGS)
 SIGNOFF_INPUTS = build/$(1)/synth.v build/$(1)/final.def build/$(1)/final.gds \
@@ -170,8 +173,8 @@ SIGNOFF_INPUTS = build/$(1)/synth.v build/$(1)/final.def build/$(1)/final.gds \
 $(BACK_END:%=signoff-%): signoff-%: $$(call SIGNOFF_INPUTS,$$*)
 	$(call SIGNOFF,$*)
 
-signoff: $(foreach level,$(BACK_END),$(call SIGNOFF_INPUTS,$(level))) views
-	status=0; for level in $(BACK_END); do $(call SIGNOFF,$$level) || status=1; done; exit $$status
+signoff: $(foreach level,$(BACK_END),$(call SIGNOFF_INPUTS,$(level))) views $(ECO_SIGNOFF_INPUTS)
+	status=0; for level in $(BACK_END) $(ECO); do $(call SIGNOFF,$$level) || status=1; done; exit $$status
 
 # constraints and taps before routing
 early_input = $(if $(filter $(1),$(PLACED)),build/$(1)/place.def,build/$(1)/synth.v)
