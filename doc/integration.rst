@@ -87,12 +87,26 @@ files and names the commit as ``474eb9a4cb46-dirty``, because sign-off's record 
 run had rewritten the run table in that checkout. No file that the build reads had
 changed, and every layout was written when 474eb9a was the newest commit.
 
-In shift the constraints hold ``scan_en`` at 1, and OpenSTA then passes no rising edge
-through the clock gates, so it leaves the registers behind them untimed: 3,798 endpoints
-of the pipeline, 4,909 of the dispatcher and 3,602 of the block are unconstrained.
-Sign-off times those registers by its own means. Without that case analysis the
-pipeline had no unconstrained endpoint, at the cost of timing the function paths in shift
-as well.
+In shift the constraints hold ``scan_en`` at 1 on the SE pin of every scan register
+instead of at the port. OpenSTA passes no rising edge through the kit's clock gate
+(ICGx) while its SE pin is held at 1, so the gates' SE pins are left free, and their
+setup and hold checks are disabled on the gate cells (``set_disable_timing -from CLK -to
+SE``), because ``scan_en`` does not change while the chains shift. Every register is
+then timed on its shift path. A chip that times its own clock gates of the same cells in
+that session gets the same exception on them, which is correct only while its own scan
+enable is held at 1. Leaving ``scan_en`` free was rejected, because it times ``scan_en``
+itself within a shift cycle on paths that cannot occur in shift. With the 1 ns that a
+partition keeps at each port, those paths miss setup at SS by 197 ps in the pipeline and
+704 ps in the dispatcher, and hold at FF by 3.2 ps in the dispatcher.
+
+The read-back fails an unconstrained endpoint and holds slack to sign-off's within 5 ps
+in shift as in function. Sign-off's own model of the clock gate passes the clock with SE
+at 1, so its shift figures cover the same paths. Handed off from the layouts of run 25
+with these constraints, shift times 8,174 endpoints of the pipeline, 10,996 of the
+dispatcher and 10,563 of the block, where the port held at 1 had left 3,798, 4,909 and
+3,602 unconstrained. Each level's shift slack lies within 0.8 ps of sign-off's at every
+corner. The function paths between ``clk`` and ``ring_clk``, which shift times as
+synchronous, keep at least 30 ps of hold at every level and corner.
 
 A chip that times the block flat reads the three netlists with each level's SPEF, the
 pipeline's once under each of its four instances (``read_spef -path``).

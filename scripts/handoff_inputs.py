@@ -77,19 +77,22 @@ def main():
     parser.add_argument("--signoff", default="build/signoff")
     parser.add_argument("--def", dest="layouts", action="append", default=[], metavar="LEVEL=PATH",
                         help="another DEF to stand for the level's layout")
+    parser.add_argument("--top", default="lpm_engine", help="the build of the top to hand off, such as lpm_engine_eco")
     args = parser.parse_args()
-    layouts = {level: f"build/{level}/final.def" for level in LEVELS}
+    sources = {level: level for level in LEVELS}
+    sources["lpm_engine"] = args.top
+    layouts = {level: f"build/{sources[level]}/final.def" for level in LEVELS}
     layouts.update(item.split("=", 1) for item in args.layouts)
 
     copies = []
     runs = {}
     slack = []
     for level in LEVELS:
-        folder, report = signoff_run(level, args.signoff, layouts[level])
+        folder, report = signoff_run(sources[level], args.signoff, layouts[level])
         runs[level] = folder
         verdict = report.get("verdict", "unknown")
         run = f"sign-off run {folder} ({verdict}, report of {stamp(os.path.join(folder, 'report.json'))})"
-        print(f"{level}: parasitics of {run}")
+        print(f"{level}: build/{sources[level]}, parasitics of {run}")
 
         figures = report.get("figures", {})
         for mode in ["func", "shift"]:
@@ -98,7 +101,7 @@ def main():
                 if all(key in figures for key in keys):
                     slack.append(f"{level} {mode} {corner} " + " ".join(f"{figures[key] * 1000:.1f}" for key in keys))
 
-        check_judged(report, folder, f"build/{level}/final.gds")
+        check_judged(report, folder, f"build/{sources[level]}/final.gds")
         if level == "lpm_engine":
             for partition in PARTITIONS:
                 check_judged(report, folder, f"build/{partition}/final.gds")
@@ -108,8 +111,9 @@ def main():
 
         target = os.path.join(args.out, level)
         os.makedirs(target, exist_ok=True)
-        copies.append((f"build/{level}/final.gds", f"{target}/{level}.gds", f"make gds-{level}"))
-        copies.append((layouts[level], f"{target}/{level}.def", f"make route-{level}"))
+        stage = "eco" if sources[level] != level else level
+        copies.append((f"build/{sources[level]}/final.gds", f"{target}/{level}.gds", f"make gds-{stage}"))
+        copies.append((layouts[level], f"{target}/{level}.def", f"make route-{stage}"))
         for corner, name in CORNERS.items():
             copies.append((f"{folder}/parasitics/{name}.spef", f"{target}/{level}_{corner}.spef", run))
 

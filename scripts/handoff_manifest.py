@@ -28,22 +28,25 @@ def git(*words):
 
 
 # what this run writes itself, by the script and the inputs it reads
-def written(level, name):
+def written(level, name, source):
     if name == f"{level}.v":
-        return f"flow/handoff/netlist.tcl from build/{level}/final.odb"
+        return f"flow/handoff/netlist.tcl from build/{source}/final.odb"
     for mode in MODES:
         if name == f"{level}_{mode}.sdc":
             return f"flow/handoff/sdc.tcl from constraints/{level}_{mode}.sdc and sign-off's parasitics"
     if level == "lpm_engine" and name == "lpm_engine.lef":
-        return "flow/handoff/abstract.tcl from build/lpm_engine/final.odb"
+        return f"flow/handoff/abstract.tcl from build/{source}/final.odb"
     for corner in CORNERS:
         if level == "lpm_engine" and name == f"lpm_engine_{corner}.lib":
-            return f"flow/handoff/model.tcl from build/lpm_engine/final.odb and sign-off's {corner} parasitics"
+            return f"flow/handoff/model.tcl from build/{source}/final.odb and sign-off's {corner} parasitics"
     return None
 
 
 def main():
     folder = sys.argv[1]
+    sources = {level: level for level in LEVELS}
+    if len(sys.argv) > 2:
+        sources["lpm_engine"] = sys.argv[2]
     run = open(os.path.join(folder, "run.txt")).read().strip()
     readback = open(os.path.join(folder, "readback.txt")).read().splitlines()
     if not readback or not readback[-1].startswith("PASS readback"):
@@ -65,7 +68,7 @@ def main():
             fail(f"{level} holds files that the hand-off does not list: {', '.join(sorted(present - expected))}")
         for name in sorted(expected):
             path = f"{level}/{name}"
-            origin = copies.get(path) or written(level, name)
+            origin = copies.get(path) or written(level, name, sources[level])
             if origin is None:
                 fail(f"nothing says how {path} was made")
             if path not in copies:
@@ -84,13 +87,13 @@ def main():
     # each layout by the newest commit when its DEF was written
     layouts = []
     for level in LEVELS:
-        definition = f"build/{level}/final.def"
+        definition = f"build/{sources[level]}/final.def"
         if sha256(definition) != sha256(os.path.join(folder, level, f"{level}.def")):
             fail(f"{definition} was written again during the run")
         written_at = int(os.path.getmtime(definition))
         newest = git("log", "-1", f"--before={written_at}", "--format=%h")
         stamp = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(written_at))
-        later = git("log", f"--since={written_at}", "--format=%h", "--", "rtl", "flow", "constraints", ":!flow/handoff")
+        later = git("log", f"--since={written_at}", "--format=%h", "--", "rtl", "flow", "constraints", "eco", ":!flow/handoff")
         history = f", changed after it by {', '.join(reversed(later.split()))}" if later else ""
         layouts.append(f"layout: {level}, {definition} written {stamp}, newest commit then {newest or 'none'}{history}")
 

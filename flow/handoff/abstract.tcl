@@ -1,4 +1,7 @@
 source flow/lib/read.tcl
+if {$level eq "lpm_engine" && [info exists ::env(HANDOFF_TOP)]} {
+  set build_dir build/$::env(HANDOFF_TOP)
+}
 set views $::env(HANDOFF_DIR)
 
 read_db $build_dir/final.odb

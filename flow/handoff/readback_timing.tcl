@@ -49,45 +49,51 @@ foreach line [split $annotation \n] {
   }
 }
 
-# In shift the timer passes no rising edge through a clock gate whose SE is
-# held at 1, so the registers behind the gates go untimed there. Their count
-# is reported, and only function must have none.
+# check_setup prints nothing when every endpoint is constrained
 with_output_to_variable report { check_setup -unconstrained_endpoints }
 set unconstrained 0
-regexp {There are (\d+) unconstrained endpoints} $report -> unconstrained
+if {[string trim $report] ne "" && ![regexp {There are (\d+) unconstrained endpoints} $report -> unconstrained]} {
+  error "check_setup gave a report that the read-back cannot read: [string trim $report]"
+}
+
+# endpoints with a setup path
+set endpoints {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  dict set endpoints [get_full_name [$path_end pin]] 1
+}
+set timed [dict size $endpoints]
 
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-puts [format "readback %s %s %s: %d loaded drivers without parasitics, %d unconstrained endpoints, setup %.1f ps, hold %.1f ps" \
-  $level $mode $corner $loaded $unconstrained $setup $hold]
+puts [format "readback %s %s %s: %d loaded drivers without parasitics, %d endpoints timed, %d unconstrained endpoints, setup %.1f ps, hold %.1f ps" \
+  $level $mode $corner $loaded $timed $unconstrained $setup $hold]
 
-# Function must time as sign-off timed it, within the spread that the choice
-# of reference pin gives.
+# Both modes must time every endpoint as sign-off timed it, within the spread
+# that the choice of reference pin gives. Sign-off's own clock gate model passes
+# the clock with SE at 1, so its shift figures cover the same paths.
 set faults {}
 if {$loaded} {
   lappend faults "$loaded loaded drivers have no parasitics"
 }
-if {$mode eq "func"} {
-  if {$unconstrained} {
-    lappend faults "$unconstrained endpoints are unconstrained"
-  }
-  set found 0
-  set file [open $views/signoff_slack.txt]
-  foreach line [split [read -nonewline $file] \n] {
-    lassign $line signoff_level signoff_mode signoff_corner signoff_setup signoff_hold
-    if {$signoff_level eq $level && $signoff_mode eq $mode && $signoff_corner eq $corner} {
-      set found 1
-      puts [format "readback %s %s %s: sign-off timed setup %.1f ps, hold %.1f ps" $level $mode $corner \
-        $signoff_setup $signoff_hold]
-      if {abs($setup - $signoff_setup) > 5 || abs($hold - $signoff_hold) > 5} {
-        lappend faults "slack differs from sign-off's by more than 5 ps"
-      }
+if {$unconstrained} {
+  lappend faults "$unconstrained endpoints are unconstrained"
+}
+set found 0
+set file [open $views/signoff_slack.txt]
+foreach line [split [read -nonewline $file] \n] {
+  lassign $line signoff_level signoff_mode signoff_corner signoff_setup signoff_hold
+  if {$signoff_level eq $level && $signoff_mode eq $mode && $signoff_corner eq $corner} {
+    set found 1
+    puts [format "readback %s %s %s: sign-off timed setup %.1f ps, hold %.1f ps" $level $mode $corner \
+      $signoff_setup $signoff_hold]
+    if {abs($setup - $signoff_setup) > 5 || abs($hold - $signoff_hold) > 5} {
+      lappend faults "slack differs from sign-off's by more than 5 ps"
     }
   }
-  close $file
-  if {!$found} {
-    lappend faults "sign-off's slack is not known"
-  }
+}
+close $file
+if {!$found} {
+  lappend faults "sign-off's slack is not known"
 }
 if {[llength $faults]} {
   error "the views of $level in $mode at $corner: [join $faults {; }]"
