@@ -1,4 +1,7 @@
 HANDOFF_DIR = build/handoff
+# the top is handed off as release 1.1 changes it; HANDOFF_TOP=lpm_engine gives release 1.0's
+HANDOFF_TOP ?= lpm_engine_eco
+export HANDOFF_TOP
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 
@@ -26,7 +29,7 @@ $(HANDOFF_DIR)/run.txt: FORCE
 
 # copies of the layouts, sign-off's parasitics and the partitions' views
 $(HANDOFF_DIR)/inputs.txt: $(HANDOFF_DIR)/run.txt scripts/handoff_inputs.py
-	python3 scripts/handoff_inputs.py --out $(HANDOFF_DIR) 2>&1 | tee $(HANDOFF_DIR)/logs/inputs.log
+	python3 scripts/handoff_inputs.py --out $(HANDOFF_DIR) --top $(HANDOFF_TOP) 2>&1 | tee $(HANDOFF_DIR)/logs/inputs.log
 
 define handoff_level_rules
 $(HANDOFF_DIR)/$(1)/$(1).v: $(HANDOFF_DIR)/inputs.txt flow/handoff/netlist.tcl
@@ -71,7 +74,7 @@ $(HANDOFF_DIR)/readback.txt: $(HANDOFF_READBACK) scripts/handoff_readback.sh
 	mv $@.new $@
 
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_DIR)/readback.txt scripts/handoff_manifest.py
-	python3 scripts/handoff_manifest.py $(HANDOFF_DIR)
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(HANDOFF_TOP)
 
 # The engine's model against flat timing at a few ports each way, after make
 # flat-timing on the same layouts.
@@ -84,10 +87,11 @@ handoff-compare:
 # Bad copies of the pipeline's views must fail: a DEF that sign-off has not
 # timed, a constraint on a missing port, a pin moved in the abstract, a net
 # missing from the parasitics with the clock 13 ps short, constraints that
-# source sign-off's procedures, and a supply pin of the top moved off its strap.
+# source sign-off's procedures, shift constraints that hold scan_en at its port
+# again, and a supply pin of the top moved off its strap.
 HANDOFF_FAILS = $(HANDOFF_DIR)/fails
-HANDOFF_FAIL_CASES = port values sourced
-HANDOFF_FAIL_TIMING = LEVEL=lpm_pipeline MODE=func CORNER=slow HANDOFF_DIR=$(HANDOFF_FAILS)/$(1) $(OPENROAD) -no_splash \
+HANDOFF_FAIL_CASES = port values sourced held
+HANDOFF_FAIL_TIMING = LEVEL=lpm_pipeline MODE=$(2) CORNER=slow HANDOFF_DIR=$(HANDOFF_FAILS)/$(1) $(OPENROAD) -no_splash \
   -exit flow/handoff/readback_timing.tcl > $(HANDOFF_FAILS)/$(1)/timing.log 2>&1 \
   || echo "Error: the session ended with status $$?" >> $(HANDOFF_FAILS)/$(1)/timing.log
 
@@ -120,6 +124,9 @@ handoff-fails:
 	cd $(HANDOFF_FAILS)/sourced/lpm_pipeline && rm lpm_pipeline_func.sdc
 	sed '1i source /opt/signoff/sdc.tcl' $(HANDOFF_DIR)/lpm_pipeline/lpm_pipeline_func.sdc \
 	  > $(HANDOFF_FAILS)/sourced/lpm_pipeline/lpm_pipeline_func.sdc
+	cd $(HANDOFF_FAILS)/held/lpm_pipeline && rm lpm_pipeline_shift.sdc
+	sed '$$a set_case_analysis 1 [get_ports {scan_en}]' $(HANDOFF_DIR)/lpm_pipeline/lpm_pipeline_shift.sdc \
+	  > $(HANDOFF_FAILS)/held/lpm_pipeline/lpm_pipeline_shift.sdc
 	for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF_FAILS)/supply/$$level; \
 	  for file in $(HANDOFF_DIR)/$$level/*; do ln -s $(CURDIR)/$$file $(HANDOFF_FAILS)/supply/$$level/; done; \
@@ -128,7 +135,8 @@ handoff-fails:
 	awk '/PIN VDD/ { pin = 1 } /END VDD/ { pin = 0 } pin && /LAYER M9/ { m9 = 1 } \
 	  pin && m9 && /^ *RECT/ && !moved { $$2 += 0.5; $$4 += 0.5; moved = 1 } { print }' \
 	  $(HANDOFF_DIR)/lpm_engine/lpm_engine.lef > $(HANDOFF_FAILS)/supply/lpm_engine/lpm_engine.lef
-	$(call HANDOFF_FAIL_TIMING,port) & $(call HANDOFF_FAIL_TIMING,values) & $(call HANDOFF_FAIL_TIMING,sourced) & \
+	$(call HANDOFF_FAIL_TIMING,port,func) & $(call HANDOFF_FAIL_TIMING,values,func) & \
+	$(call HANDOFF_FAIL_TIMING,sourced,func) & $(call HANDOFF_FAIL_TIMING,held,shift) & \
 	$(call HANDOFF_FAIL_LAYOUT,port,lpm_pipeline) & $(call HANDOFF_FAIL_LAYOUT,supply,lpm_engine); wait
 	! scripts/handoff_readback.sh $(foreach case,$(HANDOFF_FAIL_CASES),$(HANDOFF_FAILS)/$(case)/timing.log) \
 	  $(HANDOFF_FAILS)/port/layout.log $(HANDOFF_FAILS)/supply/layout.log | tee $(HANDOFF_FAILS)/check.log
@@ -136,6 +144,7 @@ handoff-fails:
 	grep -q 'credit_out differs in shape' $(HANDOFF_FAILS)/port/layout.log
 	grep -q 'loaded drivers have no parasitics; slack differs from sign-off' $(HANDOFF_FAILS)/values/timing.log
 	grep -q 'does not stand alone: source /opt/signoff/sdc.tcl' $(HANDOFF_FAILS)/sourced/timing.log
+	grep -qE 'shift at slow: [0-9]+ endpoints are unconstrained' $(HANDOFF_FAILS)/held/timing.log
 	grep -q 'VDD has a pin off its straps on M9' $(HANDOFF_FAILS)/supply/layout.log
-	test "$$(grep -c '^FAIL readback: ' $(HANDOFF_FAILS)/check.log)" -eq 5
+	test "$$(grep -c '^FAIL readback: ' $(HANDOFF_FAILS)/check.log)" -eq 6
 	echo "PASS handoff-fails: each bad copy fails the hand-off for its own reason"
