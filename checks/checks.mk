@@ -1,22 +1,29 @@
 CHECKS_DIR = build/checks
-CHECK_LEVELS = lpm_pipeline lpm_dispatcher lpm_engine
+
+# release 1.1's top by default, release 1.0's with TOP_LEVEL=lpm_engine
+TOP_LEVEL ?= lpm_engine_eco
+TOP_DESIGN = $(if $(filter lpm_engine,$(TOP_LEVEL)),design.json,build/$(TOP_LEVEL)/design.json)
+CHECK_LEVELS = lpm_pipeline lpm_dispatcher $(TOP_LEVEL)
+CHECK_ENV = TOP_LEVEL=$(TOP_LEVEL) TOP_DESIGN=$(TOP_DESIGN)
 
 # the newest netlist of a level, routed when it exists
 check_netlist = $(or $(wildcard build/$(1)/final.v),build/$(1)/place.v)
 
 # scan shift through every chain of the assembled block
 .PHONY: scan-shift scan-shift-fails
-scan_levels = $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)):build/$(level)/scan_chains.txt)
+# The ECO adds no scan register, so its top keeps the chain file of release 1.0.
+chain_file = build/$(if $(filter $(TOP_LEVEL),$(1)),lpm_engine,$(1))/scan_chains.txt
+scan_levels = $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)):$(call chain_file,$(level)))
 
 scan-shift:
-	SIMULATOR="$(SIM)" checks/scan_shift.sh $(CHECKS_DIR)/scan $(scan_levels)
+	$(CHECK_ENV) SIMULATOR="$(SIM)" checks/scan_shift.sh $(CHECKS_DIR)/scan $(scan_levels)
 
 # The first SI pin of the pipeline netlist is tied low, which must break one chain in
 # each of the four pipelines.
 scan-shift-fails:
 	mkdir -p $(CHECKS_DIR)/scan_fails
 	sed '0,/\.SI([^)]*)/s//.SI(1'"'"'b0)/' $(call check_netlist,lpm_pipeline) > $(CHECKS_DIR)/scan_fails/lpm_pipeline.v
-	! SIMULATOR="$(SIM)" checks/scan_shift.sh $(CHECKS_DIR)/scan_fails $(CHECKS_DIR)/scan_fails/lpm_pipeline.v:build/lpm_pipeline/scan_chains.txt \
+	! $(CHECK_ENV) SIMULATOR="$(SIM)" checks/scan_shift.sh $(CHECKS_DIR)/scan_fails $(CHECKS_DIR)/scan_fails/lpm_pipeline.v:build/lpm_pipeline/scan_chains.txt \
 	  $(wordlist 2,3,$(scan_levels)) | tee $(CHECKS_DIR)/scan_fails/check.log
 	grep -q '^FIGURE scan_shift_failed_chains 4$$' $(CHECKS_DIR)/scan_fails/check.log
 
@@ -27,7 +34,7 @@ scan-crossing-fails:
 	mkdir -p $(CHECKS_DIR)/scan_crossing_fails
 	sed '/^ SDFH[^ ]* \\core_reset_n\$$_DFF_P_ /,/;/ s/\.CLK([^)]*)/.CLK(ring_clk)/' $(call check_netlist,lpm_pipeline) \
 	  > $(CHECKS_DIR)/scan_crossing_fails/lpm_pipeline.v
-	! SIMULATOR="$(SIM)" checks/scan_shift.sh $(CHECKS_DIR)/scan_crossing_fails \
+	! $(CHECK_ENV) SIMULATOR="$(SIM)" checks/scan_shift.sh $(CHECKS_DIR)/scan_crossing_fails \
 	  $(CHECKS_DIR)/scan_crossing_fails/lpm_pipeline.v:build/lpm_pipeline/scan_chains.txt \
 	  $(wordlist 2,3,$(scan_levels)) | tee $(CHECKS_DIR)/scan_crossing_fails/check.log
 	grep -q '^FAIL scan_chains: lpm_pipeline chain [0-9]* crosses from .*core_reset_n.* without a lockup latch$$' \
@@ -38,7 +45,7 @@ scan-crossing-fails:
 xprop: xprop-rtl xprop-netlist
 
 xprop-rtl:
-	SIMULATOR="$(SIM)" checks/xprop.sh $(CHECKS_DIR)/xprop_rtl rtl
+	SIMULATOR="$(SIM)" checks/xprop.sh $(CHECKS_DIR)/xprop_rtl rtl $(TOP_DESIGN)
 
 xprop-netlist:
 	SIMULATOR="$(SIM)" checks/xprop.sh $(CHECKS_DIR)/xprop_netlist netlist $(CHECK_LEVELS:%=build/%/synth.v)
@@ -49,7 +56,7 @@ xprop-fails:
 	sed '/credit_out\$$_SDFF_PP0_ (/,/);/ s/\.D([^)]*)/.D(1'"'"'bx)/' build/lpm_pipeline/synth.v \
 	  > $(CHECKS_DIR)/xprop_fails/lpm_pipeline.v
 	! SIMULATOR="$(SIM)" checks/xprop.sh $(CHECKS_DIR)/xprop_fails netlist $(CHECKS_DIR)/xprop_fails/lpm_pipeline.v \
-	  build/lpm_dispatcher/synth.v build/lpm_engine/synth.v | tee $(CHECKS_DIR)/xprop_fails/check.log
+	  build/lpm_dispatcher/synth.v build/$(TOP_LEVEL)/synth.v | tee $(CHECKS_DIR)/xprop_fails/check.log
 	for pipeline in 0 1 2 3; do \
 	  grep -q "^FAIL xprop: u_pipeline_$$pipeline.credit_out is unknown" $(CHECKS_DIR)/xprop_fails/check.log || exit 1; \
 	done
@@ -57,26 +64,33 @@ xprop-fails:
 # flat setup and hold across the levels, and the port budgets that targets reads
 .PHONY: flat-timing flat-timing-fails
 flat-timing:
-	checks/flat_timing.sh $(CHECKS_DIR)/flat
+	$(CHECK_ENV) checks/flat_timing.sh $(CHECKS_DIR)/flat
 
 # Every buffer of the top is swapped for the weakest delay cell in the netlist that the
 # check reads, so the top's wires must miss setup.
 flat-timing-fails:
 	mkdir -p $(CHECKS_DIR)/flat_fails
-	! FLAT_TOP_EDIT='s/^ BUFx[0-9]+f?_ASAP7_75t_[RL] / HB1xp67_ASAP7_75t_R /' checks/flat_timing.sh $(CHECKS_DIR)/flat_fails \
-	  | tee $(CHECKS_DIR)/flat_fails/check.log
+	! FLAT_TOP_EDIT='s/^ BUFx[0-9]+f?_ASAP7_75t_[RL] / HB1xp67_ASAP7_75t_R /' $(CHECK_ENV) \
+	  checks/flat_timing.sh $(CHECKS_DIR)/flat_fails | tee $(CHECKS_DIR)/flat_fails/check.log
+	grep -q '^note: $(TOP_LEVEL) is read with the edit ' $(CHECKS_DIR)/flat_fails/check.log
 	grep -q '^FAIL flat_timing: setup slack .* in func at the slow corner' $(CHECKS_DIR)/flat_fails/check.log
 
 # The bus plan's tables from the routed top and the flat timing. The bus report is not a
 # prerequisite, because its rule would rebuild the top's layout whenever a flow script
-# has changed; the generator refuses a report older than the top instead.
+# has changed; the generator refuses a report older than the top instead. The generator
+# reads release 1.0's top alone, so flat timing of another top is refused here, before it
+# can reach the page.
 .PHONY: bus-plan bus-plan-fails
 bus-plan:
+	@grep -q '^lpm_engine ' $(CHECKS_DIR)/flat/sources.txt || { echo "FAIL bus_plan: the flat timing in" \
+	  "$(CHECKS_DIR)/flat is not of lpm_engine; run make flat-timing TOP_LEVEL=lpm_engine"; exit 1; }
 	python3 checks/bus_plan.py
 
 # The allocation bus is left out of a copy of the bus report, which must stop the page
 # from being written.
 bus-plan-fails:
+	@[ $(TOP_LEVEL) = lpm_engine ] || { echo "FAIL bus_plan: the bus plan reads lpm_engine alone," \
+	  "and $(TOP_LEVEL) has no bus report"; exit 1; }
 	mkdir -p $(CHECKS_DIR)/bus_plan_fails
 	grep -v '^allocation ' build/lpm_engine/buses.txt > $(CHECKS_DIR)/bus_plan_fails/buses.txt
 	! BUS_PLAN_BUSES=$(CHECKS_DIR)/bus_plan_fails/buses.txt python3 checks/bus_plan.py | tee $(CHECKS_DIR)/bus_plan_fails/check.log
@@ -85,15 +99,16 @@ bus-plan-fails:
 # the specification's targets that sign-off does not measure
 .PHONY: targets targets-fails
 targets:
-	checks/targets.py
+	$(CHECK_ENV) checks/targets.py
 
 # Pipeline 1 is moved 5 um east in a copy of the top's DEF, which must widen its west
 # channel past the limit.
 targets-fails:
 	mkdir -p $(CHECKS_DIR)/targets_fails
 	awk '$$2 == "u_pipeline_1" && $$3 == "lpm_pipeline" { $$7 += 5000 } { print }' \
-	  $(or $(wildcard build/lpm_engine/final.def),build/lpm_engine/place.def) > $(CHECKS_DIR)/targets_fails/lpm_engine.def
-	! TARGETS_TOP_DEF=$(CHECKS_DIR)/targets_fails/lpm_engine.def checks/targets.py | tee $(CHECKS_DIR)/targets_fails/check.log
+	  $(or $(wildcard build/$(TOP_LEVEL)/final.def),build/$(TOP_LEVEL)/place.def) > $(CHECKS_DIR)/targets_fails/$(TOP_LEVEL).def
+	! TARGETS_TOP_DEF=$(CHECKS_DIR)/targets_fails/$(TOP_LEVEL).def $(CHECK_ENV) checks/targets.py \
+	  | tee $(CHECKS_DIR)/targets_fails/check.log
 	grep -q '^FAIL channels: .*u_pipeline_0 to u_pipeline_1 ' $(CHECKS_DIR)/targets_fails/check.log
 
 # every check in turn, each run even when an earlier one failed
@@ -103,5 +118,5 @@ checks:
 	for check in scan-shift xprop flat-timing targets; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; \
-	echo "PASS checks"
+	if [ -n "$$failed" ]; then echo "FAIL checks of $(TOP_LEVEL):$$failed"; exit 1; fi; \
+	echo "PASS checks of $(TOP_LEVEL)"

@@ -6,6 +6,11 @@ if [ $# -ne 1 ]; then
   exit 1
 fi
 out="$1"
+if [ -z "${TOP_LEVEL:-}" ]; then
+  echo "FAIL flat_timing: no TOP_LEVEL; checks/checks.mk names the top to time"
+  exit 1
+fi
+top=$TOP_LEVEL
 rm -rf "$out/inputs" "$out/parasitics"
 mkdir -p "$out/inputs" "$out/parasitics"
 rm -f "$out"/{func,shift}_{slow,fast}{.log,_setup.rpt,_hold.rpt} "$out"/{port_budgets,clock_arrival,sources}.txt
@@ -13,7 +18,8 @@ rm -f "$out"/{func,shift}_{slow,fast}{.log,_setup.rpt,_hold.rpt} "$out"/{port_bu
 # Sign-off's extraction stands for the current layout when its report lists the DEF's
 # checksum. The whole run's folder is taken first, then the newest run of the level
 # with --only that extracted. A whole run still going has no report yet, and is taken
-# if it read the DEF after the DEF was last written.
+# if it read the DEF after the DEF was last written. A report is matched on its
+# configuration's name, because an ECO'd top keeps the module name lpm_engine as its top.
 signoff_run() {
   local level=$1 def="build/$1/final.def" sum dir
   [ -f "$def" ] || return 1
@@ -23,7 +29,7 @@ signoff_run() {
     if [ -f "$dir/report.json" ]; then
       if python3 -c 'import json, sys
 report = json.load(open(sys.argv[1]))
-sys.exit(not (report.get("top") == sys.argv[2] and report.get("inputs", {}).get(sys.argv[3]) == sys.argv[4]))' \
+sys.exit(not (report.get("name") == sys.argv[2] and report.get("inputs", {}).get(sys.argv[3]) == sys.argv[4]))' \
         "$dir/report.json" "$level" "$def" "$sum"; then
         echo "$dir"
         return 0
@@ -44,7 +50,7 @@ declare -A level_spef
 netlists=()
 own=()
 estimates=()
-for level in lpm_pipeline lpm_dispatcher lpm_engine; do
+for level in lpm_pipeline lpm_dispatcher $top; do
   copy="$out/inputs/$level"
   mkdir -p "$copy"
   if signoff_dir=$(signoff_run $level); then
@@ -91,7 +97,9 @@ for level in lpm_pipeline lpm_dispatcher lpm_engine; do
     echo "$level: build/$level/place.v with parasitics estimated from build/$level/place.def"
   fi
   own+=("$level")
-  LEVEL=$level DEF_FILE="$copy/$stage.def" SPEF_FILE="$spef" PNR_HOOKS="${PNR_HOOKS:-tools/hooks.tcl}" \
+  # the top's flow setup serves every version of the top
+  flow_level=$([ $level = $top ] && echo lpm_engine || echo $level)
+  LEVEL=$flow_level DEF_FILE="$copy/$stage.def" SPEF_FILE="$spef" PNR_HOOKS="${PNR_HOOKS:-tools/hooks.tcl}" \
     openroad -no_splash -exit $script > "$out/parasitics/$level.log" 2>&1 &
   echo "$level $copy/$stage.v $kind $spef $spef" >> "$out/sources.txt"
   echo "FIGURE flat_parasitics_$level $kind"
@@ -108,7 +116,7 @@ done
 
 # one flat SPEF for each corner, the levels joined at every port
 for corner in slow fast; do
-  python3 checks/merge_spef.py "$out/parasitics/flat_$corner.spef" "${level_spef[lpm_engine,$corner]}" \
+  python3 checks/merge_spef.py "$out/parasitics/flat_$corner.spef" "${level_spef[$top,$corner]}" \
     "u_dispatcher=${level_spef[lpm_dispatcher,$corner]}" \
     $(for pipeline in 0 1 2 3; do echo "u_pipeline_$pipeline=${level_spef[lpm_pipeline,$corner]}"; done) \
     > "$out/parasitics/merge_$corner.log" 2>&1 &
@@ -127,14 +135,14 @@ propagated=0
 if [[ "${netlists[2]}" == */final.v ]]; then
   propagated=1
 else
-  echo "note: the top has no clock tree yet, so clocks are ideal"
+  echo "note: $top has no clock tree yet, so clocks are ideal"
 fi
 
 # A copy of the top's netlist may be edited before it is read, on the same parasitics.
 if [ -n "${FLAT_TOP_EDIT:-}" ]; then
-  sed -E "$FLAT_TOP_EDIT" "${netlists[2]}" > "$out/inputs/lpm_engine/edited.v"
-  netlists[2]="$out/inputs/lpm_engine/edited.v"
-  echo "note: the top is read with the edit $FLAT_TOP_EDIT"
+  sed -E "$FLAT_TOP_EDIT" "${netlists[2]}" > "$out/inputs/$top/edited.v"
+  netlists[2]="$out/inputs/$top/edited.v"
+  echo "note: $top is read with the edit $FLAT_TOP_EDIT"
 fi
 
 for mode in func shift; do
@@ -194,4 +202,5 @@ fi
 if [ $failed -ne 0 ]; then
   exit 1
 fi
-echo "PASS flat_timing: setup and hold met in func and shift at both corners on extracted parasitics"
+echo "PASS flat_timing: setup and hold met on $top with its partitions in func and shift at both corners" \
+  "on sign-off's extraction"

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
+import json
+import os
 import re
 import sys
 
 CHAIN_LIMIT = 1100
-LEVEL_NAMES = ["lpm_pipeline", "lpm_dispatcher", "lpm_engine"]
 
 # cells that pass a clock or a scan bit on unchanged, apart from polarity
 REPEATER = re.compile(r"^(BUF|HB|CKBUF)")
@@ -20,11 +21,25 @@ class ChainFault(Exception):
     pass
 
 
-def package_constant(text, name):
+def package_constant(text, path, name):
     match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", text)
     if not match:
-        fail(f"no {name} in rtl/lpm_pkg.sv")
+        fail(f"no {name} in {path}")
     return int(match.group(1))
+
+
+def read_package(design):
+    try:
+        files = json.load(open(design))["files"]
+    except (OSError, ValueError, KeyError) as error:
+        fail(f"cannot read the RTL list of {design}: {error}")
+    paths = [path for path in files if os.path.basename(path) == "lpm_pkg.sv"]
+    if len(paths) != 1:
+        fail(f"{design} names {len(paths)} packages lpm_pkg.sv")
+    try:
+        return paths[0], open(paths[0]).read()
+    except OSError as error:
+        fail(f"cannot read {paths[0]}: {error.strerror}")
 
 
 def plain_name(name):
@@ -188,24 +203,29 @@ def crossings(members):
 def main():
     if len(sys.argv) != 5:
         fail("usage: scan_chains.py OUTPUT.svh PIPELINE DISPATCHER TOP (each as NETLIST:CHAIN_FILE)")
+    top = os.environ.get("TOP_LEVEL")
+    design = os.environ.get("TOP_DESIGN")
+    if not top or not design:
+        fail("no TOP_LEVEL or TOP_DESIGN; checks/checks.mk names the top to check")
     output = sys.argv[1]
-    levels = dict(zip(LEVEL_NAMES, sys.argv[2:]))
+    level_names = ["lpm_pipeline", "lpm_dispatcher", top]
+    levels = dict(zip(level_names, sys.argv[2:]))
 
-    package = open("rtl/lpm_pkg.sv").read()
-    pipelines = package_constant(package, "PIPELINES")
+    package_path, package = read_package(design)
+    pipelines = package_constant(package, package_path, "PIPELINES")
     per_level = {
-        "lpm_dispatcher": package_constant(package, "DISPATCHER_CHAINS"),
-        "lpm_pipeline": package_constant(package, "PIPELINE_CHAINS"),
-        "lpm_engine": package_constant(package, "TOP_CHAINS"),
+        "lpm_dispatcher": package_constant(package, package_path, "DISPATCHER_CHAINS"),
+        "lpm_pipeline": package_constant(package, package_path, "PIPELINE_CHAINS"),
+        top: package_constant(package, package_path, "TOP_CHAINS"),
     }
     top_base = per_level["lpm_dispatcher"] + pipelines * per_level["lpm_pipeline"]
-    copies = {"lpm_pipeline": pipelines, "lpm_dispatcher": 1, "lpm_engine": 1}
+    copies = {"lpm_pipeline": pipelines, "lpm_dispatcher": 1, top: 1}
 
     # chain numbers as each level's own scan ports name them
     expected_ports = {
         "lpm_dispatcher": range(per_level["lpm_dispatcher"]),
         "lpm_pipeline": range(per_level["lpm_pipeline"]),
-        "lpm_engine": range(top_base, top_base + per_level["lpm_engine"]),
+        top: range(top_base, top_base + per_level[top]),
     }
 
     lengths = {}
@@ -268,8 +288,8 @@ def main():
     for pipeline in range(pipelines):
         for chain in range(per_level["lpm_pipeline"]):
             table.append((f"u_pipeline_{pipeline}", "lpm_pipeline", chain))
-    for chain in expected_ports["lpm_engine"]:
-        table.append(("top", "lpm_engine", chain))
+    for chain in expected_ports[top]:
+        table.append(("top", top, chain))
 
     with open(output, "w") as out:
         out.write(f"localparam int CHAINS = {len(table)};\n")
@@ -281,19 +301,19 @@ def main():
     longest = max(lengths[level][chain] for _, level, chain in table)
     print(f"FIGURE scan_chains {len(table)}")
     print(f"FIGURE scan_chain_longest {longest}")
-    for level in LEVEL_NAMES:
+    for level in level_names:
         print(f"FIGURE scan_crossings_{level} {level_crossings[level][0]}")
-    block_crossings = sum(copies[level] * level_crossings[level][0] for level in LEVEL_NAMES)
+    block_crossings = sum(copies[level] * level_crossings[level][0] for level in level_names)
     print(f"FIGURE scan_crossings {block_crossings}")
-    print(f"FIGURE scan_lockup_latches {sum(copies[level] * level_crossings[level][2] for level in LEVEL_NAMES)}")
+    print(f"FIGURE scan_lockup_latches {sum(copies[level] * level_crossings[level][2] for level in level_names)}")
     if longest > CHAIN_LIMIT:
         faults.append(f"the longest chain has {longest} registers, over {CHAIN_LIMIT}")
     for fault in faults[:20]:
         print(f"FAIL scan_chains: {fault}")
     if faults:
         fail(f"{len(faults)} faults")
-    print(f"PASS scan_chains: {len(table)} chains, the longest {longest} registers, at most {CHAIN_LIMIT}, "
-          f"{block_crossings} clock crossings, each held by a lockup latch")
+    print(f"PASS scan_chains: {len(table)} chains of {top} with its partitions, the longest {longest} registers, "
+          f"at most {CHAIN_LIMIT}, {block_crossings} clock crossings, each held by a lockup latch")
 
 
 if __name__ == "__main__":

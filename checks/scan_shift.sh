@@ -9,6 +9,10 @@ if [ -z "${SIMULATOR:-}" ]; then
   echo "FAIL scan_shift: no simulator command; tools/tools.mk must define SIM"
   exit 1
 fi
+if [ -z "${TOP_LEVEL:-}" ]; then
+  echo "FAIL scan_shift: no TOP_LEVEL; checks/checks.mk names the top to check"
+  exit 1
+fi
 out="$1"
 shift
 mkdir -p "$out"
@@ -47,10 +51,11 @@ status=$?
 grep -E '^(PASS|FAIL|FIGURE)' shift.log
 if [ $status -ne 0 ] || ! grep -q '^PASS scan_shift' shift.log; then
   grep -E 'error' shift.log | head -10
-  echo "FAIL scan_shift: the simulation ended without a pass (exit $status, log $out/shift.log)"
+  echo "FAIL scan_shift: the simulation of $TOP_LEVEL ended without a pass (exit $status, log $out/shift.log)"
   exit 1
 fi
 if [ "$chains_status" -ne 0 ]; then
-  echo "FAIL scan_shift: the chains shift, but the netlist check of the chains failed"
+  echo "FAIL scan_shift: the chains of $TOP_LEVEL shift, but the netlist check of the chains failed"
   exit 1
 fi
+echo "PASS scan_shift: the chains of $TOP_LEVEL and its partitions shift ($*)"

@@ -16,10 +16,17 @@ UTILIZATION_TOLERANCE_PCT = 2.0
 CHANNEL_LIMIT_UM = 12.0
 SLVT_LIMIT_PCT = 28.0
 LEVEL_SKEW_LIMIT_PS = 0.05 * CORE_PERIOD_PS
-IR_LIMIT_PCT = {"lpm_pipeline": 1.0, "lpm_dispatcher": 1.0, "lpm_engine": 2.0}
+IR_PARTITION_LIMIT_PCT = 1.0
+IR_TOP_LIMIT_PCT = 2.0
 IR_TOTAL_PCT = 3.0
 
-LEVELS = ["lpm_pipeline", "lpm_dispatcher", "lpm_engine"]
+# the top under check and the design description of its RTL, from checks/checks.mk
+TOP = os.environ.get("TOP_LEVEL", "")
+TOP_DESIGN = os.environ.get("TOP_DESIGN", "")
+# An ECO changes the routed top and keeps the floorplan of the release it starts from.
+FLOORPLAN_LEVEL = {"lpm_engine_eco": "lpm_engine"}
+
+LEVELS = ["lpm_pipeline", "lpm_dispatcher", TOP]
 PARTITIONS = {"lpm_pipeline", "lpm_dispatcher"}
 INSTANCES = ["u_dispatcher", "u_pipeline_0", "u_pipeline_1", "u_pipeline_2", "u_pipeline_3"]
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -52,6 +59,8 @@ def checksum(path):
     return digest.hexdigest()
 
 
+# Sign-off names a run by its configuration, while its "top" stays the module lpm_engine
+# for every version of the top.
 def signoff_reports(level):
     reports = []
     for path in glob.glob("build/signoff/*/report.json"):
@@ -59,7 +68,7 @@ def signoff_reports(level):
             report = json.load(open(path))
         except ValueError:
             continue
-        if report.get("top") == level:
+        if report.get("name") == level:
             reports.append((os.path.getmtime(path), path, report))
     return [item[1:] for item in sorted(reports, reverse=True)]
 
@@ -149,7 +158,7 @@ def cell_area(components, sizes, keep):
 
 def utilization(sizes):
     for level in LEVELS:
-        path = f"build/{level}/floorplan.def"
+        path = f"build/{FLOORPLAN_LEVEL.get(level, level)}/floorplan.def"
         if not os.path.exists(path):
             verdict(False, f"utilization {level}", "no floorplan, so the starting utilization is not measured", path)
             continue
@@ -161,7 +170,7 @@ def utilization(sizes):
         else:
             name = "top region"
             if "top_region" not in regions or "top_logic" not in groups:
-                verdict(False, "utilization top region", "no top_region region or top_logic group", path)
+                verdict(False, f"utilization top region of {level}", "no top_region region or top_logic group", path)
                 continue
             box = regions["top_region"]
             members = groups["top_logic"]
@@ -173,20 +182,23 @@ def utilization(sizes):
                     return True
                 return location is not None and box[0] <= location[0] < box[2] and box[1] <= location[1] < box[3]
         area, missing = cell_area(components, sizes, keep)
+        label = name if level in PARTITIONS else f"{name} of {level}"
+        if level in FLOORPLAN_LEVEL:
+            label += f", on the floorplan of {FLOORPLAN_LEVEL[level]}"
         if missing:
-            verdict(False, f"utilization {name}", f"no LEF size for {sorted(missing)[:5]}", path)
+            verdict(False, f"utilization {label}", f"no LEF size for {sorted(missing)[:5]}", path)
             continue
         percent = 100 * area / ((box[2] - box[0]) * (box[3] - box[1]))
         figure(f"start_utilization_pct_{name.replace(' ', '_')}", f"{percent:.1f}")
-        verdict(abs(percent - START_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT, f"utilization {name}",
+        verdict(abs(percent - START_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT, f"utilization {label}",
                 f"{percent:.1f}% at the start, target {START_UTILIZATION_PCT:.0f}% within "
                 f"{UTILIZATION_TOLERANCE_PCT:.0f} points", path)
 
 
 def channels(sizes):
-    path = os.environ.get("TARGETS_TOP_DEF") or newest("lpm_engine", ["final.def", "place.def", "floorplan.def"])
+    path = os.environ.get("TARGETS_TOP_DEF") or newest(TOP, ["final.def", "place.def", "floorplan.def"])
     if path is None:
-        verdict(False, "channels", "the top has no DEF", "build/lpm_engine")
+        verdict(False, "channels", f"{TOP} has no DEF", f"build/{TOP}")
         return
     die, components, regions, groups = read_def(path)
     blocks = []
@@ -212,7 +224,7 @@ def channels(sizes):
         if width <= 0 or width > CHANNEL_LIMIT_UM:
             faults.append(f"{left[2]} to {right[2]} {width:.2f} um")
     figure("channel_widest_um", f"{widest:.2f}")
-    verdict(not faults, "channels", f"widest {widest:.2f} um, at most {CHANNEL_LIMIT_UM:.0f} um" +
+    verdict(not faults, "channels", f"{TOP} widest {widest:.2f} um, at most {CHANNEL_LIMIT_UM:.0f} um" +
             (f"; {', '.join(faults)}" if faults else ""), path)
 
 
@@ -246,6 +258,11 @@ def flat_inputs(label, path):
     for line in open(sources_path):
         fields = line.split()
         sources[fields[0]] = fields[2]
+    timed_top = [level for level in sources if level not in PARTITIONS]
+    if timed_top != [TOP]:
+        verdict(False, label, f"the flat timing was run on {', '.join(timed_top) or 'no top'}, not {TOP}; "
+                f"run make flat-timing TOP_LEVEL={TOP}", sources_path)
+        return None
     for level in LEVELS:
         if level not in sources:
             verdict(False, label, f"the flat timing names no parasitics of {level}", sources_path)
@@ -297,7 +314,7 @@ def port_budgets():
             value, port, direction = worst[(instance, clock)]
             figure(f"port_budget_worst_ps_{instance}_{clock}", f"{value:.1f}")
             verdict(value <= limit, f"port budget {instance} {clock}",
-                    f"worst {value:.1f} ps at {direction} {port}, at most {limit:.0f} ps{note}", path)
+                    f"worst {value:.1f} ps at {direction} {port} in {TOP}, at most {limit:.0f} ps{note}", path)
         if instance in unmeasured:
             ports = unmeasured[instance]
             verdict(False, f"port budget {instance}", f"{len(ports)} ports have no timed path, such as {ports[0]}", path)
@@ -331,7 +348,7 @@ def clock_levels():
     figure("ring_clock_level_skew_ps", f"{ring_spread:.1f}")
     offsets = ", ".join(f"{name} {means['clk'][name] - top:+.1f} ps" for name in INSTANCES)
     verdict(spread <= LEVEL_SKEW_LIMIT_PS, "clock levels",
-            f"mean insertion {top:.1f} ps at the top, partitions {offsets}; spread {spread:.1f} ps, "
+            f"mean insertion {top:.1f} ps at the top of {TOP}, partitions {offsets}; spread {spread:.1f} ps, "
             f"at most {LEVEL_SKEW_LIMIT_PS:.0f} ps{parasitics_note(sources)}", path)
 
 
@@ -345,37 +362,61 @@ def ir_drop():
                 found = (path, float(report["figures"]["ir_drop_pct"]))
                 break
         if found is None:
-            verdict(False, f"ir {level}", f"not measured: no sign-off report with ir_drop_pct on the current {layout}",
-                    f"build/signoff/*/report.json")
+            verdict(False, f"ir {level}", f"not measured: no sign-off report of {level} with ir_drop_pct "
+                    f"on the current {layout}", "build/signoff/*/report.json")
             continue
         path, drops[level] = found
+        limit = IR_PARTITION_LIMIT_PCT if level in PARTITIONS else IR_TOP_LIMIT_PCT
         figure(f"ir_drop_pct_{level}", f"{drops[level]:.2f}")
-        verdict(drops[level] <= IR_LIMIT_PCT[level], f"ir {level}",
-                f"{drops[level]:.2f}%, at most {IR_LIMIT_PCT[level]:.0f}%", path)
+        verdict(drops[level] <= limit, f"ir {level}", f"{drops[level]:.2f}%, at most {limit:.0f}%", path)
     if len(drops) == len(LEVELS):
-        total = drops["lpm_engine"] + max(drops["lpm_pipeline"], drops["lpm_dispatcher"])
+        worst = max(PARTITIONS, key=lambda level: drops[level])
+        total = drops[TOP] + drops[worst]
         figure("ir_drop_pct_total", f"{total:.2f}")
-        verdict(total <= IR_TOTAL_PCT, "ir total", f"{total:.2f}% at the worst partition with the top, "
+        verdict(total <= IR_TOTAL_PCT, "ir total", f"{total:.2f}%, {TOP} with {worst}, "
                 f"at most {IR_TOTAL_PCT:.0f}%", "build/signoff/*/report.json")
 
 
-# the bench's worst uncontended latency, from the newest run on the current RTL
+# the bench's worst uncontended latency, from the newest run on the top's current RTL
 def latency():
-    stages = int(re.search(r"localparam\s+int\s+STAGES\s*=\s*(\d+)", open("rtl/lpm_pkg.sv").read()).group(1))
+    try:
+        rtl = sorted(json.load(open(TOP_DESIGN))["files"])
+    except (OSError, ValueError, KeyError) as error:
+        verdict(False, "latency", f"cannot read the RTL list of {TOP}: {error}", TOP_DESIGN)
+        return
+    package = [path for path in rtl if os.path.basename(path) == "lpm_pkg.sv"]
+    stages = re.search(r"localparam\s+int\s+STAGES\s*=\s*(\d+)", open(package[0]).read()) if package else None
+    if stages is None:
+        verdict(False, "latency", f"no STAGES in the package of {TOP}", TOP_DESIGN)
+        return
+    stages = int(stages.group(1))
     limit = 12 + 3 * stages
-    rtl = sorted(glob.glob("rtl/*.sv"))
-    for path, report in signoff_reports("lpm_engine"):
+    for path, report in signoff_reports(TOP):
         cycles = report.get("figures", {}).get("bench_max_latency_cycles")
         if cycles is None or not current_inputs(report, rtl):
             continue
+        # Only the latency run prints the figure, so that run must have passed.
+        runs = report.get("checks", {}).get("bench", {}).get("items", [])
+        latency_runs = [run for run in runs if run.get("name", "").startswith("run/test=latency")]
+        if not latency_runs or any(run.get("status") != "pass" for run in latency_runs):
+            verdict(False, "latency", f"the latency run of {TOP} did not pass, so its figure is not taken", path)
+            return
+        failed = [run["name"][len("run/"):] for run in runs
+                  if run.get("name", "").startswith("run/") and run.get("status") != "pass"]
+        note = f"; the same bench failed {', '.join(failed)}" if failed else ""
         figure("latency_cycles", f"{cycles:.0f}")
-        verdict(cycles <= limit, "latency", f"{cycles:.0f} cycles at worst at {stages} stages, at most {limit}", path)
+        verdict(cycles <= limit, "latency", f"{TOP} {cycles:.0f} cycles at worst at {stages} stages, "
+                f"at most {limit}{note}", path)
         return
-    verdict(False, "latency", "no sign-off bench run of the top on the current RTL",
+    verdict(False, "latency", f"no sign-off bench run of {TOP} on the current RTL that {TOP_DESIGN} lists",
             "build/signoff/*/report.json")
 
 
 def main():
+    if not TOP or not TOP_DESIGN:
+        print("FAIL targets: no TOP_LEVEL or TOP_DESIGN; checks/checks.mk names the top to check")
+        sys.exit(1)
+    print(f"targets of {TOP} with the partitions lpm_pipeline and lpm_dispatcher")
     sizes = read_lef_sizes()
     port_budgets()
     utilization(sizes)
@@ -385,9 +426,9 @@ def main():
     ir_drop()
     latency()
     if failures:
-        print(f"FAIL targets: {failures} targets missed or not measured")
+        print(f"FAIL targets: {failures} targets of {TOP} missed or not measured")
         sys.exit(1)
-    print("PASS targets: every target met")
+    print(f"PASS targets: every target of {TOP} met")
 
 
 if __name__ == "__main__":
