@@ -8,6 +8,8 @@ fault shown with a failing case. The plan (doc/plan.rst) and the specification
 (doc/interface.rst) carry the fixes. Rows 1 to 12 come from the first reading and rows 13
 to 16 from a second reading of the ordering rules. Rows 17 to 20 come from the first full
 pass through sign-off, after RTL freeze, and the runs in their last column were made.
+Rows 21 to 25 come from the review of release 1.1's change to the released top (the
+core reset's ring-side release), and the runs in their last column were made.
 
 The only runs made for the review are the two Murphi models of the ordering rules
 (``make model``, described in model/README.rst). Both pass at their reduced sizes, and
@@ -216,3 +218,53 @@ checks that must show each fix. None of them was run for this review.
        strap (c1abfcb).
      - ``make targets``: the top region starts at 51.9%. The top's sign-off goal on
        ``die_area_um2``.
+   * - 21
+     - The ring synchronizer of the core reset was released from ``rst_n`` on its own,
+       one ``clk`` edge early at best: the partitions register ``rst_sync_n`` once. With
+       ``clk`` at 20 ns, ``rst_ring_sync_n`` rises 4 to 8 ns after ``rst_sync_n`` and the
+       partitions take it at 20 ns, so a ``NODE_COMMAND`` write in between meets a core
+       side in reset and busy stays at 1. The same holds with ``clk`` stopped just after
+       the edge that raised ``rst_sync_n``.
+     - serious
+     - A third flop on ``clk`` (``u_core_reset_taken``), cleared by ``rst_n``, takes
+       ``rst_sync_n`` on the edge at which the partitions take it and clears the ring
+       synchronizer. It is added to the routed top by a scripted ECO (eco/).
+     - ``+test=slow_clock_core_reset`` and ``+test=stopped_clock_core_reset``: ``clk`` at
+       10 and 20 ns with ``rst_n`` released at phases across a ring cycle, and ``clk``
+       stopped one cycle after ``rst_sync_n`` rises, with accesses to every station at
+       each ring edge. Both fail on release 1.0's RTL and pass on the ECO (run 27).
+   * - 22
+     - A ring reset alone on a slow ``clk``: ``ring_rst_sync_n`` releases the ring side
+       at 8 ns while ``ring_rst_core_sync_n`` reaches the partitions at 30 ns, so an
+       access taken at 16 ns meets a core end in reset. No test covered the case.
+     - serious
+     - The station already makes such an access wait with busy at 1 and complete after
+       the release. No change.
+     - ``+test=slow_clock_ring_reset`` and ``+test=stopped_clock_ring_reset``, the same
+       sweeps with ``ring_rst_n`` alone (run 27).
+   * - 23
+     - The new path from a ``clk`` register to the ring synchronizer's clear pins could
+       be timed as synchronous, with edges 1 ps apart, if no exception covered it.
+     - minor
+     - It falls under the constraints' bound between ``clk`` and ``ring_clk``: one core
+       period of maximum delay without clock latency, and no hold check. In shift, where
+       both clocks run in phase, its removal check is met by two buffers.
+     - The ECO's sign-off slack and crossings checks (run 27): recovery at the
+       synchronizer's clear timed under the 943 ps bound, and a reset crossing from
+       ``u_core_reset_taken.stage`` to both synchronizer flops.
+   * - 24
+     - Clearing the ring synchronizer from ``rst_sync_n``, a gate output on a die-wide
+       net that feeds only synchronous resets, would let a crosstalk pulse or a
+       ``test_mode`` hazard cancel every ring command.
+     - minor
+     - The new flop drives the clear pins over a short local net, and the bypass stays on
+       ``rst_n``, so test mode is as in release 1.0.
+     - The ECO's sign-off; ``make scan-shift`` and ``make xprop`` on the ECO'd netlists
+       (run 27).
+   * - 25
+     - Equivalence only against a fresh synthesis with the test inputs held at 0 would pass
+       a bypass pin moved to the wrong net.
+     - minor
+     - The ECO'd netlist is also proved against the patched RTL with ``test_mode`` free.
+     - The ECO's sign-off equivalence (against the patched copy's synthesis) and RTL
+       checks, with only ``scan_en`` held (run 27).

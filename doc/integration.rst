@@ -362,12 +362,24 @@ Event                     Block
                           every lookup and node operation in flight is lost
 ``rst_n`` rises           ``key_ready`` returns within 8 cycles, and ring accesses to
                           core-domain registers are refused, with busy and overrun set,
-                          until at most 4 ring edges after the release
+                          until the third ring edge after the third ``clk`` edge that
+                          follows the release (at most 5 ring edges after it at the
+                          specified ``clk``)
 ``ring_rst_n`` falls      ``ring_out_valid`` falls within 3 ring cycles, and any word
                           held in a station is dropped
 ``ring_rst_n`` rises      ring input is ignored at the first 8 ring edges and taken at
                           the 9th
 ========================= ===========================================================
+
+The chip may release ``rst_n`` while ``clk`` runs slower than ``ring_clk``, for example
+from a 10 ns or 20 ns reference clock before the core PLL locks, or while ``clk`` is
+stopped. The block releases the ring side of the core reset only after its core side has
+taken the release, at the third ``clk`` edge after ``rst_n`` rises, so a host that polls
+``STATUS`` after a core reset sees busy at 1 until that edge and three ring edges more,
+and never an access left without an answer. While ``clk`` is stopped before that edge,
+every core-domain access is refused with overrun. ``ring_rst_n`` alone needs no such
+order: an access that the ring side starts before the core side has left the ring reset
+waits with busy at 1 and completes once ``clk`` has run three edges.
 
 A core reset keeps the contents of every SRAM and every ring-domain register. An engine
 in ring reset passes nothing on, so on a chained ring the chip releases the ring reset

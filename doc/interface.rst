@@ -214,11 +214,18 @@ Core reset alone (``rst_n``):
   core-domain register that is in flight is cancelled: the station's busy bit clears and
   its overrun bit is set, since a write may be lost and a read may not reach ``RDATA``
   (``RDATA`` may hold either its old value or the read's).
-* Each station takes a core-domain access only while the core reset, as it reaches the
-  ring domain through its synchronizer, is released. From at most one rising edge of
-  ``ring_clk`` after ``rst_n`` falls until at most 4 rising edges after it rises, the
-  station's busy bit reads 1, and a core-domain access is refused and sets overrun, as
-  for an access while busy. No core-domain access is lost without overrun: after a core
+* Each station takes a core-domain access only once every core side has left the core
+  reset. Every partition takes the release at the third rising edge of ``clk`` after
+  ``rst_n`` rises (*C*), and the ring side follows from ``ring_clk`` edges after *C*. From
+  at most one rising edge of ``ring_clk`` after ``rst_n`` falls until the third rising
+  edge of ``ring_clk`` after *C*, the station's busy bit reads 1, and a core-domain access
+  is refused and sets overrun, as for an access while busy. The fourth rising edge of
+  ``ring_clk`` after *C* takes an access. With ``clk`` at its 0.943 ns period, *C* comes
+  at most 2.83 ns after the rise, so accesses are taken from at most the fifth rising
+  edge of ``ring_clk`` after ``rst_n`` rises. These rules hold for any ratio of the
+  clocks. A slower ``clk``, such as a reference clock before the core PLL locks, only
+  moves *C*, and while ``clk`` is stopped before *C* every core-domain access is refused
+  until ``clk`` runs again. No core-domain access is lost without overrun: after a core
   reset, the host polls ``STATUS`` until busy is 0, or repeats an access that set
   overrun.
 * The contents of every SRAM (selector, hit counts, trie stages, handles) and every
@@ -512,9 +519,14 @@ ring_rst_core_sync_n    clk        ring reset, for the core side of the station'
 ======================= ========== ==============================================
 
 Both inputs of one reset fall within one cycle of their own clock of the block reset's
-assertion, and each rises at the second rising edge of its own clock after the release.
-So ``rst_sync_n`` rises at least two ``clk`` cycles before ``rst_ring_sync_n``, and
-``ring_rst_core_sync_n`` at least two before ``ring_rst_sync_n``. Each input is low for at
+assertion. ``rst_sync_n``, ``ring_rst_sync_n`` and ``ring_rst_core_sync_n`` rise at the
+second rising edge of their own clock after the release. ``rst_ring_sync_n`` rises at
+the second rising edge of ``ring_clk`` after the ``clk`` edge at which the partitions
+take ``rst_sync_n`` as 1. The top thereby guarantees that ``rst_ring_sync_n`` never rises
+before every partition has taken ``rst_sync_n`` as 1, for any ratio of the clocks and
+with ``clk`` stopped at any point. The ring reset's two inputs have no such order: with
+``clk`` slower than ``ring_clk``, ``ring_rst_sync_n`` can rise first, and an access
+started in between waits, as ``ring_rst_core_sync_n`` below says. Each input is low for at
 least two cycles of its clock.
 
 A partition registers each reset input once before it acts. A reset input *holds* its
@@ -729,9 +741,9 @@ is 1 again.
 * The first core-domain access taken after the release is one whose data word is taken at
   *R* + 1.
 * Each time ``rst_sync_n`` falls, ``rst_ring_sync_n`` must fall as well, and it must not
-  rise before ``rst_sync_n`` has been taken as 1. Otherwise an access that reaches the
-  core side while it is in reset is not answered, and ``busy`` stays at 1 until the next
-  reset.
+  rise before ``rst_sync_n`` has been taken as 1, which the top guarantees. Otherwise an
+  access that reaches the core side while it is in reset is not answered, and ``busy``
+  stays at 1 until the next reset.
 
 ``ring_rst_sync_n`` resets the ring domain.
 
