@@ -4,7 +4,7 @@
 ECO = lpm_engine_eco
 ECO_DIR = build/$(ECO)
 ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES = eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_PATCHES = eco/rtl.patch eco/bench.patch
 
 .PHONY: eco-sources eco route-eco gds-eco signoff-eco
 eco-sources: $(ECO_DIR)/design.json
