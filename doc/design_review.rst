@@ -220,19 +220,25 @@ checks that must show each fix. None of them was run for this review.
        ``die_area_um2``.
    * - 21
      - The ring synchronizer of the core reset was released from ``rst_n`` on its own,
-       one ``clk`` edge early at best: the partitions register ``rst_sync_n`` once. With
-       ``clk`` at 20 ns, ``rst_ring_sync_n`` rises 4 to 8 ns after ``rst_sync_n`` and the
-       partitions take it at 20 ns, so a ``NODE_COMMAND`` write in between meets a core
-       side in reset and busy stays at 1. The same holds with ``clk`` stopped just after
-       the edge that raised ``rst_sync_n``.
+       two ``ring_clk`` edges after the rise, while the partitions take the release at
+       the third ``clk`` edge (*C*). With ``clk`` at 10 or 20 ns the stations take
+       accesses from the fourth ring edge after the rise, up to 11 edges before *C*. The
+       core side of the station arms only after it has seen the request low, so a request
+       that has passed its synchronizer before *C* is never taken, and busy stays at 1.
+       With ``clk`` stopped before ``rst_sync_n`` rises the same happens at the restart.
+       Stopped just after the edge that raises it, only *C* is left before the core side
+       acts, so such accesses are taken early but answered.
      - serious
      - A third flop on ``clk`` (``u_core_reset_taken``), cleared by ``rst_n``, takes
        ``rst_sync_n`` on the edge at which the partitions take it and clears the ring
        synchronizer. It is added to the routed top by a scripted ECO (eco/).
-     - ``+test=slow_clock_core_reset`` and ``+test=stopped_clock_core_reset``: ``clk`` at
-       10 and 20 ns with ``rst_n`` released at phases across a ring cycle, and ``clk``
-       stopped one cycle after ``rst_sync_n`` rises, with accesses to every station at
-       each ring edge. Both fail on release 1.0's RTL and pass on the ECO (run 27).
+     - ``+test=reset_access``, its release cases with ``rst_n`` alone: ``clk`` at 10 and
+       20 ns with ``rst_n`` released at four phases across a ring cycle, and ``clk``
+       stopped after the edge that raises ``rst_sync_n`` or the one before and restarted
+       20 ring cycles after the release, with an access to every station at each ring
+       edge up to the fourth after *C*. On release 1.0's RTL 228 accesses are never
+       answered (10 ns, 20 ns and the early stop) and accesses are taken before *C* in
+       every case; on the ECO the run passes (run 27).
    * - 22
      - A ring reset alone on a slow ``clk``: ``ring_rst_sync_n`` releases the ring side
        at 8 ns while ``ring_rst_core_sync_n`` reaches the partitions at 30 ns, so an
@@ -240,8 +246,9 @@ checks that must show each fix. None of them was run for this review.
      - serious
      - The station already makes such an access wait with busy at 1 and complete after
        the release. No change.
-     - ``+test=slow_clock_ring_reset`` and ``+test=stopped_clock_ring_reset``, the same
-       sweeps with ``ring_rst_n`` alone (run 27).
+     - ``+test=reset_access``, the same release cases with ``ring_rst_n`` alone: accesses
+       taken after the ring's quiet time and before the core side's release wait and
+       complete. They pass on release 1.0's RTL and on the ECO (run 27).
    * - 23
      - The new path from a ``clk`` register to the ring synchronizer's clear pins could
        be timed as synchronous, with edges 1 ps apart, if no exception covered it.
