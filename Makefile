@@ -210,3 +210,9 @@ build/%/final.png: build/%/final.def scripts/picture.tcl
 # the README's picture of the routed block, at 0.6 um a pixel
 doc/lpm_engine.png: build/lpm_engine/final.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=lpm_engine DEF_FILE=$< IMAGE=$@ RESOLUTION=0.6 $(OPENROAD) -no_splash -exit scripts/picture.tcl
+
+# release 1.1's ECO: its four cells (green) beside the ring synchronizer of the core reset
+# (yellow), at 0.01 um a pixel, without wires and fill; highlighting needs the GUI's session
+doc/lpm_engine_eco.png: build/lpm_engine_eco/final.def scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=lpm_engine DEF_FILE=$< IMAGE=$@ RESOLUTION=0.01 AREA="432 179 442 185" \
+	  HIGHLIGHT="u_core_reset_taken* u_core_reset_ring_sync*" $(OPENROAD) -gui -no_splash -exit scripts/picture.tcl
