@@ -179,7 +179,9 @@ puts "antenna violations: [check_antennas -report_file $eco_dir/antenna.rpt]"
 write_db $eco_dir/final.odb
 write_def $eco_dir/final.def
 write_verilog $eco_dir/final.v
+# the copy takes the time of writing, since make compares it with the stage's inputs
 file copy -force build/$level/final.sources $eco_dir/final.sources
+file mtime $eco_dir/final.sources [clock seconds]
 
 set ::clock_tree_built 1
 read_modes {func shift} extract_for_timing
