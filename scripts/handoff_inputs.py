@@ -50,7 +50,9 @@ def signoff_run(level, signoff_dir, layout):
             report = json.load(open(report_file))
         except (OSError, ValueError):
             continue
-        if report.get("top") != level or report.get("inputs", {}).get(definition) != checksum:
+        # a run belongs to the build that its configuration is named after, since the
+        # report's top is the module's name, which release 1.1's top shares with 1.0's
+        if report.get("name", report.get("top")) != level or report.get("inputs", {}).get(definition) != checksum:
             continue
         if "slack" not in report.get("checks", {}):
             continue
