@@ -176,6 +176,40 @@ time is on the safe side. The setup requirement of ``ring_in_valid`` is 5.7 ps a
 hold requirement of ``ring_in_data[0]`` 4.2 ps larger in the model, also on the safe
 side. The figures come from ``make handoff-compare`` on the layouts of run 25.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the block by one functional ECO of release 1.0's routed top
+(*Design review*, rows 21 to 25): ``make handoff`` hands off that top by
+default (``HANDOFF_TOP=lpm_engine`` gives release 1.0's). In run 27 both tops were
+handed off from one checkout: the partitions' views came out the same in both, and
+release 1.0's block views with the checksums of release 1.0's hand-off. Against them the
+block's views change as follows:
+
+================================ ============================================================
+File                             Change in release 1.1
+================================ ============================================================
+lpm_engine.v                     Four cells added (``u_core_reset_taken.stage$_DFF_PN0_``,
+                                 its inverter and two buffers) with four nets; the two clear
+                                 pins of ``u_core_reset_ring_sync`` move from ``rst_n``'s net
+                                 to ``rst_taken_n``. Nothing else.
+lpm_engine.lef                   The same pins, size and supply pins. 73 obstruction
+                                 rectangles on M3 to M7 give way to 82 along the rerouted
+                                 nets, all within x 343 to 483 um and y 6 to 187 um.
+lpm_engine_CORNER.lib            ``rst_n`` is checked against ``clk`` alone: its check against
+                                 ``ring_clk``, from the ring synchronizer's clears, is gone,
+                                 and with it one table template. ``ring_rst_n``'s check
+                                 against ``clk``, through a synchronizer beside the new
+                                 cells, moves by up to 1.2 ps; every other table by at most
+                                 0.05 ps. The area grows by 0.57 um².
+lpm_engine_func.sdc,             Unchanged.
+lpm_engine_shift.sdc
+lpm_engine.gds, .def, .spef      The ECO's layout and sign-off's extraction of it.
+================================ ============================================================
+
+Read back from release 1.1's views, the block's slack lies within 0.6 ps of sign-off's
+at every corner in both modes, with no unconstrained endpoint (run 27).
+
 Outline and pins
 ----------------
 

@@ -51,6 +51,10 @@ Run  Level           Stage reached  WNS (ps) TNS (ps)  Hold     Overflow DRC   A
 26   lpm_pipeline    sign-off       +0.9     0         +1.1     0        0     15,105      closure-signoff.rst
 26   lpm_dispatcher  sign-off       +2.5     0         +0.0     4        0     8,092       closure-signoff.rst
 26   lpm_engine      sign-off       +68.1    0         +10.6    0        0     92,649      closure-signoff.rst
+27   lpm_pipeline    sign-off       +0.9     0         +1.1     0        0     15,105      release-1.1.rst
+27   lpm_dispatcher  sign-off       +2.5     0         +0.0     4        0     8,092       release-1.1.rst
+27   lpm_engine      sign-off       +68.1    0         +10.6    0        0     92,649      release-1.1.rst
+27   lpm_engine_eco  sign-off       +68.1    0         +10.6    --       0     92,649      release-1.1.rst
 ==== =============== ============== ======== ========= ======== ======== ===== =========== ==========================
 
 Run 16 judged the top after its first regridding. Its record was not kept, and its
@@ -60,6 +64,9 @@ Runs 22 to 24 judged the top on the 483 um die and its partition abstracts; run 
 for three routes of the top on abstracts with obstructions cut back from the pins, of
 which the table gives the last. Run 25 is one ``make signoff`` and ``make checks`` from a
 clean checkout of 474eb9a with an empty build folder. Run 26 repeats it at f6b8d31,
-after the pipeline bench's last test, and gives the figures of the README and of release
-1.0.
+after the pipeline bench's last test, and gives the figures of release 1.0. Run 27 builds
+release 1.0's levels again from a clean checkout (at 789bf52, with the same figures as
+run 26) and adds release 1.1's ECO of the top, ``lpm_engine_eco``, judged at c810b4c;
+its row gives the flow's timing after the ECO, whose only global route is the incremental
+one of its 8 nets. Run 27 gives the figures of the README and of release 1.1.
 

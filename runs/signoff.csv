@@ -34,6 +34,24 @@ lpm_engine,setup_slack_ns,0.084949
 lpm_engine,synth_cells,17750
 lpm_engine,timed_endpoints,21162
 lpm_engine,wire_length_um,518588
+lpm_engine_eco,bench_hot_lookups_per_kcycle,1000
+lpm_engine_eco,bench_latency_cycles,34
+lpm_engine_eco,bench_lookups_per_kcycle,2000
+lpm_engine_eco,bench_stages,8
+lpm_engine_eco,cell_area_um2,5660.17
+lpm_engine_eco,core_area_um2,92586.5
+lpm_engine_eco,die_area_um2,92649.1
+lpm_engine_eco,excepted_endpoints,102
+lpm_engine_eco,exceptions,11
+lpm_engine_eco,hold_slack_ns,0.010175
+lpm_engine_eco,latency_base_cycles,10
+lpm_engine_eco,max_delays_ns,0.943
+lpm_engine_eco,period_ns,0.943
+lpm_engine_eco,power_mw,236.281
+lpm_engine_eco,setup_slack_ns,0.084951
+lpm_engine_eco,synth_cells,17748
+lpm_engine_eco,timed_endpoints,21166
+lpm_engine_eco,wire_length_um,518712
 lpm_pipeline,bench_cycles,13569
 lpm_pipeline,cell_area_um2,2404.77
 lpm_pipeline,core_area_um2,15099.5
