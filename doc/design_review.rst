@@ -266,8 +266,8 @@ checks that must show each fix. None of them was run for this review.
      - minor
      - The new flop drives the clear pins over a short local net, and the bypass stays on
        ``rst_n``, so test mode is as in release 1.0.
-     - The ECO's sign-off; ``make scan-shift`` and ``make xprop`` on the ECO'd netlists
-       (run 27).
+     - The ECO's sign-off; ``make scan-shift`` on the ECO'd routed netlist and ``make
+       xprop`` on the patched copy's RTL and synthesized netlist (run 27).
    * - 25
      - Equivalence only against a fresh synthesis with the test inputs held at 0 would pass
        a bypass pin moved to the wrong net.
