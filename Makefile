@@ -161,10 +161,7 @@ bus-slack:
 handoff:
 	$(MAKE) --no-print-directory -j $(THREADS) $(HANDOFF_DIR)/MANIFEST
 
-# release 1.1's change to the routed top
-include eco/eco.mk
-
-# sign-off, one level at a time, then the changed top
+# sign-off, one level at a time
 # SIGNOFF_ARGS=--record rewrites each level's row of runs/signoff.csv
 SIGNOFF = signoff run signoff/$(1).toml -j 8 --out build/signoff/$(1) $(SIGNOFF_ARGS)
 SIGNOFF_INPUTS = build/$(1)/synth.v build/$(1)/final.def build/$(1)/final.gds \
@@ -173,8 +170,8 @@ SIGNOFF_INPUTS = build/$(1)/synth.v build/$(1)/final.def build/$(1)/final.gds \
 $(BACK_END:%=signoff-%): signoff-%: $$(call SIGNOFF_INPUTS,$$*)
 	$(call SIGNOFF,$*)
 
-signoff: $(foreach level,$(BACK_END),$(call SIGNOFF_INPUTS,$(level))) views $(ECO_SIGNOFF_INPUTS)
-	status=0; for level in $(BACK_END) $(ECO); do $(call SIGNOFF,$$level) || status=1; done; exit $$status
+signoff: $(foreach level,$(BACK_END),$(call SIGNOFF_INPUTS,$(level))) views
+	status=0; for level in $(BACK_END); do $(call SIGNOFF,$$level) || status=1; done; exit $$status
 
 # constraints and taps before routing
 early_input = $(if $(filter $(1),$(PLACED)),build/$(1)/place.def,build/$(1)/synth.v)
@@ -210,9 +207,3 @@ build/%/final.png: build/%/final.def scripts/picture.tcl
 # the README's picture of the routed block, at 0.6 um a pixel
 doc/lpm_engine.png: build/lpm_engine/final.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=lpm_engine DEF_FILE=$< IMAGE=$@ RESOLUTION=0.6 $(OPENROAD) -no_splash -exit scripts/picture.tcl
-
-# release 1.1's ECO: its four cells (green) beside the ring synchronizer of the core reset
-# (yellow), at 0.01 um a pixel, without wires and fill; highlighting needs the GUI's session
-doc/lpm_engine_eco.png: build/lpm_engine_eco/final.def scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEVEL=lpm_engine DEF_FILE=$< IMAGE=$@ RESOLUTION=0.01 AREA="432 179 442 185" \
-	  HIGHLIGHT="u_core_reset_taken* u_core_reset_ring_sync*" $(OPENROAD) -gui -no_splash -exit scripts/picture.tcl

@@ -24,6 +24,7 @@
     "rtl/lpm_dispatcher_registers.sv",
     "rtl/lpm_dispatcher.sv",
     "rtl/lpm_reset_sync.sv",
+    "rtl/lpm_reset_stage.sv",
     "rtl/lpm_regfile_64x64.sv",
     "rtl/lpm_reorder_slot.sv",
     "rtl/lpm_reorder.sv",

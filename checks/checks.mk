@@ -1,7 +1,7 @@
 CHECKS_DIR = build/checks
 
-# release 1.1's top by default, release 1.0's with TOP_LEVEL=lpm_engine
-TOP_LEVEL ?= lpm_engine_eco
+# the top under check
+TOP_LEVEL ?= lpm_engine
 TOP_DESIGN = $(if $(filter lpm_engine,$(TOP_LEVEL)),design.json,build/$(TOP_LEVEL)/design.json)
 CHECK_LEVELS = lpm_pipeline lpm_dispatcher $(TOP_LEVEL)
 CHECK_ENV = TOP_LEVEL=$(TOP_LEVEL) TOP_DESIGN=$(TOP_DESIGN)
@@ -11,8 +11,7 @@ check_netlist = $(or $(wildcard build/$(1)/final.v),build/$(1)/place.v)
 
 # scan shift through every chain of the assembled block
 .PHONY: scan-shift scan-shift-fails
-# The ECO adds no scan register, so its top keeps the chain file of release 1.0.
-chain_file = build/$(if $(filter $(TOP_LEVEL),$(1)),lpm_engine,$(1))/scan_chains.txt
+chain_file = build/$(1)/scan_chains.txt
 scan_levels = $(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)):$(call chain_file,$(level)))
 
 scan-shift:

@@ -19,7 +19,7 @@ rm -f "$out"/{func,shift}_{slow,fast}{.log,_setup.rpt,_hold.rpt} "$out"/{port_bu
 # checksum. The whole run's folder is taken first, then the newest run of the level
 # with --only that extracted. A whole run still going has no report yet, and is taken
 # if it read the DEF after the DEF was last written. A report is matched on its
-# configuration's name, because an ECO'd top keeps the module name lpm_engine as its top.
+# configuration's name.
 signoff_run() {
   local level=$1 def="build/$1/final.def" sum dir
   [ -f "$def" ] || return 1

@@ -23,8 +23,6 @@ IR_TOTAL_PCT = 3.0
 # the top under check and the design description of its RTL, from checks/checks.mk
 TOP = os.environ.get("TOP_LEVEL", "")
 TOP_DESIGN = os.environ.get("TOP_DESIGN", "")
-# An ECO changes the routed top and keeps the floorplan of the release it starts from.
-FLOORPLAN_LEVEL = {"lpm_engine_eco": "lpm_engine"}
 
 LEVELS = ["lpm_pipeline", "lpm_dispatcher", TOP]
 PARTITIONS = {"lpm_pipeline", "lpm_dispatcher"}
@@ -158,7 +156,7 @@ def cell_area(components, sizes, keep):
 
 def utilization(sizes):
     for level in LEVELS:
-        path = f"build/{FLOORPLAN_LEVEL.get(level, level)}/floorplan.def"
+        path = f"build/{level}/floorplan.def"
         if not os.path.exists(path):
             verdict(False, f"utilization {level}", "no floorplan, so the starting utilization is not measured", path)
             continue
@@ -183,8 +181,6 @@ def utilization(sizes):
                 return location is not None and box[0] <= location[0] < box[2] and box[1] <= location[1] < box[3]
         area, missing = cell_area(components, sizes, keep)
         label = name if level in PARTITIONS else f"{name} of {level}"
-        if level in FLOORPLAN_LEVEL:
-            label += f", on the floorplan of {FLOORPLAN_LEVEL[level]}"
         if missing:
             verdict(False, f"utilization {label}", f"no LEF size for {sorted(missing)[:5]}", path)
             continue

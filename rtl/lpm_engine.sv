@@ -48,6 +48,7 @@ module lpm_engine
   lpm_reset_sync u_core_reset_sync (
     .clk         (clk),
     .async_rst_n (rst_n),
+    .test_rst_n  (rst_n),
     .test_mode   (test_mode),
     .sync_rst_n  (rst_sync_n)
   );
@@ -55,13 +56,27 @@ module lpm_engine
   lpm_reset_sync u_ring_reset_sync (
     .clk         (ring_clk),
     .async_rst_n (ring_rst_n),
+    .test_rst_n  (ring_rst_n),
     .test_mode   (test_mode),
     .sync_rst_n  (ring_rst_sync_n)
   );
 
+  // The ring side's copy of the core reset is cleared by a third core flop, which takes
+  // rst_sync_n on the edge at which every partition takes it. The ring side is then released
+  // only after every core side, whatever the clock ratio, and also when clk stops.
+  logic rst_taken_n;
+
+  lpm_reset_stage u_core_reset_taken (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .d           (rst_sync_n),
+    .q           (rst_taken_n)
+  );
+
   lpm_reset_sync u_core_reset_ring_sync (
     .clk         (ring_clk),
-    .async_rst_n (rst_n),
+    .async_rst_n (rst_taken_n),
+    .test_rst_n  (rst_n),
     .test_mode   (test_mode),
     .sync_rst_n  (rst_ring_sync_n)
   );
@@ -69,6 +84,7 @@ module lpm_engine
   lpm_reset_sync u_ring_reset_core_sync (
     .clk         (clk),
     .async_rst_n (ring_rst_n),
+    .test_rst_n  (ring_rst_n),
     .test_mode   (test_mode),
     .sync_rst_n  (ring_rst_core_sync_n)
   );

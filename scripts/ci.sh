@@ -29,10 +29,8 @@ step() {
 # the machine's design tools and the sign-off command
 step tools make check-tools
 
-# Function, coverage and mutants at every level. The released top's RTL is frozen, so the
-# top is judged as release 1.1 changes it, from its patched copy.
-step eco-sources make eco-sources
-for level in lpm_engine_eco lpm_pipeline lpm_dispatcher; do
+# function, coverage and mutants at every level
+for level in lpm_engine lpm_pipeline lpm_dispatcher; do
   step "function-$level" signoff run "signoff/$level.toml" -j "$threads" \
     --only "${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}" --out "build/signoff/$level.ci"
 done

@@ -79,7 +79,7 @@ def main():
     parser.add_argument("--signoff", default="build/signoff")
     parser.add_argument("--def", dest="layouts", action="append", default=[], metavar="LEVEL=PATH",
                         help="another DEF to stand for the level's layout")
-    parser.add_argument("--top", default="lpm_engine", help="the build of the top to hand off, such as lpm_engine_eco")
+    parser.add_argument("--top", default="lpm_engine", help="the build of the top to hand off")
     args = parser.parse_args()
     sources = {level: level for level in LEVELS}
     sources["lpm_engine"] = args.top
@@ -113,7 +113,7 @@ def main():
 
         target = os.path.join(args.out, level)
         os.makedirs(target, exist_ok=True)
-        stage = "eco" if sources[level] != level else level
+        stage = level
         copies.append((f"build/{sources[level]}/final.gds", f"{target}/{level}.gds", f"make gds-{stage}"))
         copies.append((layouts[level], f"{target}/{level}.def", f"make route-{stage}"))
         for corner, name in CORNERS.items():

@@ -93,7 +93,7 @@ def main():
         written_at = int(os.path.getmtime(definition))
         newest = git("log", "-1", f"--before={written_at}", "--format=%h")
         stamp = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(written_at))
-        later = git("log", f"--since={written_at}", "--format=%h", "--", "rtl", "flow", "constraints", "eco", ":!flow/handoff")
+        later = git("log", f"--since={written_at}", "--format=%h", "--", "rtl", "flow", "constraints", ":!flow/handoff")
         history = f", changed after it by {', '.join(reversed(later.split()))}" if later else ""
         layouts.append(f"layout: {level}, {definition} written {stamp}, newest commit then {newest or 'none'}{history}")
 

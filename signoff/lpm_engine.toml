@@ -29,9 +29,16 @@ reason = "lockup latches where a scan chain passes between clk and ring_clk regi
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_core_reset_ring_sync.first_stage", "u_core_reset_ring_sync.second_stage"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_core_reset_taken.stage"]
 modes = ["func"]
-reason = "asserted asynchronously and released through two flip-flops in the core and the ring domain"
+reason = "asserted asynchronously and released through two flip-flops in the core domain, and a third that takes the released reset on the edge at which every partition takes it"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_taken.stage"]
+to = ["u_core_reset_ring_sync.first_stage", "u_core_reset_ring_sync.second_stage"]
+modes = ["func"]
+reason = "the core reset as every core side has taken it, asserted asynchronously with rst_n and released into the ring domain through two flip-flops"
 
 [[crossing]]
 scheme = "reset"
