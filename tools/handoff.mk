@@ -1,6 +1,6 @@
 HANDOFF_DIR = build/handoff
-# the top is handed off as release 1.1 changes it; HANDOFF_TOP=lpm_engine gives release 1.0's
-HANDOFF_TOP ?= lpm_engine_eco
+# the build of the top to hand off
+HANDOFF_TOP ?= lpm_engine
 export HANDOFF_TOP
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift

@@ -17,14 +17,6 @@ $(LEVELS:%=build/%/synth.v): build/%/synth.v: tools/synth.tcl $(RTL_FILES) const
 	cp constraints/$*_func.sdc $(@D)/synth.sdc
 	grep '^summary' $(@D)/synth.log
 
-# The ECO's copy of the RTL, synthesized in the copy, is the reference for the
-# changed top's equivalence.
-build/lpm_engine_eco/synth.v: build/lpm_engine_eco/design.json tools/synth.tcl
-	rm -f $@
-	cd build/lpm_engine_eco/src && gatesyn $(CURDIR)/tools/synth.tcl lpm_engine $(CURDIR)/build/lpm_engine_eco $(THREADS) \
-	  > $(CURDIR)/build/lpm_engine_eco/synth.log 2>&1 || (tail -20 $(CURDIR)/build/lpm_engine_eco/synth.log; exit 1)
-	grep '^summary' build/lpm_engine_eco/synth.log
-
 # equivalence of a partition's netlist with its RTL, the placed one unless EQCHECK_NETLIST names another
 eqcheck_netlist = $(or $(EQCHECK_NETLIST),build/$(1)/place.v)
 
