@@ -536,6 +536,7 @@ module lpm_dispatcher
   lpm_hit_counter u_hit_counter (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .accepted_lanes     (accepted_lanes),
     .accepted_subtrie_0 (accepted_subtrie_0),
     .accepted_subtrie_1 (accepted_subtrie_1),

@@ -1,6 +1,7 @@
 module lpm_hit_counter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  accepted_lanes,
   input  logic [7:0]  accepted_subtrie_0,
   input  logic [7:0]  accepted_subtrie_1,
@@ -156,6 +157,7 @@ module lpm_hit_counter (
 
   lpm_sram_256x32 u_counts (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (enable),
     .write      (write),
     .address    (address),

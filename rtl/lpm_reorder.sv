@@ -371,8 +371,10 @@ module lpm_reorder
   assign retire = occupied && head_complete && egress_space;
 
   // handles
-  // the head is read again every cycle, and ahead of a retirement the next entry is read,
-  // so a handle written at the same edge as a read is picked up one cycle later
+  // The head is read again in every cycle in which the queue is occupied, and ahead of a
+  // retirement the next entry is read, so a handle written at the same edge as a read is
+  // picked up one cycle later. Only an occupied queue retires, so reads of an empty queue
+  // served nothing; the read and its clock run only while the queue is occupied.
   logic [ENTRY_BITS-1:0] handle_read_address;
   logic [63:0]           handle_word;
 
@@ -380,10 +382,11 @@ module lpm_reorder
 
   lpm_regfile_64x64 u_handles (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write         (alloc_valid),
     .write_address (tail),
     .write_data    ({16'd0, alloc_handle[1], alloc_handle[0]}),
-    .read          (1'b1),
+    .read          (occupied),
     .read_address  (handle_read_address),
     .read_data     (handle_word)
   );

@@ -128,6 +128,7 @@ module lpm_selector
 
   lpm_sram_256x34 u_copy_a (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (enable_a),
     .write      (write),
     .address    (address_a),
@@ -137,6 +138,7 @@ module lpm_selector
 
   lpm_sram_256x34 u_copy_b (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (enable_b),
     .write      (write),
     .address    (address_b),

@@ -68,6 +68,7 @@ module lpm_stage
   // best-match update, so that the data pins are driven straight from a register.
   lpm_sram_256x64 u_sram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (enable),
     .write      (write),
     .address    (address),
