@@ -69,7 +69,7 @@ build/%/floorplan.odb build/%/floorplan.def: build/flow/%/floorplan.sum
 
 # global placement, scan stitching and the partition views
 $(LEVELS:%=build/flow/%/place.sum): build/flow/%/place.sum: build/%/floorplan.odb $(FLOW_LIB) \
-    flow/lib/place.tcl flow/lib/scan.tcl flow/%/setup.tcl flow/%/eco.tcl $$(call SDC,$$*)
+    flow/lib/place.tcl flow/lib/scan.tcl flow/lib/macros.tcl flow/%/setup.tcl flow/%/eco.tcl $$(call SDC,$$*)
 
 build/%/place.odb build/%/place.def build/%/place.v build/%/scan_chains.txt: build/flow/%/place.sum
 	LEVEL=$* SDC_FILE=constraints/$*_func.sdc $(PNR) flow/lib/place.tcl 2>&1 | tee build/$*/place.log > /dev/null \
@@ -84,7 +84,7 @@ BACK_END_RUN = LEVEL=$* CORNERS="slow fast" $(PNR) flow/lib/$(1).tcl 2>&1 | tee 
 # The tree, then two rounds of repair in sessions of their own: the first
 # sizes the registers, which moves the mean arrival that the second reads.
 $(BACK_END:%=build/flow/%/cts.sum): build/flow/%/cts.sum: build/%/place.odb $(FLOW_LIB) flow/lib/cts.tcl \
-    flow/lib/clock.tcl flow/lib/repair.tcl flow/lib/hold.tcl flow/%/setup.tcl flow/%/clock.tcl $$(call MODES,$$*)
+    flow/lib/clock.tcl flow/lib/macros.tcl flow/lib/repair.tcl flow/lib/hold.tcl flow/%/setup.tcl flow/%/clock.tcl $$(call MODES,$$*)
 $(BACK_END:%=build/%/cts.odb): build/%/cts.odb: build/flow/%/cts.sum
 	$(call BACK_END_RUN,cts)
 	STAGE=cts_first FROM=tree SETUP_ARGS= $(call BACK_END_RUN,repair)

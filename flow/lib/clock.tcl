@@ -1,16 +1,26 @@
 # The tree builder would give the SRAMs a tree of their own, clocked well
 # before the registers that talk to them. Their clock pins come off before the
 # tree and go back on it after, each behind a copy of the nearest leaf driver,
-# so an SRAM is clocked with the registers around it.
+# so an SRAM is clocked with the registers around it. A macro behind a clock
+# gate keeps its gate, whose clock pin comes off instead and goes back on as a
+# twin of the nearest leaf driver, and so it gains only the gate's delay over
+# the free registers beside it.
+source flow/lib/macros.tcl
+
 proc detach_macro_clocks {} {
   set detached {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} { continue }
-    set iterm [$inst findITerm clk]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { continue }
-    $iterm disconnect
-    lappend detached [list $iterm $net]
+  foreach iterm [macro_clock_pins] {
+    set gate [macro_gate $iterm]
+    if {$gate ne "NULL"} {
+      set input [$gate findITerm CLK]
+      set net [$input getNet]
+      $input disconnect
+      lappend detached [list $input $net $iterm]
+    } else {
+      set net [$iterm getNet]
+      $iterm disconnect
+      lappend detached [list $iterm $net $iterm]
+    }
   }
   return $detached
 }
@@ -44,9 +54,9 @@ proc attach_macro_clocks {detached} {
   set block [ord::get_db_block]
   set count 0
   foreach item $detached {
-    lassign $item iterm root
-    set pin_x [[$iterm getBBox] xCenter]
-    set pin_y [[$iterm getBBox] yCenter]
+    lassign $item iterm root macro_pin
+    set pin_x [[$macro_pin getBBox] xCenter]
+    set pin_y [[$macro_pin getBBox] yCenter]
     set parents [clock_nets $root]
 
     # the leaf net nearest the pin, one that clocks registers
@@ -70,6 +80,11 @@ proc attach_macro_clocks {detached} {
     }
     if {$best eq ""} {
       error "no leaf of [$root getName] clocks registers near [[$iterm getInst] getName]"
+    }
+    if {$iterm ne $macro_pin} {
+      $iterm connect [dict get $parents $best]
+      incr count
+      continue
     }
 
     # a copy of the leaf's driver on the leaf's own input net

@@ -91,6 +91,8 @@ repair_design
 
 # Port buffers land on the pins, which over an SRAM column are no place for a
 # cell, so they are legalized before timing repair sees their wires.
+source flow/lib/macros.tcl
+puts "macro clock gates: [place_macro_gates ICGx8DC_ASAP7_75t_L] beside their macros' clock pins"
 legalize
 estimate_parasitics -placement
 source flow/$level/eco.tcl

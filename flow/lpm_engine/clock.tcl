@@ -10,7 +10,9 @@ foreach clock {clk ring_clk} {
     [[$block findInst $name] findITerm $clock] disconnect
   }
 }
+set detached [detach_macro_clocks]
 build_clock_tree 30 45 24 $tree_buffers
+puts "macro clocks: [attach_macro_clocks $detached] on the register tree"
 
 # Each clock reaches the partitions' pins by a trunk of its own from a root
 # beside its port, in the channel between pipelines 1 and 2. A buffer in each
