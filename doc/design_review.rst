@@ -4,12 +4,17 @@ Design review
 The plan was reviewed before design work by working concrete cases through it: area and
 pin counts against the floorplan, timing budgets across partition boundaries, the clock
 and power plans, and the hazards of the design's own ordering rules. Every row below is a
-fault shown with a failing case. The plan (doc/plan.rst) and the specification
+fault shown with a failing case, except rows 26 and 29, which record cases that were
+worked through and found not to be faults. The plan (doc/plan.rst) and the specification
 (doc/interface.rst) carry the fixes. Rows 1 to 12 come from the first reading and rows 13
 to 16 from a second reading of the ordering rules. Rows 17 to 20 come from the first full
 pass through sign-off, after RTL freeze, and the runs in their last column were made.
 Rows 21 to 25 come from the review of release 1.1's change to the released top (the
-core reset's ring-side release), and the runs in their last column were made.
+core reset's ring-side release), and the runs in their last column were made. Rows 26
+to 30 come from the review of release 1.2's plan, power recovery at the same clock and
+outline. For row 26 both benches were run with a monitor on each pipeline's node ports,
+and row 27's case was reproduced in simulation. The runs in the last column of rows 28 to
+30 belong to release 1.2, and row 27's to the next functional release.
 
 The only runs made for the review are the two Murphi models of the ordering rules
 (``make model``, described in model/README.rst). Both pass at their reduced sizes, and
@@ -275,3 +280,85 @@ checks that must show each fix. None of them was run for this review.
      - The ECO'd netlist is also proved against the patched RTL with ``test_mode`` free.
      - The ECO's sign-off equivalence (against the patched copy's synthesis) and RTL
        checks, with only ``scan_en`` held (run 27).
+   * - 26
+     - A host read of a stage 2 node that enters 9 cycles after a migration read of a
+       stage 5 node is decoded in the same cycle, and both would need the pipeline's one
+       read-return bus.
+     - none
+     - Not a fault. Every read travels in its entry's slot to the last stage and returns
+       from there, one pulse for each read in the order sent, as *Strengite-LPM
+       interface*, section Partition interfaces, states. The two reads return 9 cycles
+       apart.
+     - The pipeline bench's ``+test=workload``, ``ecc``, ``core_reset`` and
+       ``ring_reset`` (seven of its eight runs, all but ``saturate``) have reads of both
+       tags in flight at once and check every return's valid, tag and data in every
+       cycle. In the engine bench only ``+test=ecc`` has host and migration reads in
+       flight in one pipeline at once, while each pipeline copies its swept nodes onto
+       itself and the host polls node reads of stage 0. The copy is checked there, the
+       host reads' data is not. A monitor bound to each pipeline, in a copy of the
+       unchanged benches that is not committed, counted both kinds in flight in 7,504
+       pipeline cycles of ``+test=ecc`` and in 1,054 to 3,986 cycles of each of the seven
+       pipeline runs. It found 14 pairs of reads whose stage accesses fell in one cycle in
+       ``+test=ecc`` (such as a host read of stage 0 entering 15 cycles after a migration
+       read of stage 5) and 1 to 18 in each pipeline run, and every return came in the
+       order sent. The case of stage 2 after stage 5 did not occur. No other engine run
+       has both kinds in flight.
+   * - 27
+     - Subtrie X migrates to pipeline 2 at STAGES = 8. Its last write, to stage 7, is
+       launched at edge t, the flip reads and writes the selector entry at t + 3 and
+       t + 4, the migration ends at t + 6, and the write reaches stage 7 at t + 24.
+       ``rst_n`` falls at t + 10: the write is flushed, the selector SRAMs keep the
+       flipped entry, and later keys of X sent to pipeline 2 read a stale stage 7 node
+       with no fault. The migration engine flips the entry once its last write has been
+       launched, not stored. Host node writes come over the ring, each after the one
+       before has completed, so a host parent is always stored after its child, and a
+       host write flushed by the reset leaves the old, consistent entry.
+     - serious
+     - In release 1.2 the specification states the hazard and the host's recovery
+       (*Strengite-LPM interface*, sections Migration and After a core reset), and the
+       integration notes give the procedure (*Integration notes*, section Recovery after
+       a core reset). After a core reset the host reads the selector entry of a
+       migration whose end it had not received, clears the replica or runs the
+       migration again, and repeats every write whose completion it had not received.
+       In the next functional release the flip waits until a read of the last written
+       slot returns from the target, whose in-order return shows that every earlier
+       write was stored.
+     - The next functional release's bench run with a core reset between the flip and
+       the last write's stage. The row stays open until then. A test added to a copy of
+       the engine bench that is not committed reproduced the case on release 1.1's RTL
+       and on the working RTL of release 1.2. With the reset holding the core from 5 to
+       24 edges after the last write's launch, the entry kept ``replica_v`` and pipeline
+       2's stage 7 word stayed old. A reset holding from 4 edges stopped the flip itself,
+       and one holding from 25 edges found the word stored.
+   * - 28
+     - The engine's power counts each pipeline at the activity of the pipeline's own
+       bench, which offers fewer keys a cycle than the engine's spread workload gives a
+       pipeline (0.5 a cycle). A target met on sign-off's figure alone can be missed at
+       the engine's stated throughput. Taking the specification's 20 mW of SRAM figures
+       a pipeline as access energy, the reviewer came to 210.9 mW. Counted as fixed, as
+       sign-off counts them, the engine at 0.5 keys a cycle a pipeline comes to about
+       192 mW.
+     - serious
+     - The 200 mW target must hold both on sign-off's figure and on the project's
+       estimate with each pipeline at the activity that the engine's workload gives its
+       instance, which the power record gives beside sign-off's figure.
+     - The power record of release 1.2, with both figures by level and by cause, before
+       and after the change.
+   * - 29
+     - A static IR check at the specification's 2.5 mW for each 256x64 SRAM would
+       understate a stage SRAM that takes about 5.5 mW.
+     - none
+     - Not a fault. Sign-off computes the drop at the workload's power, which already
+       adds the specification's figure to each SRAM's Liberty power. The clock gating
+       lowers that load.
+     - Sign-off's IR check at every level in release 1.2.
+   * - 30
+     - A clock gate enable stuck at 1, or a coarse enable term where the exact one meets
+       timing, passes the bench, equivalence and the four-state run, and the saving is
+       lost without a report.
+     - minor
+     - The power record gives each macro clock pin's toggle count against its access
+       count, and ``make macro-clocks`` (*Project checks*) fails on a gate that toggles
+       without an access.
+     - ``make macro-clocks``, seen to fail with one enable held at 1 (``make
+       macro-clocks-fails``).

@@ -208,12 +208,17 @@ Core reset alone (``rst_n``):
   a result.
 * ``res_valid`` falls within 3 cycles of ``rst_n`` falling and stays at 0 until a key
   accepted after the reset completes. Results not yet transferred are lost.
-* Every lookup, node operation, credit, launch queue and reorder entry is flushed.
+* Every lookup, node operation, credit, launch queue and reorder entry is flushed. The
+  reset holds the core from the second rising edge of ``clk`` after ``rst_n`` falls. A
+  node write that its stage stores before that edge stands, and every other node write
+  is lost, whether in flight or not yet launched.
 * Core-domain registers, including the command registers in the ring map below, return to
-  their reset values. A migration in progress stops without a flip. A ring access to a
-  core-domain register that is in flight is cancelled: the station's busy bit clears and
-  its overrun bit is set, since a write may be lost and a read may not reach ``RDATA``
-  (``RDATA`` may hold either its old value or the read's).
+  their reset values. A migration in progress stops. One stopped before its flip leaves
+  the selector entry unchanged, but a reset between the flip and the store of the
+  migration's last node write keeps the flip and loses that write (see Migration). A ring
+  access to a core-domain register that is in flight is cancelled: the station's busy bit
+  clears and its overrun bit is set, since a write may be lost and a read may not reach
+  ``RDATA`` (``RDATA`` may hold either its old value or the read's).
 * Each station takes a core-domain access only once every core side has left the core
   reset. Every partition takes the release at the third rising edge of ``clk`` after
   ``rst_n`` rises (*C*), and the ring side follows from ``ring_clk`` edges after *C*. From
@@ -426,6 +431,33 @@ once every read that it launched has returned. Their data and any writes not yet
 launched are discarded, and only then are held commands released and a new
 ``MIG_COMMAND`` accepted.
 
+The flip waits for the launch of the last node write, not for its store. With *E* the
+edge at which the target pipeline takes that write (its transfer edge, see Partition
+interfaces) and *s* the write's stage, the migration ends as follows:
+
+=================================================== ======================================
+Event                                               Edge
+=================================================== ======================================
+the flip reads the selector entry                   ``E + 2`` at the earliest
+the flip writes the selector entry                  ``E + 3`` at the earliest
+``COMMAND_STATUS[2]`` reads 0, with ``[4]`` at 1    two edges after the flip's write
+the last write is stored in stage *s*               ``E + 2 + 3s`` (``E + 23`` in stage 7)
+=================================================== ======================================
+
+The flip comes later while keys wait in the ingress or the selector's read stage, or
+while keys of the old epoch are still ahead of the key bus. Every earlier write of the
+migration is stored before the last one.
+
+If a core reset holds the core at an edge after the flip's write and no later than
+``E + 2 + 3s``, the selector SRAMs keep the flipped entry and the last write is lost,
+with any other write not yet stored. Keys of the subtrie that go to the target then read
+the target's old words and, where those are valid code words, return a wrong result
+without a fault. With the last write in stage 7 and the flip at its earliest, this
+happens when ``rst_n`` falls after edge ``E + 2`` and before edge ``E + 22``, a window of
+``3 * STAGES - 4`` cycles (20). The reset also clears ``COMMAND_STATUS``, ``MIG_TARGET``
+and ``MIG_MAP``, so the selector entry is the only trace of the flip. The engine does not
+guard against this case. The host's recovery is given under After a core reset.
+
 Node operations and keys
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -454,6 +486,39 @@ the cycle between a sample's read and write of that entry returns the count befo
 increment. Counts wrap at 2^32
 and are never cleared by the engine, so the host works with the difference between two
 reads.
+
+After a core reset
+~~~~~~~~~~~~~~~~~~
+
+A core reset ends every command and clears the command registers and ``COMMAND_STATUS``,
+while the SRAMs keep every word already stored (see Reset). The host must therefore keep
+its own record of each selector and node write until it has received the write's
+completion, and of the subtrie and target of the last migration that it started. A node
+write is complete when ``COMMAND_STATUS[1]`` reads 0 after its command, or when a node
+read returns the written word. A selector write is complete when ``COMMAND_STATUS[0]``
+reads 0 after its command, and a migration when ``COMMAND_STATUS[2]`` reads 0 after its
+start. After a core reset, and before it relies on the tables again, the host must:
+
+1. poll ``STATUS`` of station 0 until ``busy`` reads 0,
+2. read the selector entry of the last migration's subtrie, unless it had received the
+   migration's completion before ``rst_n`` fell, and if the entry has ``replica_v`` at 1
+   and ``replica`` equal to the migration's target, either write the entry back with
+   ``replica_v`` at 0 or write ``MIG_MAP`` and ``MIG_TARGET`` again and start the
+   migration anew,
+3. repeat every selector and node write whose completion it had not received before
+   ``rst_n`` fell, child nodes before the entries that point at them.
+
+Repeating a write that had been stored changes nothing. Clearing ``replica_v`` does not
+bring back a replica that the migration replaced. Until step 2 is done, keys of the
+subtrie that go to the target can return a wrong result without a fault.
+
+A completion that the host received before ``rst_n`` fell needs no check, although
+``COMMAND_STATUS`` can show it up to ``3 * STAGES`` cycles (22.6 ns) before the
+command's last write is stored. The station samples a core register at the fourth
+``clk`` edge after the ring edge *D* that takes the read's data word, and loads
+``RDATA`` at ``D + 3``. A read of ``RDATA`` therefore leaves the block at ``D + 9`` at
+the earliest, at least 32 ns (34 cycles) after the sample with both clocks at their
+stated periods.
 
 Requests that meet
 ------------------
