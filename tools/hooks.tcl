@@ -43,3 +43,12 @@ proc route_markers {drc_report} {
 proc wiring_faults {} {
   return [check_wiring]
 }
+
+# register clock pins and ports in front of pins, and behind them
+proc fanin_startpoints {pins} {
+  return [get_fanin -to $pins -startpoints_only -flat]
+}
+
+proc fanout_endpoints {pins} {
+  return [get_fanout -from $pins -endpoints_only -flat]
+}
