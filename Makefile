@@ -197,6 +197,17 @@ check-route: $(BACK_END:%=check-route-%)
 $(BACK_END:%=check-route-%): check-route-%: build/%/final.def
 	LEVEL=$* DEF_FILE=$< $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
+# each macro's gated clock against the registers in front of and behind it,
+# each corner in a session of its own
+.PHONY: macro-skew
+macro-skew: $(BACK_END:%=build/%/macro_skew.txt)
+build/%/macro_skew.txt: build/%/final.odb flow/lib/macro_skew.tcl flow/lib/macros.tcl
+	for corner in slow fast; do \
+	  LEVEL=$* CORNERS=$$corner $(PNR) flow/lib/macro_skew.tcl > build/$*/macro_skew_$$corner.log 2>&1 \
+	    || { tail -20 build/$*/macro_skew_$$corner.log; exit 1; }; \
+	done
+	cat build/$*/macro_skew_slow.txt build/$*/macro_skew_fast.txt > $@
+
 # pictures
 pictures: $(PLACED:%=build/%/place.png) $(BACK_END:%=build/%/final.png)
 build/%/place.png: build/%/place.def scripts/picture.tcl
