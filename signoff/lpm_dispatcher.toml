@@ -6,6 +6,11 @@ synth = "build/lpm_dispatcher/synth.v"
 def = "build/lpm_dispatcher/final.def"
 gds = "build/lpm_dispatcher/final.gds"
 
+# share of the engine's 200 mW
+[[goal]]
+figure = "power_mw"
+max = 18
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lpm_dispatcher_func.sdc"]

@@ -6,6 +6,11 @@ synth = "build/lpm_engine/synth.v"
 def = "build/lpm_engine/final.def"
 gds = "build/lpm_engine/final.gds"
 
+# the engine, each partition at its own run's power
+[[goal]]
+figure = "power_mw"
+max = 200
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lpm_engine_func.sdc"]

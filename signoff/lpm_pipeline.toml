@@ -6,6 +6,11 @@ synth = "build/lpm_pipeline/synth.v"
 def = "build/lpm_pipeline/final.def"
 gds = "build/lpm_pipeline/final.gds"
 
+# share of the engine's 200 mW at two lookups a cycle, which the lighter own workload meets too
+[[goal]]
+figure = "power_mw"
+max = 42
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lpm_pipeline_func.sdc"]
