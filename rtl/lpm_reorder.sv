@@ -195,24 +195,15 @@ module lpm_reorder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail <= '0;
-      tail_select <= REORDER_ENTRIES'(1);
       head <= '0;
-      head_select <= REORDER_ENTRIES'(1);
-      head_data_select <= REORDER_ENTRIES'(1);
       reorder_used <= 7'd0;
       occupied <= 1'b0;
       release_out <= 1'b0;
     end else begin
-      if (alloc_valid) begin
+      if (alloc_valid)
         tail <= tail + 1'b1;
-        tail_select <= {tail_select[REORDER_ENTRIES-2:0], tail_select[REORDER_ENTRIES-1]};
-      end
-      // the data multiplexer has its own copy of the head, to keep its load off the
-      // retirement decision
       if (retire) begin
         head <= head + 1'b1;
-        head_select <= {head_select[REORDER_ENTRIES-2:0], head_select[REORDER_ENTRIES-1]};
-        head_data_select <= {head_data_select[REORDER_ENTRIES-2:0], head_data_select[REORDER_ENTRIES-1]};
         reorder_used <= used_less;
         occupied <= used_less != 7'd0;
       end else begin
@@ -220,6 +211,63 @@ module lpm_reorder
         occupied <= used_kept != 7'd0;
       end
       release_out <= retire;
+    end
+  end
+
+  // select rings
+  // Each eighth of a ring has its own clock, which runs only while the hot bit is in that
+  // eighth or just below it, because no other bit of the eighth can change. The data
+  // multiplexer has its own copy of the head, to keep its load off the retirement decision,
+  // and that copy also feeds the head clock enables.
+  localparam int GROUPS = REORDER_ENTRIES / 8;
+  localparam logic [REORDER_ENTRIES-1:0] RING_START = REORDER_ENTRIES'(1);
+
+  logic [REORDER_ENTRIES-1:0] tail_rotated;
+  logic [REORDER_ENTRIES-1:0] head_rotated;
+  logic [REORDER_ENTRIES-1:0] head_data_rotated;
+
+  assign tail_rotated = {tail_select[REORDER_ENTRIES-2:0], tail_select[REORDER_ENTRIES-1]};
+  assign head_rotated = {head_select[REORDER_ENTRIES-2:0], head_select[REORDER_ENTRIES-1]};
+  assign head_data_rotated = {head_data_select[REORDER_ENTRIES-2:0],
+                              head_data_select[REORDER_ENTRIES-1]};
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_ring
+    localparam int LOW = 8 * g;
+    localparam int BELOW = (LOW + REORDER_ENTRIES - 1) % REORDER_ENTRIES;
+
+    logic tail_clk;
+    logic head_clk;
+
+    lpm_clock_gate u_tail_gate (
+      .clk       (clk),
+      .enable    (alloc_enable && (tail_select[LOW +: 8] != '0 || tail_select[BELOW]) || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (tail_clk)
+    );
+
+    lpm_clock_gate u_head_gate (
+      .clk       (clk),
+      .enable    (occupied && (head_data_select[LOW +: 8] != '0 || head_data_select[BELOW])
+                  || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (head_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
+      if (!rst_n)
+        tail_select[LOW +: 8] <= RING_START[LOW +: 8];
+      else if (alloc_valid)
+        tail_select[LOW +: 8] <= tail_rotated[LOW +: 8];
+    end
+
+    always_ff @(posedge head_clk) begin
+      if (!rst_n) begin
+        head_select[LOW +: 8] <= RING_START[LOW +: 8];
+        head_data_select[LOW +: 8] <= RING_START[LOW +: 8];
+      end else if (retire) begin
+        head_select[LOW +: 8] <= head_rotated[LOW +: 8];
+        head_data_select[LOW +: 8] <= head_data_rotated[LOW +: 8];
+      end
     end
   end
 
@@ -272,21 +320,62 @@ module lpm_reorder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_valid <= '0;
-      slot_done <= '0;
-      slot_fault <= '0;
-    end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (alloc_select[s / 2]) begin
-          slot_valid[s] <= alloc_lanes[s % 2];
-          slot_done[s] <= !alloc_lanes[s % 2];
-          slot_fault[s] <= 1'b0;
-        end else if (slot_result[s]) begin
-          slot_done[s] <= 1'b1;
-          slot_fault[s] <= slot_result_fault[s];
-        end
+  logic [SLOTS-1:0] next_valid;
+  logic [SLOTS-1:0] next_done;
+  logic [SLOTS-1:0] next_fault;
+
+  always_comb begin
+    next_valid = slot_valid;
+    next_done = slot_done;
+    next_fault = slot_fault;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (alloc_select[s / 2]) begin
+        next_valid[s] = alloc_lanes[s % 2];
+        next_done[s] = !alloc_lanes[s % 2];
+        next_fault[s] = 1'b0;
+      end else if (slot_result[s]) begin
+        next_done[s] = 1'b1;
+        next_fault[s] = slot_result_fault[s];
+      end
+    end
+  end
+
+  // lane state clocks
+  // An eighth of the slots shares the upper tag bits, so its clock runs for an allocation
+  // into its entries or a result whose tag is in it. The enables use the copies of valid
+  // and tag kept for the clock gates.
+  localparam int GROUP_SLOTS = 1 << LOW_BITS;
+
+  for (genvar g = 0; g < SLOTS / GROUP_SLOTS; g++) begin : g_state
+    localparam int LOW = GROUP_SLOTS * g;
+
+    logic result_here;
+    logic state_clk;
+
+    always_comb begin
+      result_here = 1'b0;
+      for (int p = 0; p < PIPELINES; p++)
+        result_here = result_here
+                   || enable_valid[p] && enable_tag[p][TAG_BITS-1:LOW_BITS] == HIGH_BITS'(g);
+    end
+
+    lpm_clock_gate u_state_gate (
+      .clk       (clk),
+      .enable    (result_here || alloc_enable && tail_select[LOW / 2 +: GROUP_SLOTS / 2] != '0
+                  || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
+      if (!rst_n) begin
+        slot_valid[LOW +: GROUP_SLOTS] <= '0;
+        slot_done[LOW +: GROUP_SLOTS] <= '0;
+        slot_fault[LOW +: GROUP_SLOTS] <= '0;
+      end else begin
+        slot_valid[LOW +: GROUP_SLOTS] <= next_valid[LOW +: GROUP_SLOTS];
+        slot_done[LOW +: GROUP_SLOTS] <= next_done[LOW +: GROUP_SLOTS];
+        slot_fault[LOW +: GROUP_SLOTS] <= next_fault[LOW +: GROUP_SLOTS];
       end
     end
   end
