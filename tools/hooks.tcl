@@ -22,10 +22,10 @@ proc even_clock_tree {skew} {
 }
 
 # Setup and hold on extracted wires, each round routed and extracted again.
-# Hold keeps 2 ps in hand, because fill and the final extraction move a
-# partition's fast-corner hold by up to 0.5 ps after this repair.
-proc repair_routed {drc_report} {
-  repair_routed_timing -setup_margin 0 -hold_margin 2 \
+# Hold keeps 2 ps in hand by default, because fill and the final extraction move
+# a partition's fast-corner hold by up to 0.5 ps after this repair.
+proc repair_routed {drc_report {setup_margin 0} {hold_margin 2}} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $::env(RCX_RULES) -for_timing] \
     -route_args [list -output_drc $drc_report]
 }
