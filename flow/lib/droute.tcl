@@ -64,11 +64,11 @@ detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64 -verbose
 extract_for_timing
 report_stage droute_first
 set_dont_use [get_lib_cells {*/BUF*_ASAP7_75t_R}]
-repair_routed $build_dir/route_drc.rpt
+repair_routed $build_dir/route_drc.rpt $routed_setup_margin $routed_hold_margin
 unset_dont_use [get_lib_cells {*/BUF*_ASAP7_75t_R}]
 
 extract_for_timing
-puts "port buffers slowed: [slow_port_buffers func_slow func_fast 2.5 3.5]"
+puts "port buffers slowed: [slow_port_buffers func_slow func_fast [expr {$routed_hold_margin + 0.5}] 3.5]"
 report_stage droute
 puts "droute time: [expr {[clock seconds] - $start}] s"
 

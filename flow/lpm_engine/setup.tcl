@@ -48,6 +48,8 @@ set ::env(PLACE_DENSITY) 0.70
 # worse than the flow did.
 set setup_margin 30
 set hold_margin 10
+set routed_setup_margin 0
+set routed_hold_margin 2
 
 # scan, after the partitions' chains 0 to 25
 set scan_chains 6

@@ -32,6 +32,8 @@ set ::env(PLACE_DENSITY) 0.70
 # timing repair
 set setup_margin 10
 set hold_margin 10
+set routed_setup_margin 0
+set routed_hold_margin 2
 
 # scan
 set scan_chains 5
