@@ -418,8 +418,19 @@ both directions. No clock groups are declared.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells, used only through ``lpm_clock_gate``. They
 serve register groups that load under one enable, such as queue and reorder entries and
-command registers. ``scan_en`` drives each gate's test enable, so every register shifts in
-test.
+command registers, and every macro clock pin. ``scan_en`` drives each gate's test enable,
+so every register shifts and every macro is clocked in test.
+
+A macro's clock pin draws 1.345 pJ on each edge whether or not the macro is enabled, so
+each SRAM wrapper gates its macro's clock with the macro's own enable (``ce_in``), and the
+register file's wrapper gates ``wclk`` with its write and ``rclk`` with its read. The
+enables are a few gates from registers, so the gates take the exact terms. A macro's clock
+pin takes 25 fF, which an ``ICGx1`` drives with 380 ps of slew at SS, so the layout
+replaces each macro gate by an ``ICGx8DC_ASAP7_75t_L`` (45 ps) and places it at the
+macro's clock pin. The clock tree is built with the gate's clock pin set aside, and the
+gate then joins the tree beside the nearest leaf buffer that clocks registers, so the
+macro is clocked one gate delay after the tree's last level, as the registers beside it
+are one leaf buffer after it (``make macro-skew``).
 
 ===== ========== ========== ========== ===========
 Mode  clk        ring_clk   scan_en    test_mode
@@ -449,8 +460,9 @@ Reset                  Source       Clock       Resets
 ====================== ============ =========== =============================================
 rst_sync_n             rst_n        clk         core-domain logic
 ring_rst_sync_n        ring_rst_n   ring_clk    ring-domain logic
-rst_ring_sync_n        rst_n        ring_clk    ring side of each handshake, with
-                                                ring_rst_sync_n
+rst_ring_sync_n        rst_n, once  ring_clk    ring side of each handshake, with
+                       every core               ring_rst_sync_n
+                       side has it
 ring_rst_core_sync_n   ring_rst_n   clk         core side of each handshake, with rst_sync_n
 ====================== ============ =========== =============================================
 
@@ -533,8 +545,42 @@ Power and IR drop
 At full rate a 256x64 SRAM takes 2.5 mW, a 256x34 or 256x32 1.5 mW and the 64x64
 2 mW. That is 20 mW of SRAM in a pipeline, 4.5 mW in the dispatcher and 2 mW in the top,
 86.5 mW in all. Sign-off adds these figures to each SRAM's own Liberty power, and logic
-power comes from the testbench's sustained workload. The pipeline takes 50.4 mW, 43.9 mW
-of it in its SRAMs, the dispatcher 20.1 mW and the engine 236.3 mW (run 25).
+power comes from the testbench's sustained workload. Release 1.1 took 50.4 mW a pipeline,
+43.9 mW of it in its SRAMs, 20.1 mW in the dispatcher and 236.3 mW in the engine (run 27).
+
+Power budget
+~~~~~~~~~~~~
+
+The engine may take at most 200 mW on its workload. Sign-off counts each partition
+instance at its own run's power, and a pipeline's run takes the activity of the
+pipeline's own bench, which offers fewer keys a cycle than the engine's two lookups a
+cycle spread over four pipelines (0.5 a cycle each). The limit therefore holds on two
+figures: sign-off's power of the engine, and the same power with each pipeline at the
+activity that the engine's workload gives its instance (``make engine-power``).
+
+In release 1.1 the Liberty of every SRAM and of the register file charges 1.345 pJ on
+each edge of a macro clock pin, enabled or not, 2.85 mW a pin at 1.06 GHz. The 37 macro
+clock pins took 105 mW of the engine's 236.3 mW. With each macro's clock gated by its
+own enable, a stage SRAM's pin costs 2.85 mW times the share of cycles in which the
+stage is accessed, at most 0.5 at the engine's full rate. The budget of each level is
+then:
+
+================ ========== ======================================================
+Level            Budget     Basis
+================ ========== ======================================================
+lpm_pipeline     42 mW      20 mW of SRAM figures, 1 mW of SRAM leakage, 11.4 mW
+                            of stage SRAM clock pins at half the cycles, and 9.6 mW
+                            of logic, about 1.4 times its own bench's logic
+lpm_dispatcher   18 mW      4.5 mW of SRAM figures, the selector's two clock pins
+                            at every issue (5.7 mW at full rate) and 7.8 mW of logic
+top's own logic  14 mW      2 mW for the register file and its two gated pins, and
+                            the top's logic, clock tree and bus repeaters
+lpm_engine       200 mW     4 x 42 + 18 + 14, with no margin left over
+================ ========== ======================================================
+
+Each budget is a goal of its level's sign-off configuration, and ``make engine-power``
+fails if a pipeline instance exceeds its budget at the engine's activity or the engine
+exceeds 200 mW there.
 
 The static drop is at most 3% of the supply on each rail, shared as 1% inside a partition
 and 2% at the top, because the drops of the two levels add. A partition's grid has M1 and
