@@ -290,7 +290,6 @@ module lpm_dispatcher
   lpm_dispatcher_registers u_registers (
     .clk                       (clk),
     .rst_n                     (rst_n),
-    .scan_en                   (scan_en),
     .core_request              (core_request),
     .core_write                (core_write),
     .core_address              (core_address),

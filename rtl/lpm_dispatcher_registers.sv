@@ -3,7 +3,6 @@ module lpm_dispatcher_registers
 (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            scan_en,
 
   input  logic            core_request,
   input  logic            core_write,
@@ -93,34 +92,6 @@ module lpm_dispatcher_registers
 
   assign write = core_request && core_write;
 
-  // host register clocks
-  // Every host write arrives with a core_request pulse, so the gates open on the pulse
-  // rather than on the address decode, which follows the ring clock's registers.
-  logic host_clk;
-  logic selector_entry_clk;
-  logic node_data_clk;
-
-  lpm_clock_gate u_host_gate (
-    .clk       (clk),
-    .enable    (core_request || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (host_clk)
-  );
-
-  lpm_clock_gate u_selector_entry_gate (
-    .clk       (clk),
-    .enable    (core_request || selector_done || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (selector_entry_clk)
-  );
-
-  lpm_clock_gate u_node_data_gate (
-    .clk       (clk),
-    .enable    (core_request || node_reading || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (node_data_clk)
-  );
-
   // selector command
   // A host write also waits out the keys older than a flip, as the one epoch bit can tell
   // only two ages of keys apart.
@@ -131,28 +102,11 @@ module lpm_dispatcher_registers
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      selector_entry <= 34'd0;
       selector_subtrie <= 8'd0;
       selector_write <= 1'b0;
       selector_waiting <= 1'b0;
       selector_draining <= 1'b0;
-    end else begin
-      if (write && core_address == SEL_COMMAND && !selector_pending) begin
-        selector_subtrie <= core_write_data[7:0];
-        selector_write <= core_write_data[8];
-        selector_waiting <= 1'b1;
-      end else if (selector_done) begin
-        selector_waiting <= 1'b0;
-        if (selector_write)
-          selector_draining <= 1'b1;
-      end else if (!old_keys) begin
-        selector_draining <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge selector_entry_clk) begin
-    if (!rst_n) begin
-      selector_entry <= 34'd0;
     end else begin
       if (write && core_address == SEL_DATA0)
         selector_entry[15:0] <= core_write_data;
@@ -161,9 +115,19 @@ module lpm_dispatcher_registers
       if (write && core_address == SEL_DATA2)
         selector_entry[33:32] <= core_write_data[1:0];
 
-      if (!(write && core_address == SEL_COMMAND && !selector_pending)
-          && selector_done && !selector_write)
-        selector_entry <= selector_read_entry;
+      if (write && core_address == SEL_COMMAND && !selector_pending) begin
+        selector_subtrie <= core_write_data[7:0];
+        selector_write <= core_write_data[8];
+        selector_waiting <= 1'b1;
+      end else if (selector_done) begin
+        selector_waiting <= 1'b0;
+        if (selector_write)
+          selector_draining <= 1'b1;
+        else
+          selector_entry <= selector_read_entry;
+      end else if (!old_keys) begin
+        selector_draining <= 1'b0;
+      end
     end
   end
 
@@ -207,10 +171,16 @@ module lpm_dispatcher_registers
     end
   end
 
-  always_ff @(posedge node_data_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       node_data <= 57'd0;
       node_subtrie_address <= 16'd0;
+      node_mask <= 4'd0;
+      node_stage <= 3'd0;
+      node_write <= 1'b0;
+      node_held <= 1'b0;
+      node_valid <= '0;
+      node_reading <= 1'b0;
       node_flags <= 2'b00;
     end else begin
       if (write && core_address == NODE_DATA0)
@@ -224,22 +194,6 @@ module lpm_dispatcher_registers
       if (write && core_address == NODE_ADDRESS)
         node_subtrie_address <= core_write_data;
 
-      if (node_reading && host_return != '0) begin
-        node_data <= host_return_data;
-        node_flags <= host_return_flags;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      node_mask <= 4'd0;
-      node_stage <= 3'd0;
-      node_write <= 1'b0;
-      node_held <= 1'b0;
-      node_valid <= '0;
-      node_reading <= 1'b0;
-    end else begin
       if (write && core_address == NODE_COMMAND && !node_pending) begin
         node_mask <= core_write_data[3:0];
         node_stage <= core_write_data[6:4];
@@ -259,8 +213,11 @@ module lpm_dispatcher_registers
         node_valid <= node_remaining;
       end
 
-      if (node_reading && host_return != '0)
+      if (node_reading && host_return != '0) begin
         node_reading <= 1'b0;
+        node_data <= host_return_data;
+        node_flags <= host_return_flags;
+      end
     end
   end
 
@@ -269,7 +226,7 @@ module lpm_dispatcher_registers
   assign sample_shift = sample[3:0];
   assign hit_read = write && core_address == HIT_ADDRESS;
 
-  always_ff @(posedge host_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       sample <= 5'h16;
       hit_subtrie <= 8'd0;
@@ -286,7 +243,7 @@ module lpm_dispatcher_registers
   assign migration_target = target[9:8];
   assign migration_start = write && core_address == MIG_COMMAND && !migration_active;
 
-  always_ff @(posedge host_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n)
       target <= 10'd0;
     else if (write && core_address == MIG_TARGET)
@@ -302,7 +259,7 @@ module lpm_dispatcher_registers
     for (genvar w = 0; w < WORDS; w++) begin : g_word
       localparam int WIDTH = NODES - 16 * w < 16 ? NODES - 16 * w : 16;
 
-      always_ff @(posedge host_clk) begin
+      always_ff @(posedge clk) begin
         if (!rst_n)
           marks[16*w +: WIDTH] <= '0;
         else if (write && core_address == MIG_MAP + 8'(4 * s + w))

@@ -102,17 +102,7 @@ module lpm_hit_counter (
 
   // The increment is split around the register, so neither half follows the SRAM's
   // clock-to-output with a full 32-bit carry.
-  logic increment_clk;
-  logic host_clk;
-
-  lpm_clock_gate u_increment_gate (
-    .clk       (clk),
-    .enable    (reading),
-    .scan_en   (scan_en),
-    .gated_clk (increment_clk)
-  );
-
-  always_ff @(posedge increment_clk) begin
+  always_ff @(posedge clk) begin
     if (reading) begin
       count_low <= {1'b0, read_data[15:0]} + 17'd1;
       count_high <= read_data[31:16];
@@ -137,14 +127,7 @@ module lpm_hit_counter (
     end
   end
 
-  lpm_clock_gate u_host_gate (
-    .clk       (clk),
-    .enable    (host_reading || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (host_clk)
-  );
-
-  always_ff @(posedge host_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n)
       host_count <= 32'd0;
     else if (host_reading)

@@ -113,19 +113,7 @@ module lpm_migration
   assign skip = state == COPY && !walk_done && !marked;
   assign address_next = {1'b0, address} + (skip ? step : 9'd1);
 
-  // walk clock
-  // Every walk register and copy slot address loads only in LOOKUP or COPY, and
-  // read_pending clears after either, so the walk clock runs while a migration is active.
-  logic walk_clk;
-
-  lpm_clock_gate u_walk_gate (
-    .clk       (clk),
-    .enable    (active || read_pending || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (walk_clk)
-  );
-
-  always_ff @(posedge walk_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage <= 3'd0;
       address <= 8'd0;
@@ -158,7 +146,7 @@ module lpm_migration
     end
   end
 
-  always_ff @(posedge walk_clk) begin
+  always_ff @(posedge clk) begin
     if (prepare) begin
       read_stage <= stage;
       read_address <= address;
@@ -189,7 +177,7 @@ module lpm_migration
   assign returned_bad = returned && return_uncorrectable[source];
   assign returned_data = return_data[source];
 
-  always_ff @(posedge walk_clk) begin
+  always_ff @(posedge clk) begin
     if (read_launch) begin
       slot_stage[issue_pointer[SLOT_BITS-1:0]] <= read_stage;
       slot_address[issue_pointer[SLOT_BITS-1:0]] <= read_address;

@@ -40,11 +40,8 @@ set ::env(PLACE_DENSITY) 0.70
 # timing repair
 set setup_margin 10
 set hold_margin 10
-# Sign-off's extraction reads the dispatcher's port paths up to 2.3 ps slower at SS
-# and 1.4 ps faster at FF than the flow's, where the registers' arrivals spread by
-# 110 ps, so routed repair keeps more in hand there.
-set routed_setup_margin 4
-set routed_hold_margin 4
+set routed_setup_margin 0
+set routed_hold_margin 2
 
 # scan
 set scan_chains 6
