@@ -114,8 +114,46 @@ targets-fails:
 .PHONY: checks
 checks:
 	@failed=""; \
-	for check in scan-shift xprop flat-timing targets; do \
+	for check in scan-shift xprop flat-timing targets macro-clocks engine-power; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL checks of $(TOP_LEVEL):$$failed"; exit 1; fi; \
 	echo "PASS checks of $(TOP_LEVEL)"
+
+# Macro clock pulses against accesses, and the pipelines' power at the engine's activity,
+# from the engine bench's workload on the routed netlists. CHECK_BUILD names the build folder
+# whose netlists and sign-off runs are read. The netlists are no prerequisites, because their
+# rules would lay the levels out again; the activity script takes a run again only when one
+# of its inputs has changed.
+CHECK_BUILD ?= build
+ACTIVITY_DIR = $(CHECKS_DIR)/activity
+activity_netlists = $(foreach level,lpm_pipeline lpm_dispatcher $(TOP_LEVEL),$(CHECK_BUILD)/$(level)/final.v)
+
+.PHONY: macro-clocks macro-clocks-fails engine-power
+macro-clocks:
+	SIMULATOR="$(SIM)" checks/engine_activity.sh $(ACTIVITY_DIR)/engine engine $(activity_netlists)
+	$(CHECK_ENV) checks/macro_clocks.py $(ACTIVITY_DIR)/engine/sim.log $(activity_netlists)
+
+# The enable of trie_stage[3]'s macro clock gate is tied high in a copy of the pipeline
+# netlist, which must fail that macro's clock pin in each of the four pipelines and no other.
+macro_fault_dir = $(CHECKS_DIR)/macro_clocks_fails
+macro-clocks-fails:
+	mkdir -p $(macro_fault_dir)
+	sed '/^ ICG[^ ]* \\trie_stage\[3\]\.u_stage\.u_sram\.u_clock_gate\.u_cell /,/;/ s/\.ENA([^)]*)/.ENA(1'"'"'b1)/' \
+	  $(CHECK_BUILD)/lpm_pipeline/final.v > $(macro_fault_dir)/lpm_pipeline.v
+	@! cmp -s $(CHECK_BUILD)/lpm_pipeline/final.v $(macro_fault_dir)/lpm_pipeline.v || { echo "FAIL macro_clocks:" \
+	  "$(CHECK_BUILD)/lpm_pipeline/final.v has no clock gate of trie_stage[3]'s macro to break"; exit 1; }
+	SIMULATOR="$(SIM)" checks/engine_activity.sh $(macro_fault_dir) clocks $(macro_fault_dir)/lpm_pipeline.v \
+	  $(wordlist 2,3,$(activity_netlists))
+	! $(CHECK_ENV) checks/macro_clocks.py $(macro_fault_dir)/sim.log $(macro_fault_dir)/lpm_pipeline.v \
+	  $(wordlist 2,3,$(activity_netlists)) | tee $(macro_fault_dir)/check.log
+	awk '$$1 ~ /\// && $$6 == "fail" {print $$1}' $(macro_fault_dir)/check.log | sort > $(macro_fault_dir)/failing.txt
+	for pipeline in 0 1 2 3; do echo "u_pipeline_$$pipeline.trie_stage[3].u_stage.u_sram.u_macro/clk"; done \
+	  > $(macro_fault_dir)/expected.txt
+	diff $(macro_fault_dir)/expected.txt $(macro_fault_dir)/failing.txt
+
+engine-power:
+	SIMULATOR="$(SIM)" checks/engine_activity.sh $(ACTIVITY_DIR)/engine engine $(activity_netlists)
+	SIMULATOR="$(SIM)" checks/engine_activity.sh $(ACTIVITY_DIR)/pipeline pipeline $(CHECK_BUILD)/lpm_pipeline/final.v
+	$(CHECK_ENV) checks/engine_power.py --build $(CHECK_BUILD) --top $(TOP_LEVEL) --engine $(ACTIVITY_DIR)/engine \
+	  --pipeline $(ACTIVITY_DIR)/pipeline --out $(CHECKS_DIR)/engine_power --jobs $(THREADS)
