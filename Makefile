@@ -218,3 +218,9 @@ build/%/final.png: build/%/final.def scripts/picture.tcl
 # the README's picture of the routed block, at 0.6 um a pixel
 doc/lpm_engine.png: build/lpm_engine/final.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=lpm_engine DEF_FILE=$< IMAGE=$@ RESOLUTION=0.6 $(OPENROAD) -no_splash -exit scripts/picture.tcl
+
+# a stage SRAM's clock gate (green) at the macro's clock pin, at 0.01 um a pixel,
+# without wires and fill; highlighting needs the GUI's session
+doc/lpm_pipeline_gate.png: build/lpm_pipeline/final.def scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=lpm_pipeline DEF_FILE=$< IMAGE=$@ RESOLUTION=0.01 AREA="12 172 24 179.82" \
+	  HIGHLIGHT="trie_stage?0?.u_stage.u_sram.u_clock_gate*" $(OPENROAD) -gui -no_splash -exit scripts/picture.tcl
