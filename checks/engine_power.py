@@ -131,6 +131,8 @@ def main():
     parser.add_argument("--goals", default="signoff",
                         help="folder of the sign-off configurations whose power_mw goals are the budgets")
     arguments = parser.parse_args()
+    # the timer runs in the output folder, so every path it is given is absolute
+    arguments.out = os.path.abspath(arguments.out)
     os.makedirs(arguments.out, exist_ok=True)
 
     netlist = f"{arguments.build}/{PIPELINE}/final.v"
