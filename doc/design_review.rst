@@ -14,7 +14,7 @@ core reset's ring-side release), and the runs in their last column were made. Ro
 to 30 come from the review of release 1.2's plan, power recovery at the same clock and
 outline. For row 26 both benches were run with a monitor on each pipeline's node ports,
 and row 27's case was reproduced in simulation. The runs in the last column of rows 28 to
-30 belong to release 1.2, and row 27's to the next functional release.
+30 were made in run 30, and row 27's belongs to the next functional release.
 
 The only runs made for the review are the two Murphi models of the ordering rules
 (``make model``, described in model/README.rst). Both pass at their reduced sizes, and
@@ -342,8 +342,10 @@ checks that must show each fix. None of them was run for this review.
      - The 200 mW target must hold both on sign-off's figure and on the project's
        estimate with each pipeline at the activity that the engine's workload gives its
        instance, which the power record gives beside sign-off's figure.
-     - The power record of release 1.2, with both figures by level and by cause, before
-       and after the change.
+     - The power record of release 1.2 (runs/release-1.2.rst), with both figures by level
+       and by cause, before and after the change. In run 30 the engine takes 151.9 mW on
+       sign-off's figure and 132.2 mW at the engine's activity (``make engine-power``),
+       against 236.3 and 225.0 mW in release 1.1.
    * - 29
      - A static IR check at the specification's 2.5 mW for each 256x64 SRAM would
        understate a stage SRAM that takes about 5.5 mW.
@@ -351,7 +353,8 @@ checks that must show each fix. None of them was run for this review.
      - Not a fault. Sign-off computes the drop at the workload's power, which already
        adds the specification's figure to each SRAM's Liberty power. The clock gating
        lowers that load.
-     - Sign-off's IR check at every level in release 1.2.
+     - Sign-off's IR check at every level in release 1.2 (run 30: pipeline 0.87%,
+       dispatcher 0.70%, top 1.63%, and 2.51% with the worst partition).
    * - 30
      - A clock gate enable stuck at 1, or a coarse enable term where the exact one meets
        timing, passes the bench, equivalence and the four-state run, and the saving is
@@ -361,4 +364,5 @@ checks that must show each fix. None of them was run for this review.
        count, and ``make macro-clocks`` (*Project checks*) fails on a gate that toggles
        without an access.
      - ``make macro-clocks``, seen to fail with one enable held at 1 (``make
-       macro-clocks-fails``).
+       macro-clocks-fails``). In run 30 no pin pulsed without an access, and with stage
+       3's enable held at 1 the check failed on exactly the four stage 3 pins.

@@ -179,9 +179,8 @@ side. The figures come from ``make handoff-compare`` on the layouts of run 25.
 Release 1.1
 -----------
 
-Release 1.1 changes the block by one functional ECO of release 1.0's routed top
-(*Design review*, rows 21 to 25): ``make handoff`` hands off that top by
-default (``HANDOFF_TOP=lpm_engine`` gives release 1.0's). In run 27 both tops were
+Release 1.1 changed the block by one functional ECO of release 1.0's routed top
+(*Design review*, rows 21 to 25), built from commit c810b4c. In run 27 both tops were
 handed off from one checkout: the partitions' views came out the same in both, and
 release 1.0's block views with the checksums of release 1.0's hand-off. Against them the
 block's views change as follows:
@@ -209,6 +208,22 @@ lpm_engine.gds, .def, .spef      The ECO's layout and sign-off's extraction of i
 
 Read back from release 1.1's views, the block's slack lies within 0.6 ps of sign-off's
 at every corner in both modes, with no unconstrained endpoint (run 27).
+
+Release 1.2
+-----------
+
+Release 1.2 changes no function, port, pin or timing constraint. Every level is laid
+out again from ``rtl/``, into which release 1.1's change of the top is folded, so every
+view of every level is new (run 30). The block's LEF keeps its size, its 330 pins and
+their shapes. Each macro now takes its clock through a clock gate placed at its clock
+pin, so the block's netlist holds 154 clock gates (128 in release 1.1) and each
+partition's netlist one more for each SRAM. The timing views differ by the new layouts;
+read back, the block's slack lies within 1.7 ps of sign-off's at every corner in both
+modes, with no unconstrained endpoint. In run 30 the block takes 151.9 mW on the engine
+bench's workload at the typical corner, sign-off's figure with each partition at its own
+run's power, and 132.2 mW with each pipeline at the activity of that workload
+(``make engine-power``), against 236.3 mW in release 1.1. The static drop of the top's
+own grid is 1.07% on VDD and 1.63% on VSS, and 2.51% with the worst partition.
 
 Outline and pins
 ----------------

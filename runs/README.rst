@@ -55,6 +55,14 @@ Run  Level           Stage reached  WNS (ps) TNS (ps)  Hold     Overflow DRC   A
 27   lpm_dispatcher  sign-off       +2.5     0         +0.0     4        0     8,092       release-1.1.rst
 27   lpm_engine      sign-off       +68.1    0         +10.6    0        0     92,649      release-1.1.rst
 27   lpm_engine_eco  sign-off       +68.1    0         +10.6    --       0     92,649      release-1.1.rst
+28   lpm_pipeline    sign-off       +0.6     0         +0.8     0        0     15,105      release-1.2.rst
+28   lpm_dispatcher  sign-off       +0.4     0         +0.0     3        0     8,092       release-1.2.rst
+28   lpm_engine      sign-off       +72.3    0         +9.4     0        0     92,649      release-1.2.rst
+29   lpm_dispatcher  sign-off       -0.0     -0.0      +0.5     3        0     8,092       release-1.2.rst
+29   lpm_dispatcher  sign-off       +0.5     0         +1.3     3        0     8,092       release-1.2.rst
+30   lpm_pipeline    sign-off       +0.6     0         +0.8     0        0     15,105      release-1.2.rst
+30   lpm_dispatcher  sign-off       +0.4     0         +0.0     3        0     8,092       release-1.2.rst
+30   lpm_engine      sign-off       +50.6    0         +8.7     0        0     92,649      release-1.2.rst
 ==== =============== ============== ======== ========= ======== ======== ===== =========== ==========================
 
 Run 16 judged the top after its first regridding. Its record was not kept, and its
@@ -69,4 +77,13 @@ release 1.0's levels again from a clean checkout (at 789bf52, with the same figu
 run 26) and adds release 1.1's ECO of the top, ``lpm_engine_eco``, judged at c810b4c;
 its row gives the flow's timing after the ECO, whose only global route is the incremental
 one of its 8 nets. Run 27 gives the figures of the README and of release 1.1.
+
+Runs 28 to 30 belong to release 1.2, power recovery. Run 28 built every level with its
+macro clocks gated and judged it, in a working build folder. Run 29 rebuilt the
+dispatcher twice with its rarely loaded registers gated as well, once with the routed
+repair's usual margins and once with 4 ps kept in hand for setup and hold; sign-off's slack
+check missed both layouts at the ports, so that change was withdrawn. Run 30 is one
+``make signoff`` from a clean checkout of 17c03e5 with an empty build folder, followed by
+``make checks`` and ``make handoff``, and gives the figures of the README and of release
+1.2.
 

@@ -59,7 +59,7 @@ of ``u_core_reset_ring_sync`` through the two buffers, which hold the clear's re
 shift, where both clocks run in phase. Every other cell is locked; fill is taken out
 around the new cells and put back. The flow's own timing is that of release 1.0's top at
 both corners in both modes (run 26: the same 68.1, 32.3, 229.4 and 10.6 ps), since no
-worst path passes the new cells. doc/lpm_engine_eco.png shows the four cells beside the
+worst path passes the new cells. doc/lpm_engine_eco.png at c810b4c shows the four cells beside the
 synchronizer.
 
 Sign-off of the ECO

@@ -12,169 +12,184 @@ is checked flat.
 
 The routed block, 483 x 191.82 um: the dispatcher at the west, the four pipelines with
 their SRAM columns, the reorder logic at the east and the top's buses in the band across
-the middle (release 1.0's top, drawn by `make doc/lpm_engine.png`; release 1.1 changes
-four cells of it, shown below).
+the middle (release 1.2, run 30, drawn by `make doc/lpm_engine.png`).
 
-**The design is not signed off.** The current block is release 1.1: release 1.0's routed
-top with one functional ECO, judged as `lpm_engine_eco`. `lpm_dispatcher` gives SIGNOFF
-PASS. `lpm_pipeline` is open on its mutant score alone, and the top, as `lpm_engine`
-(release 1.0) and as `lpm_engine_eco` (release 1.1), is open on its levels check alone,
-which waits for the pipeline. Every other check passes at every level. The figures below
-come from run 27 (runs/release-1.1.rst): a clean checkout with an empty build folder
-rebuilt release 1.0's levels at commit 789bf52 and signed them off; at commit c810b4c,
-which changes nothing that those levels read, it built the ECO, signed it off and ran
-`make checks`; at 290aa38, which mends how `make handoff` finds the ECO's sign-off run,
-it ran `make handoff`.
+**The design is not signed off.** The current block is release 1.2, power recovery:
+every level is implemented again from `rtl/` with each macro's clock gated by its
+accesses. `lpm_dispatcher` gives SIGNOFF PASS. `lpm_pipeline` is open on its mutant
+score alone, and `lpm_engine` on its levels check, which waits for the pipeline, and on
+its mutant score, two of whose survivors show only in test mode. The figures below come
+from run 30 (runs/release-1.2.rst): one `make signoff` from a clean checkout of 17c03e5
+with an empty build folder, followed by `make checks`, `make macro-skew` and `make
+handoff` in the same checkout. The top was judged again at c06d829, which adds its mutant
+row to the pending list. On the same build `make macro-clocks` and `make
+macro-clocks-fails` ran at 325a33c, `make handoff` again at 325a33c, and `make
+engine-power` at f5cebc7, which mends its output paths.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-The top's figures are release 1.1's (`lpm_engine_eco`). Release 1.0's top gave the same
-sign-off figures in run 27 where the table does not name it. `make checks` ran on
-release 1.1's top only in run 27; on release 1.0's top in run 26 it gave the same figures
-but one, named in its row.
-
-| Target (the specification's) | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.943 ns | sign-off setup slack: pipeline +1.6 ps, dispatcher +3.1 ps, top +85.0 ps (release 1.0: +84.9 ps) | run 27 |
-| Hold at FF | 0 ps | pipeline +0.6 ps, dispatcher +0.2 ps, top +10.2 ps | run 27 |
-| Flat setup, func | 0 ps | +47 ps at SS, +251 ps at FF (release 1.0, run 26: +252 ps) | `make flat-timing`, run 27 |
-| Flat hold, func | 0 ps | +28 ps at SS, +9 ps at FF | `make flat-timing`, run 27 |
-| Flat setup and hold, shift | 0 ps | setup +4,726 ps at SS, +4,783 ps at FF; hold +30 ps at SS, +7 ps at FF | `make flat-timing`, run 27 |
-| Ring clock | 4.0 ns | met at every level | sign-off slack check, run 27 |
-| Throughput, keys spread | 2000 per 1000 cycles | 2000 | bench +test=workload, run 27 |
-| Throughput, one hot subtrie | 1000 per 1000 cycles | 1000 | bench +test=hot, run 27 |
-| Uncontended latency | 12 + 3 x STAGES = 36 | 34 (STAGES = 8) | bench +test=latency, run 27 |
-| Die area (goal) | at most 92,700 um² | 92,649 um², 483 x 191.82 um | top's goals check, run 27 |
-| Starting utilization | 52% within 2 points | pipeline 51.5%, dispatcher 50.4%, top region 51.9% | `make targets`, run 27 |
-| Channels between partitions | at most 12 um | 10.03 um | `make targets`, run 27 |
-| Clock insertion across levels | spread at most 47 ps | 369.5 ps at the top, partitions within 21.7 ps of it | `make targets`, run 27 |
-| Partition port budgets | 150 ps | at most 148.5 ps (pipeline 2), 144.7 ps (dispatcher) | `make targets`, run 27 |
-| SLVT share at every level | at most 28% | 0% | `make targets`, run 27 |
-| Static IR drop, partition | 1% | pipeline 0.87%, dispatcher 0.77% | run 27 |
-| Static IR drop, top | 2% | VDD 1.34%, VSS 1.71% | run 27 |
-| Static IR drop, worst partition with the top | 3% | 2.58% | `make targets`, run 27 |
-| Router markers, DRC, LVS | none | 0, clean, clean at every level | run 27 |
-| Scan | 1,100 registers a chain | 32 chains, longest 852, 12 clock crossings each held by a lockup latch, every chain shifts 256 bits | `make scan-shift`, run 27 |
-| Four-state reset | control outputs known after reset | 37 of 37, on the RTL and the synthesized netlists | `make xprop`, run 27 |
-| Testbench | every run passes | engine 12 of 12 runs on release 1.0's top and on release 1.1's copy with its release cases, dispatcher 12 of 12, pipeline 8 of 8 runs of its own bench | sign-off bench check, run 27 |
-| Coverage | 90% lines and branches | lines 99.8 to 100%, branches 99.6 to 100% | sign-off coverage check, run 27 |
-| Mutants | 85% of 30, 70% of 20 in control | top 87% and 95%, dispatcher 93% and 95%, pipeline 77% (missed) and 90% | sign-off mutant check, run 27 |
-| Cells at synthesis | (estimates 21,000, 18,000, 13,000) | pipeline 11,654 at eight stages, dispatcher 15,206, top 17,750 of its own (release 1.1's patched copy 17,748) | sign-off size check, run 27 |
+| Engine power on its workload, sign-off's figure | at most 200 mW | 151.9 mW (release 1.1: 236.3 mW) | sign-off power check, run 30 |
+| Engine power, each pipeline at the engine workload's activity | at most 200 mW | 132.2 mW (release 1.1: 225.0 mW) | `make engine-power`, run 30 |
+| Power by level (goals) | pipeline 42, dispatcher 18 mW | pipeline 30.7 mW (at the engine's activity up to 26.1 mW), dispatcher 16.3 mW, top's own logic 12.9 mW | sign-off goals check, run 30 |
+| Macro clock pulses without an access | none | 0 pulses without an access and 0 accesses lost at the 37 pins in 57,123 cycles | `make macro-clocks`, run 30 |
+| Core clock at SS, 0.63 V, 100 C | 0.943 ns | sign-off setup slack: pipeline +1.1 ps, dispatcher +2.8 ps, top +82.4 (release 1.1: +85.0) ps | run 30 |
+| Hold at FF | 0 ps | pipeline +1.8 ps, dispatcher +0.8 ps, top +8.2 (release 1.1: +10.2) ps | run 30 |
+| Flat setup, func | 0 ps | +29 ps at SS, +242 ps at FF (release 1.1: +47 and +251 ps) | `make flat-timing`, run 30 |
+| Flat hold, func | 0 ps | +26 ps at SS, +8 ps at FF | `make flat-timing`, run 30 |
+| Flat setup and hold, shift | 0 ps | setup +4,729 ps at SS, +4,777 ps at FF; hold +26 ps at SS, +5 ps at FF | `make flat-timing`, run 30 |
+| Ring clock | 4.0 ns | met at every level | sign-off slack check, run 30 |
+| Throughput, keys spread | 2000 per 1000 cycles | 2000 | bench +test=workload, run 30 |
+| Throughput, one hot subtrie | 1000 per 1000 cycles | 1000 | bench +test=hot, run 30 |
+| Uncontended latency | 12 + 3 x STAGES = 36 | 34 (STAGES = 8) | bench +test=latency, run 30 |
+| Die area (goal) | at most 92,700 um² | 92,649 um², 483 x 191.82 um | top's goals check, run 30 |
+| Starting utilization | 52% within 2 points | pipeline 51.5%, dispatcher 50.5%, top region 52.2% | `make targets`, run 30 |
+| Channels between partitions | at most 12 um | 10.03 um | `make targets`, run 30 |
+| Clock insertion across levels | spread at most 47 ps | 360.5 ps at the top, partitions within 15.2 ps of it | `make targets`, run 30 |
+| Partition port budgets | 150 ps | at most 146.6 ps (dispatcher), 139.6 ps (pipelines) | `make targets`, run 30 |
+| SLVT share at every level | at most 28% | 0% | `make targets`, run 30 |
+| Static IR drop, partition | 1% | pipeline 0.87%, dispatcher 0.70% | run 30 |
+| Static IR drop, top | 2% | VDD 1.07%, VSS 1.63% | run 30 |
+| Static IR drop, worst partition with the top | 3% | 2.51% | `make targets`, run 30 |
+| Router markers, DRC, LVS | none | 0, clean, clean at every level | run 30 |
+| Scan | 1,100 registers a chain | 32 chains, longest 852, 12 clock crossings each held by a lockup latch, every chain shifts 256 bits | `make scan-shift`, run 30 |
+| Four-state reset | control outputs known after reset | 37 of 37, on the RTL and the synthesized netlists | `make xprop`, run 30 |
+| Testbench | every run passes | engine 12 of 12, dispatcher 12 of 12, pipeline 8 of 8 runs of its own bench, on the RTL and on the synthesized and routed netlists | sign-off bench and gatesim checks, run 30 |
+| Coverage | 90% lines and branches | lines 99.8 to 100%, branches 99.4 to 100% | sign-off coverage check, run 30 |
+| Mutants | 85% of 30, 70% of 20 in control | top 83% (missed) and 95%, dispatcher 93% and 95%, pipeline 73% (missed) and 90% | sign-off mutant check, run 30 |
+| Cells at synthesis | (estimates 21,000, 18,000, 13,000) | pipeline 11,736 at eight stages, dispatcher 15,275, top 17,641 of its own | sign-off size check, run 30 |
 
 ## Status
 
-**RTL freeze.** The RTL was frozen at bcb9781 and changed once after it, in ccf38e8: a
-ring access to a core register in the first ring edges after a core reset was lost
-without busy or overrun (a host's NODE_COMMAND write 3 ring cycles after the reset never
-took effect, and STATUS read idle), so the ring station now refuses such an access with
-overrun (doc/design_review.rst, row 17). Release 1.0's RTL has not changed since. Release
-1.1 changes the top's RTL once more, as a patch that make applies to a copy
-(eco/rtl.patch), and the routed top by a scripted ECO (doc/design_review.rst, rows 21 to
-25).
+**RTL freeze.** The RTL was frozen at bcb9781 and changed once after it, in ccf38e8 (a
+ring access to a core register just after a core reset was lost, doc/design_review.rst,
+row 17). Release 1.1 added the top's third core-reset flop, which is now part of `rtl/`
+(rows 21 to 25). Release 1.2 changes no function: it gates each macro's clock with the
+macro's own accesses (4778c06), gates the top's reorder select rings and lane state by
+the cycles in which they load (02e1a03), and reads the reorder's handle only while its
+queue is occupied. The testbench is release 1.1's, unchanged, and equals the
+specification's frozen copy.
 
 Closed: the specification with the partition interfaces (doc/interface.rst), the plan
 (doc/plan.rst) and the review table (doc/design_review.rst); the ordering models (`make
 model`, both pass); the RTL of every level, the engine's self-checking testbench and the
 pipeline's own bench; constraints for both modes; every level synthesized, placed, routed
-and streamed to GDS with scan, lockup latches, clock trees and power grids, on the 483 um
-die; the partitions' LEF and timing views at three corners, each corner in a session of
-its own; whole sign-off runs of every level from a clean checkout (runs 26 and 27); flat
-timing in both modes at both corners; every target of `make targets`; the hand-off views
-(`make handoff`) and the integration notes (doc/integration.rst); the bus plan
-(doc/bus_plan.rst); release 1.1's ECO with its bench cases, sign-off configuration,
-checks and hand-off views (run 27).
+and streamed to GDS with scan, lockup latches, clock trees, macro clock gates and power
+grids, on the 483 um die; the partitions' LEF and timing views at three corners, each in
+a session of its own; whole sign-off runs of every level from a clean checkout (run 30);
+flat timing in both modes at both corners; every target of `make targets`; the power
+targets on both figures; the hand-off views (`make handoff`) and the integration notes
+(doc/integration.rst); the bus plan (doc/bus_plan.rst).
 
 Open, each with its figure in signoff/pending:
 
-- mutants at the pipeline level: 23 of 30 against 26, and 18 of 20 in control logic. The
-  pipeline's own bench checks every output in every cycle. The seven survivors (four hold
-  a stage's clock gate open, three drop or invert a reset term of registers that are
-  reloaded before they are read) are proved equal to the design at every port in every
-  cycle under the specification's input rules (`make mutant-proofs`), so no test within
-  those rules reaches them. The attempts are recorded in runs/pipeline-mutants.rst.
-- the top's levels check, at release 1.0 (`lpm_engine`) and at release 1.1
-  (`lpm_engine_eco`), which needs the pipeline's own run to pass.
+- mutants at the pipeline level: 22 of 30 against 26, and 18 of 20 in control logic. The
+  pipeline's own bench checks every output in every cycle and is frozen for this release.
+  Seven survivors (four hold a stage's clock gate open, three drop or invert a reset term
+  of registers that are reloaded before they are read) are proved equal to the design at
+  every port in every cycle under the specification's input rules (`make mutant-proofs`,
+  run 26), and the eighth holds stage 0's macro clock gate open, which `make macro-clocks`
+  catches. The attempts are recorded in runs/pipeline-mutants.rst.
+- mutants at the top: 25 of 30 against 26 (release 1.1: 26 of 30). Two survivors hold a
+  macro clock gate's test enable at 0, which changes the macro's clock only while
+  `scan_en` is 1, and sign-off's analysis that would set them aside did not finish at the
+  top's size. The bench is frozen for this release.
+- the top's levels check, which needs the pipeline's own run to pass.
 
 Weaknesses found outside the checks:
 
-- The thinnest margins are on partition inputs: the dispatcher's hold at FF is +0.2 ps
-  (`node_in_2_data[54]`) and the pipeline's setup at SS +1.6 ps (`key_in_dest[2]`), both
-  in sign-off with the port budget's outside delays.
+- A core reset between a migration's flip and the store of its last node write keeps
+  the flipped selector entry and loses that write, so keys of the subtrie sent to the
+  replica read a stale node without a fault, in a window of 20 cycles at eight stages
+  (doc/design_review.rst, row 27; reproduced in simulation on a copy of the bench). The
+  specification and the integration notes give the host's recovery after a core reset.
+  The fix and its test wait for the next functional release, whose bench may change.
+- The thinnest margins are on partition ports: the dispatcher's hold at FF is
+  +0.8 ps and its setup at SS +2.8 ps, the pipeline's setup +1.1 ps,
+  all in sign-off with the port budget's outside delays. The same gating of the
+  dispatcher's rarely loaded registers that the top got would save about 0.8 mW, but it
+  spread the dispatcher's clock arrivals and missed these port paths by up to 1.9 ps
+  (run 29), so it was withdrawn.
+- The engine bench's workload, which sign-off's power check takes, leaves the hit counter
+  and the migration idle most of the time, and the pipeline's own bench offers about 0.14
+  of its cycles to each stage SRAM; the estimate at the engine's activity covers the
+  pipelines only, with the dispatcher and the top at their own runs' figures.
+- A clock gate's enable stuck at 1 passes the benches, equivalence and the four-state
+  run: the macro sees the same accesses. Sign-off's mutant draw finds such survivors
+  (the pipeline's survivor 7, and the top's survivors 16 and 21, which hold a gate's test enable at 0). `make macro-clocks` catches them on the routed netlists, and
+  `make macro-clocks-fails` shows it failing with one stage's enable held at 1.
 - The pipeline bench's model of the station's core-register handshake follows the
   design's synchronizers edge by edge, so that part of its check is not independent of
-  the RTL. The engine bench's sweep of accesses across a core reset at the run's clock
-  uses one reset length and one phase; release 1.1's release cases add four phases at
-  each of two slow clocks and two stop points of `clk`, still with one reset length.
-  Writes to the top's station (whose core registers are read only) are judged by STATUS
-  alone. The bench finds *C* by counting three `clk` edges after the release, the depth
-  that the engine's reset section gives, not from the design.
+  the RTL. The engine bench's sweeps of accesses across a core reset use one reset
+  length. Writes to the top's station (whose core registers are read only) are judged by
+  STATUS alone.
 - The dispatcher does not check node return tags or credit counts: a stray read return
   with the migration tag outside a migration shifts the next migration's copy by one
   word, and excess credits or releases go unnoticed. The specification rules them out at
   the partition interfaces.
-- In release 1.0, a station whose ring-side core reset is released before its core side,
-  with an access in between, stays busy until the next reset: with `clk` at 10 or 20 ns
-  at the release, or stopped before `rst_sync_n` rises (run 27: 228 accesses never
-  answered). Release 1.1 releases the ring side only after every core side.
 - On one ring chained through several engines, every engine answers to the same station
   numbers, so a host can write to all of them but reads only the last
   (doc/integration.rst).
-- The four-state run (`make xprop`) takes the synthesized netlists, so release 1.1's
-  routed netlist with the ECO's buffers is simulated only by sign-off's two-state gate
-  runs. The bus plan and `make bus-plan-fails` read release 1.0's top only, which the
-  ECO does not change on the buses.
+
+## Release 1.2
+
+Release 1.2 recovers power at the same clock, outline, ports and targets
+(runs/release-1.2.rst). In release 1.1 the Liberty of every SRAM and of the register file
+charged 1.345 pJ on each edge of a macro clock pin, enabled or not, and the wrappers gave
+every macro the free-running `clk`: the 37 macro clock pins took 105 mW of the engine's
+236.3 mW. In release 1.2 each SRAM wrapper gates its macro's clock with `lpm_clock_gate`
+on `ce_in`, and the register file's wrapper gates `wclk` with its write and `rclk` with
+its read (test enable on `scan_en`). The layout gives each macro gate the kit's strongest
+ICG, places it at the macro's clock pin and hangs it on the tree beside the nearest leaf
+buffer, so each SRAM's gated pin arrives within 21 ps of the registers in front of and
+behind it at either corner, and the register file's within 38 ps of its 351 registers
+across the top region (`make macro-skew`).
+
+![a stage SRAM's clock gate at the macro's clock pin](doc/lpm_pipeline_gate.png)
+
+Stage 0's clock gate (green) in the channel east of its SRAM (left), beside the macro's
+clock pin near the SRAM's top corner, 12 x 7.8 um without wires and fill (drawn by `make
+doc/lpm_pipeline_gate.png` from run 30's pipeline).
+
+| Level | Release 1.1 (run 27) | Release 1.2 (run 30) | Budget (goal) |
+|---|---|---|---|
+| lpm_pipeline, own bench | 50.36 mW | 30.66 mW | 42 mW |
+| lpm_pipeline instances, engine workload | 47.51 to 47.58 mW | 25.43 to 26.12 mW | 42 mW |
+| lpm_dispatcher | 20.06 mW | 16.30 mW | 18 mW |
+| top's own logic | 14.77 mW | 12.92 mW | 14 mW (plan) |
+| lpm_engine, sign-off | 236.28 mW | 151.87 mW | 200 mW |
+| lpm_engine, pipelines at the engine's activity | 225.03 mW | 132.21 mW | 200 mW |
+
+The macro clock pins fell from 105 mW to 22 mW on sign-off's figure. The next largest
+causes were fixed at their source: the top's reorder select rings and lane state, which
+loaded in about 3% of cycles, now run on gated clocks (0.74 mW), and the reorder reads
+its handle register file only while the queue is occupied (0.92 mW). The same gating of
+the dispatcher's rarely loaded registers missed its port timing and was withdrawn. Each
+level's power budget is a goal of its sign-off configuration (pipeline 42 mW,
+dispatcher 18 mW, engine 200 mW), derived in doc/plan.rst, section Power budget.
+
+Release 1.1 is built from commit c810b4c, which holds the ECO's patches, script,
+configuration and make rules that main no longer carries. In a checkout of it
+(`git checkout c810b4c`), `make signoff` rebuilds release 1.0's levels and release 1.1's
+ECO of the top and judges both, and `make checks` and `make handoff` take the ECO'd top.
 
 ## Release 1.1
 
 Release 1.1 is release 1.0's routed top with one functional ECO, and new hand-off views
-of the top (runs/release-1.1.rst). In release 1.0 the ring side's copy of the core reset
-was released two `ring_clk` edges after `rst_n` rose, whatever `clk` did. With `clk`
-slower than `ring_clk` at the release (a 10 ns or 20 ns reference clock before the core
-PLL locks) or stopped before `rst_sync_n` rises, a host access taken in between was
-never answered and busy stayed at 1 until the next reset. In release 1.1 a third flop on
-`clk`, `u_core_reset_taken`, cleared by `rst_n`, takes `rst_sync_n` on the edge at which
-every partition takes it (*C*) and clears the ring synchronizer. Accesses are refused
-with overrun to the third ring edge after *C* and taken from the fourth, at any clock
-ratio and with `clk` stopped (*Strengite-LPM interface*, section Reset).
-
-![release 1.1's ECO: four new cells beside the ring synchronizer](doc/lpm_engine_eco.png)
-
-The ECO's flop, inverter and two delay buffers (green) beside the two flops and the bypass
-of the ring synchronizer of the core reset (yellow), 10 x 6 um at x 432 um, y 179 um,
-without wires and fill (drawn by `make doc/lpm_engine_eco.png`).
-
-- eco/rtl.patch and eco/bench.patch are applied by make to a copy of the sources
-  (`make eco-sources`); release 1.0's sources stay as they are and `make` still rebuilds
-  its databases. Synthesis of the copy is the reference for equivalence.
-- `make route-eco` runs eco/reset_release.tcl on release 1.0's routed top: it places the
-  four cells with every other cell locked, connects the flop to the nearest `clk` leaf,
-  moves the two clear pins, reroutes the 8 touched nets, refills and extracts, in 15 s
-  with 0 router markers.
-- signoff/lpm_engine_eco.toml includes the top's locked limits unchanged and freezes
-  release 1.0's routed top. In run 27: frozen ports, pins, pin order, outline, placement
-  and clock tree with 0 changes; 4 cells added, 0 removed, resized or moved, 8 nets
-  rerouted, each at its goal; setup +85.0 ps at SS, hold +10.2 ps at FF, IR 1.71%, as at
-  release 1.0; SIGNOFF OPEN on levels alone.
-- The engine bench's `reset_access` run gains release cases with `rst_n` alone and with
-  `ring_rst_n` alone, at 10 and 20 ns and with `clk` stopped. On release 1.0's RTL the
-  core-reset cases fail, with 228 accesses never answered; on the ECO every run passes.
-
-Release 1.1 is built from commit c810b4c with release 1.0's levels, as run 27 built and
-judged them, and its hand-off views were written at 290aa38 in the same checkout. It is
-not signed off, for the same two open items as release 1.0, so `signoff run --release`
-was not run.
+of the top (runs/release-1.1.rst). A third flop on `clk`, `u_core_reset_taken`, takes
+`rst_sync_n` on the edge at which every partition takes it and clears the ring
+synchronizer of the core reset, so a host access in the window after a core reset with
+`clk` slow or stopped is no longer left unanswered (run 27: 228 accesses never answered
+on release 1.0's RTL). Release 1.1 is built from commit c810b4c, and its hand-off views
+were written at 290aa38 in the same checkout. It is not signed off for the same open
+items, so `signoff run --release` was not run.
 
 ## Release 1.0
 
 Release 1.0 is built from commit f6b8d31: its layouts, sign-off runs and checks are run
 26, and its hand-off views were written by `make handoff` in the same clean checkout
-(runs/release-1.0.rst). Commit 6999ca4 brings this README, the run records and the
-wording of the pending list to that run; it changes no RTL, bench, constraint or flow
-file, so it builds the same layouts. Release 1.0 is not signed off: `lpm_pipeline` and
-`lpm_engine` stay open on the items above, so `signoff run --release` was not run.
-`make signoff` still rebuilds and judges release 1.0's top as `lpm_engine`.
+(runs/release-1.0.rst). It is not signed off.
 
 ## Using the repository
 
@@ -185,9 +200,10 @@ command installed on the machine, which is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make test` | the landing checks that CI runs: the function checks of the sign-off command at every level, with coverage and mutants; the pipeline through global placement and its equivalence with the RTL; early sign-off at every level; the floorplan and scan targets |
-| `make signoff` | rebuilds every level from the RTL to GDS and runs the sign-off command on each, then builds release 1.1's ECO and runs its sign-off |
-| `make route-eco`, `make signoff-eco` | release 1.1's ECO on release 1.0's routed top, and its sign-off alone |
-| `make checks` | the project's own checks on release 1.1's top (`TOP_LEVEL=lpm_engine` for release 1.0's): scan shift through every chain, the four-state reset run, flat timing and the targets that sign-off does not measure |
+| `make signoff` | rebuilds every level from the RTL to GDS and runs the sign-off command on each |
+| `make checks` | the project's own checks: scan shift through every chain, the four-state reset run, flat timing, the targets that sign-off does not measure, the macro clock pulses against their accesses and the engine's power at its own activity |
+| `make macro-skew` | each macro's gated clock against the registers in front of and behind it, at both corners |
+| `python3 scripts/power_breakdown.py RUN...` | a level's sign-off power by cause, from its run folder |
 | `make handoff` | the hand-off views of every level from the final databases and sign-off's extraction, read back and listed in a manifest (doc/integration.rst) |
 | `make model` | the Murphi models of the ordering rules (outside CI) |
 | `make mutant-proofs` | port-level proofs of the pipeline's surviving mutants under the specification's input rules (outside CI, about half an hour) |
@@ -199,11 +215,10 @@ committed.
 | Folder | Contents |
 |---|---|
 | doc/ | the plan, the interface specification, the design review, the bus plan and the integration notes |
-| eco/ | release 1.1: the RTL and bench patches, the ECO script and its make rules |
 | rtl/, models/ | RTL, one module per file, and behavioural models of the SRAM macros |
 | tb/ | reference models and self-checking testbenches of the engine and of the pipeline partition |
 | constraints/ | SDC by level and mode |
-| flow/ | floorplan, power grid, clock tree, placement, routing and ECO scripts by level |
+| flow/ | floorplan, power grid, clock tree, placement and routing scripts by level |
 | checks/ | the project's own check scripts |
 | model/ | Murphi models |
 | signoff/ | sign-off configurations, the specification's locked limits and the pending list |
