@@ -72,6 +72,8 @@ module lpm_dispatcher_registers
   logic        selector_waiting;
   logic        selector_draining;
   logic        selector_pending;
+  logic        selector_refuse;
+  logic        selector_refused;
   logic [15:0] node_subtrie_address;
   logic [3:0]  node_mask;
   logic [PIPELINES-1:0] node_valid;
@@ -93,12 +95,16 @@ module lpm_dispatcher_registers
   assign write = core_request && core_write;
 
   // selector command
-  // A host write also waits out the keys older than a flip, as the one epoch bit can tell
-  // only two ages of keys apart.
+  // A host write to a subtrie under migration is refused: it carries a whole entry that
+  // is right for only one of the migration's outcomes, so the entry stays as it is and a
+  // sticky bit tells the host to read the outcome and write again. A host write also
+  // waits out the keys older than a flip, as the one epoch bit can tell only two ages of
+  // keys apart.
   assign selector_pending = selector_waiting || selector_draining;
-  assign selector_request = selector_waiting
-                         && !(selector_write && (old_keys || migration_active
-                                                 && migration_current_subtrie == selector_subtrie));
+  assign selector_refuse = selector_waiting && selector_write && migration_active
+                        && migration_current_subtrie == selector_subtrie;
+  assign selector_request = selector_waiting && !selector_refuse
+                         && !(selector_write && old_keys);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -107,7 +113,13 @@ module lpm_dispatcher_registers
       selector_write <= 1'b0;
       selector_waiting <= 1'b0;
       selector_draining <= 1'b0;
+      selector_refused <= 1'b0;
     end else begin
+      if (selector_refuse)
+        selector_refused <= 1'b1;
+      else if (write && core_address == COMMAND_STATUS && core_write_data[5])
+        selector_refused <= 1'b0;
+
       if (write && core_address == SEL_DATA0)
         selector_entry[15:0] <= core_write_data;
       if (write && core_address == SEL_DATA1)
@@ -119,6 +131,8 @@ module lpm_dispatcher_registers
         selector_subtrie <= core_write_data[7:0];
         selector_write <= core_write_data[8];
         selector_waiting <= 1'b1;
+      end else if (selector_refuse) begin
+        selector_waiting <= 1'b0;
       end else if (selector_done) begin
         selector_waiting <= 1'b0;
         if (selector_write)
@@ -297,8 +311,8 @@ module lpm_dispatcher_registers
       NODE_FLAGS:
         core_read_data = {14'd0, node_flags};
       COMMAND_STATUS:
-        core_read_data = {11'd0, migration_flipped, migration_stopped, migration_active,
-                          node_pending, selector_pending};
+        core_read_data = {10'd0, selector_refused, migration_flipped, migration_stopped,
+                          migration_active, node_pending, selector_pending};
       SAMPLE:
         core_read_data = {11'd0, sample};
       HIT_ADDRESS:

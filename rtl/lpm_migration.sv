@@ -45,6 +45,8 @@ module lpm_migration
     IDLE,
     LOOKUP,
     COPY,
+    VERIFY,
+    CHECK,
     FLIP,
     SETTLE,
     DRAIN
@@ -57,6 +59,7 @@ module lpm_migration
   logic                 read_pending;
   logic [2:0]           read_stage;
   logic [7:0]           read_address;
+  logic                 wrote;
 
   logic [2:0]           slot_stage [SLOTS];
   logic [7:0]           slot_address [SLOTS];
@@ -83,6 +86,9 @@ module lpm_migration
   logic                 returned;
   logic                 returned_bad;
   logic [56:0]          returned_data;
+  logic                 verify_launch;
+  logic                 verified;
+  logic                 verified_bad;
 
   assign active = state != IDLE;
   assign selector_read_request = state == LOOKUP;
@@ -157,10 +163,14 @@ module lpm_migration
   assign write_slot = write_pointer[SLOT_BITS-1:0];
   assign write_ready = state == COPY && fill_pointer != write_pointer;
 
+  // After the last write, one read of the same word goes to the target. The words that
+  // the walk read last are the ones that it wrote last, so read_stage and read_address
+  // still name that word.
   always_comb begin
     for (int p = 0; p < PIPELINES; p++) begin
       write_here[p] = write_ready && target == 2'(p);
-      read_here[p] = state == COPY && read_pending && source == 2'(p) && !write_here[p];
+      read_here[p] = (state == COPY && read_pending && source == 2'(p) && !write_here[p])
+                  || (state == VERIFY && target == 2'(p));
       request_valid[p] = write_here[p] || read_here[p];
       request_write[p] = write_here[p];
       request_stage[p] = write_here[p] ? slot_stage[write_slot] : read_stage;
@@ -169,13 +179,17 @@ module lpm_migration
   end
 
   assign request_data = slot_data[write_slot];
-  assign read_launch = (request_launch & read_here) != '0;
+  assign read_launch = state == COPY && (request_launch & read_here) != '0;
+  assign verify_launch = state == VERIFY && request_launch[target];
   assign write_launch = (request_launch & write_here) != '0;
 
-  // read returns, in order from the source
-  assign returned = return_valid[source] && return_tag[source];
+  // read returns, in order from the source; while the read-back is out, a tagged return
+  // comes from the target (which may be the source) and is the read-back
+  assign returned = return_valid[source] && return_tag[source] && state != CHECK;
   assign returned_bad = returned && return_uncorrectable[source];
   assign returned_data = return_data[source];
+  assign verified = state == CHECK && return_valid[target] && return_tag[target];
+  assign verified_bad = verified && return_uncorrectable[target];
 
   always_ff @(posedge clk) begin
     if (read_launch) begin
@@ -207,7 +221,12 @@ module lpm_migration
       issue_pointer <= '0;
       fill_pointer <= '0;
       write_pointer <= '0;
+      wrote <= 1'b0;
     end else begin
+      if (state == LOOKUP)
+        wrote <= 1'b0;
+      else if (write_launch)
+        wrote <= 1'b1;
       if (read_launch)
         issue_pointer <= issue_pointer + (SLOT_BITS+1)'(1);
       if (returned)
@@ -248,6 +267,17 @@ module lpm_migration
             state <= DRAIN;
             stopped <= 1'b1;
           end else if (walk_done && !read_pending && issue_pointer == write_pointer) begin
+            // with no marked slot nothing was written, so there is nothing to read back
+            state <= wrote ? VERIFY : FLIP;
+          end
+        VERIFY:
+          if (verify_launch)
+            state <= CHECK;
+        CHECK:
+          if (verified_bad) begin
+            state <= DRAIN;
+            stopped <= 1'b1;
+          end else if (verified) begin
             state <= FLIP;
           end
         FLIP:
