@@ -86,6 +86,8 @@ module lpm_migration
   logic                 returned;
   logic                 returned_bad;
   logic [56:0]          returned_data;
+  logic                 copy_done;
+  logic                 verify_ready;
   logic                 verify_launch;
   logic                 verified;
   logic                 verified_bad;
@@ -170,7 +172,7 @@ module lpm_migration
     for (int p = 0; p < PIPELINES; p++) begin
       write_here[p] = write_ready && target == 2'(p);
       read_here[p] = (state == COPY && read_pending && source == 2'(p) && !write_here[p])
-                  || (state == VERIFY && target == 2'(p));
+                  || (verify_ready && target == 2'(p));
       request_valid[p] = write_here[p] || read_here[p];
       request_write[p] = write_here[p];
       request_stage[p] = write_here[p] ? slot_stage[write_slot] : read_stage;
@@ -179,8 +181,11 @@ module lpm_migration
   end
 
   assign request_data = slot_data[write_slot];
-  assign read_launch = state == COPY && (request_launch & read_here) != '0;
-  assign verify_launch = state == VERIFY && request_launch[target];
+  // the read-back is offered from the cycle after the last write's launch
+  assign copy_done = walk_done && !read_pending && issue_pointer == write_pointer;
+  assign verify_ready = state == VERIFY || (state == COPY && copy_done && wrote);
+  assign read_launch = state == COPY && !verify_ready && (request_launch & read_here) != '0;
+  assign verify_launch = verify_ready && request_launch[target];
   assign write_launch = (request_launch & write_here) != '0;
 
   // read returns, in order from the source; while the read-back is out, a tagged return
@@ -266,9 +271,14 @@ module lpm_migration
           if (returned_bad) begin
             state <= DRAIN;
             stopped <= 1'b1;
-          end else if (walk_done && !read_pending && issue_pointer == write_pointer) begin
+          end else if (copy_done) begin
             // with no marked slot nothing was written, so there is nothing to read back
-            state <= wrote ? VERIFY : FLIP;
+            if (!wrote)
+              state <= FLIP;
+            else if (verify_launch)
+              state <= CHECK;
+            else
+              state <= VERIFY;
           end
         VERIFY:
           if (verify_launch)
