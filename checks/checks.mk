@@ -114,7 +114,7 @@ targets-fails:
 .PHONY: checks
 checks:
 	@failed=""; \
-	for check in scan-shift xprop flat-timing targets macro-clocks engine-power; do \
+	for check in scan-shift xprop flat-timing targets macro-clocks engine-power release-compare; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL checks of $(TOP_LEVEL):$$failed"; exit 1; fi; \
@@ -157,3 +157,23 @@ engine-power:
 	SIMULATOR="$(SIM)" checks/engine_activity.sh $(ACTIVITY_DIR)/pipeline pipeline $(CHECK_BUILD)/lpm_pipeline/final.v
 	$(CHECK_ENV) checks/engine_power.py --build $(CHECK_BUILD) --top $(TOP_LEVEL) --engine $(ACTIVITY_DIR)/engine \
 	  --pipeline $(ACTIVITY_DIR)/pipeline --out $(CHECKS_DIR)/engine_power --jobs $(THREADS)
+
+# The pipeline's and the top's RTL are release 1.2's, and the dispatcher keeps its outline
+# and pins, so their netlists and the dispatcher's LEF pins are compared with release 1.2's.
+.PHONY: release-compare release-compare-fails
+RELEASE_REFERENCE = checks/release-1.2.ref
+RELEASE_INPUTS = --netlist lpm_pipeline=build/lpm_pipeline/synth.v --netlist lpm_engine=build/lpm_engine/synth.v
+
+release-compare:
+	$(PYTHON_EXE) checks/release_compare.py compare $(RELEASE_REFERENCE) $(RELEASE_INPUTS) \
+	  --lef lpm_dispatcher=build/lpm_dispatcher/lpm_dispatcher.lef
+
+# One dispatcher pin moved by one grid step in a copy of the LEF, which must fail that pin alone.
+release-compare-fails:
+	mkdir -p $(CHECKS_DIR)/release_fails
+	awk '/^ *PIN key_ready/ { pin = 1 } pin && /^ *RECT / && !done { $$3 = sprintf("%.3f", $$3 + 0.024); $$5 = sprintf("%.3f", $$5 + 0.024); done = 1 } { print }' \
+	  build/lpm_dispatcher/lpm_dispatcher.lef > $(CHECKS_DIR)/release_fails/lpm_dispatcher.lef
+	! $(PYTHON_EXE) checks/release_compare.py compare $(RELEASE_REFERENCE) $(RELEASE_INPUTS) \
+	  --lef lpm_dispatcher=$(CHECKS_DIR)/release_fails/lpm_dispatcher.lef | tee $(CHECKS_DIR)/release_fails/check.log
+	grep -q '^FAIL release_compare: only in this build: lef lpm_dispatcher pin key_ready ' $(CHECKS_DIR)/release_fails/check.log
+	grep -q '^PASS netlist lpm_pipeline' $(CHECKS_DIR)/release_fails/check.log
