@@ -48,6 +48,7 @@ module lpm_engine_tb;
   localparam int STATUS_MIGRATION = 2;
   localparam int STATUS_STOPPED = 3;
   localparam int STATUS_FLIPPED = 4;
+  localparam int STATUS_REFUSED = 5;
 
   localparam int TRAFFIC_IDLE = 0;
   localparam int TRAFFIC_MIX = 1;
@@ -2364,9 +2365,7 @@ module lpm_engine_tb;
     int neighbor_subtrie;
     int target;
     int order_migration;
-    int order_selector;
     int order_node;
-    longint selector_sent;
     longint waited;
     logic [63:0] maps [MAX_STAGES];
     logic [15:0] status;
@@ -2443,9 +2442,6 @@ module lpm_engine_tb;
     table_settled = 1'b0;
     model.shape_map(mid, maps);
     migration_send(moved, target, maps, 1'b1, order_migration);
-    selector_sent = cycle;
-    order_selector = model.open_selector_change(moved, new_selector, order_migration);
-    check_model();
     command_write(REG_SEL_COMMAND, {7'd0, 1'b1, 8'(moved)});
     begin
       logic [63:0] words [PIPELINES];
@@ -2455,29 +2451,37 @@ module lpm_engine_tb;
       command_write(REG_NODE_COMMAND, {8'd0, 1'b1, 3'(changed.stage), 4'b0001});
     end
 
-    // second commands while the first are held are ignored; they would write pipeline 3 and another subtrie
+    // the selector write is refused at once; a second node command while the first is held is
+    // ignored, and it would write pipeline 3
     command_write(REG_NODE_COMMAND, {8'd0, 1'b1, 3'(changed.stage), 4'b1000});
-    command_write(REG_SEL_COMMAND, {7'd0, 1'b1, 8'(neighbor_subtrie)});
     read_command_status(status);
     if (!status[STATUS_MIGRATION])
-      fail("the migration ended before the host commands arrived, so their hold was not tested");
-    if (!status[STATUS_SELECTOR] || !status[STATUS_NODE])
-      fail($sformatf("host commands to the subtrie under migration are not held (COMMAND_STATUS %h)", status));
+      fail("the migration ended before the host commands arrived, so their hold and refusal were not tested");
+    if (status[STATUS_SELECTOR] || !status[STATUS_REFUSED])
+      fail($sformatf("a selector write to the subtrie under migration was not refused (COMMAND_STATUS %h)", status));
+    if (!status[STATUS_NODE])
+      fail($sformatf("a node write to the subtrie under migration is not held (COMMAND_STATUS %h)", status));
 
     wait_command(STATUS_MIGRATION, 40000, waited);
     read_command_status(status);
-    if (!status[STATUS_FLIPPED] || status[STATUS_STOPPED])
+    if (!status[STATUS_FLIPPED] || status[STATUS_STOPPED] || !status[STATUS_REFUSED])
       fail($sformatf("COMMAND_STATUS after the migration is %h", status));
     model.commit_change(order_migration);
-    selector_finish(order_selector, selector_sent);
     node_finish(order_node, 20000, waited);
     foreach (writes[i])
       if (i > 0)
         node_write(4'b0101, int'(writes[i].stage), int'(writes[i].address), moved, writes[i].data);
     shape_mask[mid] = 4'b0101;
-    table_settled = 1'b1;
+    expect_selector(moved, model.selector_base[moved], "after the migration, with the host write refused");
 
-    expect_selector(moved, new_selector, "after the migration and the host write");
+    // the refusal stays flagged until the host writes bit 5, and the host then writes the entry again
+    core_write(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'hffdf);
+    expect_core(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'h003f, 16'h0030, "COMMAND_STATUS written with bit 5 clear");
+    core_write(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'h0020);
+    expect_core(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'h003f, 16'h0010, "COMMAND_STATUS written with bit 5 set");
+    selector_write(moved, new_selector);
+    table_settled = 1'b1;
+    expect_selector(moved, new_selector, "after the host wrote the entry again");
     node_read(3, int'(changed.stage), int'(changed.address), data, flags);
     node_read(target, int'(changed.stage), int'(changed.address), data, flags);
 
