@@ -1853,6 +1853,63 @@ module lpm_engine_tb;
     ready_mode = READY_ALWAYS;
   endtask
 
+  // the first ring edge at or after a time; a clk edge at the same instant counts as before it
+  function automatic longint ring_edge_from(input realtime at);
+    return longint'($ceil((at - RING_FIRST_EDGE_NS) / RING_PERIOD_NS - 1.0e-6)) + 1;
+  endfunction
+
+  // the falling edge of ring_clk after a ring edge, with the ring queue empty, where a frame
+  // pushed has its data word enter the block three ring edges later
+  task automatic ring_wait_edge(input longint ring_edge);
+    if (ring_queue.size() > 0 || ring_cycle > ring_edge || ring_cycle == ring_edge && ring_clk !== 1'b1)
+      fail($sformatf("bench: ring edge %0d for a timed frame is taken or has passed", ring_edge));
+    while (ring_cycle < ring_edge || ring_clk === 1'b1)
+      @(negedge ring_clk);
+  endtask
+
+  // falls of key_ready as the design registered them; with no key offered they mark a migration's
+  // selector read and flip
+  bit     ready_watch = 1'b0;
+  bit     ready_was_low = 1'b0;
+  longint ready_falls [$];
+
+  always @(negedge clk)
+    if (ready_watch) begin
+      if (key_ready !== 1'b1 && !ready_was_low)
+        ready_falls.push_back(cycle);
+      ready_was_low = key_ready !== 1'b1;
+    end
+
+  task automatic watch_ready();
+    ready_falls.delete();
+    ready_was_low = key_ready !== 1'b1;
+    ready_watch = 1'b1;
+  endtask
+
+  task automatic wait_ready_falls(input int count, input int limit);
+    longint start;
+    start = cycle;
+    while (ready_falls.size() < count) begin
+      wait_cycles(1);
+      if (cycle - start > limit)
+        fail($sformatf("key_ready fell %0d times in %0d cycles, not %0d", ready_falls.size(), limit, count));
+    end
+  endtask
+
+  // rst_n falls between a clk edge and the next one, so the core is held from two edges later
+  task automatic core_reset_after(input longint last_edge, input int length);
+    if (cycle >= last_edge)
+      fail($sformatf("bench: edge %0d for a core reset has passed", last_edge));
+    do
+      @(negedge clk);
+    while (cycle < last_edge);
+    #(clk_period_ns * 0.2);
+    rst_n = 1'b0;
+    wait_cycles(length);
+    rst_n = 1'b1;
+    core_reset_taken();
+  endtask
+
   // hand-worked values for the model itself
 
   task automatic model_self_test();
@@ -3412,6 +3469,366 @@ module lpm_engine_tb;
     table_settled = 1'b1;
   endtask
 
+  // reset sweep: one marked node in each stage, copied to a target that holds other nodes in the same
+  // slots, with rst_n falling at each edge from the copy's last write to two edges past its end
+
+  localparam int CHAIN_SHAPE = 98;
+  localparam int CHAIN_OWNER = 0;
+  localparam int CHAIN_TARGET = 2;
+  localparam int CHAIN_OTHER = 3;
+
+  int          chain_node [MAX_STAGES];
+  int          chain_entry [MAX_STAGES];
+  int          chain_subtrie = 0;
+  int          chain_other = 0;
+  logic [33:0] chain_selector = '0;
+  logic [33:0] chain_flipped = '0;
+  logic [63:0] chain_maps [MAX_STAGES];
+
+  function automatic int chain_words_before(input int stage);
+    int count;
+    count = 0;
+    for (int s = 0; s < stage; s++)
+      count += 1 << stride(s);
+    return count;
+  endfunction
+
+  // every entry matches with a hop of its own, and the other contents end each walk at once
+  function automatic logic [56:0] chain_word(input bit other, input int stage, input int entry);
+    bit child_valid;
+    child_valid = !other && stage + 1 < STAGES && entry == chain_entry[stage];
+    return make_node(child_valid, child_valid ? chain_node[stage + 1] : 0, 1'b1,
+                     {other ? 12'h7c3 : 12'h3a5, 8'(chain_words_before(stage) + entry)}, 32, 23'h2b1e5);
+  endfunction
+
+  function automatic logic [31:0] chain_dest(input int stage, input int entry);
+    int entries [MAX_STAGES];
+    for (int s = 0; s < MAX_STAGES; s++)
+      entries[s] = s < stage ? chain_entry[s] : (s == stage ? entry : -1);
+    return {8'(chain_subtrie), sweep_bits(entries)};
+  endfunction
+
+  // the words of one image at the ring's pace; the owner's stage 0 words take a single error each,
+  // so that CORRECTED_COUNT counts the keys that the owner served
+  task automatic chain_write(input logic [3:0] mask, input bit other);
+    int id;
+    longint waited;
+    logic [15:0] value;
+    node_data(chain_word(other, 0, 0), 0, 0);
+    ring_drain();
+    for (int s = 0; s < STAGES; s++)
+      for (int e = 0; e < (1 << stride(s)); e++) begin
+        logic [56:0] data;
+        logic [63:0] word;
+        int address;
+        data = chain_word(other, s, e);
+        address = (chain_node[s] << stride(s)) + e;
+        word = ecc_encode(data);
+        if (!other && s == 0) begin
+          int position;
+          position = random_range(0, 63);
+          ring_push_frame(1 + CHAIN_OWNER, 1'b1, REG_INJECT, {9'd0, 1'b1, 6'(position)}, id);
+          word[position] = ~word[position];
+        end
+        ring_push_frame(STATION_DISPATCHER, 1'b1, REG_NODE_DATA0, data[15:0], id);
+        ring_push_idle(HANDSHAKE_LIMIT - 1);
+        ring_push_frame(STATION_DISPATCHER, 1'b1, REG_NODE_ADDRESS, {8'd0, 8'(address)}, id);
+        ring_push_idle(HANDSHAKE_LIMIT - 1);
+        ring_push_frame(STATION_DISPATCHER, 1'b1, REG_NODE_COMMAND, {8'd0, 1'b1, 3'(s), mask}, id);
+        ring_push_idle(HANDSHAKE_LIMIT - 1);
+        for (int p = 0; p < PIPELINES; p++)
+          if (mask[p]) begin
+            model.node_base[p][s][address] = word;
+            model.node_known[p][s][address] = 1'b1;
+          end
+        register_cache[REG_NODE_DATA0] = data[15:0];
+        register_cache[REG_NODE_ADDRESS] = {8'd0, 8'(address)};
+        last_node_command = {8'd0, 1'b1, 3'(s), mask};
+      end
+    ring_drain();
+    wait_command(STATUS_NODE, 200, waited);
+    for (int station = 0; station <= 1 + CHAIN_OWNER; station++) begin
+      ring_read(station, REG_STATUS, value);
+      if (value[1:0] !== 2'b00)
+        fail($sformatf("station %0d STATUS is %h after the chain's node writes", station, value));
+    end
+  endtask
+
+  // one key for each entry of each marked node, in pairs behind keys that keep the owner's launch
+  // queue longer than the target's, so that both lanes of a pair go to the target once it holds a replica
+  task automatic chain_keys();
+    logic [31:0] dests [$];
+    for (int s = 0; s < STAGES; s++)
+      for (int e = 0; e < (1 << stride(s)); e++)
+        dests.push_back(chain_dest(s, e));
+    for (int i = dests.size() - 1; i > 0; i--) begin
+      int other;
+      logic [31:0] swap;
+      other = random_range(0, i);
+      swap = dests[i];
+      dests[i] = dests[other];
+      dests[other] = swap;
+    end
+    repeat (6)
+      script.push_back(solo_pair(CHAIN_OWNER));
+    while (dests.size() > 1) begin
+      script.push_back('{lanes: 2'b11, dest_0: dests.pop_front(), dest_1: dests.pop_front()});
+      script.push_back(solo_pair(CHAIN_OWNER));
+    end
+    traffic_mode = TRAFFIC_SCRIPT;
+  endtask
+
+  // keys that went to the target: every other key of the subtrie reads one single error in the owner
+  task automatic chain_results(output int target_keys);
+    int waited;
+    logic [15:0] owner_reads;
+    logic [15:0] target_reads;
+    waited = 0;
+    while (script.size() > 0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 2000)
+        fail("bench: the chain's keys were not taken");
+    end
+    drain_results(2000);
+    core_read(1 + CHAIN_OWNER, REG_CORRECTED_COUNT, owner_reads);
+    core_read(1 + CHAIN_TARGET, REG_CORRECTED_COUNT, target_reads);
+    if (owner_reads > chain_words_before(STAGES) || target_reads != 0)
+      fail($sformatf("CORRECTED_COUNT reads %0d at the owner and %0d at the target after %0d keys, each of which reads one single error at the owner alone",
+                     owner_reads, target_reads, chain_words_before(STAGES)));
+    target_keys = chain_words_before(STAGES) - int'(owner_reads);
+  endtask
+
+  task automatic chain_counts_cleared();
+    clear_error_counts(CHAIN_OWNER);
+    clear_error_counts(CHAIN_TARGET);
+  endtask
+
+  function automatic string signed_text(input int value);
+    return value < 0 ? $sformatf("%0d", value) : $sformatf("+%0d", value);
+  endfunction
+
+  // the data registers that set_register writes read 0 after a core reset
+  task automatic registers_after_reset();
+    for (int a = REG_SEL_DATA0; a <= REG_SEL_DATA2; a++)
+      register_known[a] = 1'b1;
+    for (int a = REG_NODE_DATA0; a <= REG_NODE_ADDRESS; a++)
+      register_known[a] = 1'b1;
+    for (int a = REG_MIG_TARGET; a < REG_MIG_MAP + 4 * STAGES; a++)
+      register_known[a] = a != REG_MIG_COMMAND;
+    for (int a = 0; a < 256; a++)
+      if (register_known[a])
+        register_cache[a] = '0;
+  endtask
+
+  // the other subtrie's copy puts the other contents back into the target's slots
+  task automatic chain_restore(input bit flipped);
+    int order;
+    longint waited;
+    logic [15:0] status;
+    if (flipped)
+      selector_write(chain_subtrie, chain_selector);
+    migration_send(chain_other, CHAIN_TARGET, chain_maps, 1'b1, order);
+    wait_command(STATUS_MIGRATION, 20000, waited);
+    read_command_status(status);
+    if (!status[STATUS_FLIPPED] || status[STATUS_STOPPED])
+      fail($sformatf("COMMAND_STATUS after the copy of the other contents is %h", status));
+    model.commit_change(order);
+  endtask
+
+  task automatic reset_sweep();
+    int order;
+    int offset;
+    int first_offset;
+    int stored_offset;
+    int flip_offset;
+    int offsets [$];
+    bit flips [$];
+    bit stores [$];
+    int target_keys;
+    int total_keys;
+    int sent_keys;
+    longint start;
+    longint waited;
+    logic [15:0] status;
+    int last_address;
+
+    table_settled = 1'b0;
+    ready_mode = READY_ALWAYS;
+    for (int s = 0; s < STAGES; s++) begin
+      int n;
+      n = random_range(0, stage_nodes(s) - 1);
+      while (model.slot_shape[s][n] >= 0)
+        n = (n + 1) % stage_nodes(s);
+      model.slot_shape[s][n] = CHAIN_SHAPE;
+      chain_node[s] = n;
+      chain_entry[s] = random_range(0, (1 << stride(s)) - 1);
+    end
+    for (int s = 0; s < MAX_STAGES; s++)
+      chain_maps[s] = '0;
+    for (int s = 0; s < STAGES; s++)
+      chain_maps[s][chain_node[s]] = 1'b1;
+    last_address = (chain_node[STAGES - 1] << stride(STAGES - 1)) + (1 << stride(STAGES - 1)) - 1;
+
+    chain_subtrie = pick_subtrie();
+    model.subtrie_used[chain_subtrie] = 1'b1;
+    model.subtrie_owner[chain_subtrie] = CHAIN_OWNER;
+    chain_other = pick_subtrie();
+    model.subtrie_used[chain_other] = 1'b1;
+    model.subtrie_owner[chain_other] = CHAIN_OTHER;
+    chain_selector = make_selector(CHAIN_OWNER, 1'b0, 0, 1'b1, chain_node[0], 20'h5d000, 12);
+    chain_flipped = chain_selector;
+    chain_flipped[4:2] = {2'(CHAIN_TARGET), 1'b1};
+    chain_write(4'(1 << CHAIN_OWNER), 1'b0);
+    chain_write(4'(1 << CHAIN_TARGET | 1 << CHAIN_OTHER), 1'b1);
+    selector_write(chain_subtrie, chain_selector);
+    selector_write(chain_other, make_selector(CHAIN_OTHER, 1'b0, 0, 1'b1, chain_node[0], 20'h5d001, 12));
+
+    // the owner serves every key before the copy and both copies after it. The copy's selector read
+    // and flip show as falls of key_ready, which time the sweep.
+    chain_counts_cleared();
+    chain_keys();
+    chain_results(target_keys);
+    if (target_keys != 0)
+      fail($sformatf("%0d keys of a subtrie without a replica went to another pipeline", target_keys));
+    chain_counts_cleared();
+    watch_ready();
+    migration_send(chain_subtrie, CHAIN_TARGET, chain_maps, 1'b1, order);
+    wait_ready_falls(2, 20000);
+    start = ready_falls[0];
+    first_offset = int'(ready_falls[1] - start) - 3 * STAGES - 8;
+    wait_command(STATUS_MIGRATION, 20000, waited);
+    ready_watch = 1'b0;
+    read_command_status(status);
+    if (!status[STATUS_FLIPPED] || status[STATUS_STOPPED])
+      fail($sformatf("COMMAND_STATUS after the chain's copy is %h", status));
+    model.commit_change(order);
+    expect_selector(chain_subtrie, chain_flipped, "after the chain's copy");
+    chain_keys();
+    chain_results(target_keys);
+    $display("reset sweep: the copy flipped %0d edges after its selector read, %0d of %0d keys went to the target",
+             ready_falls[1] - start, target_keys, chain_words_before(STAGES));
+    chain_restore(1'b1);
+
+    // rst_n falls after edge start + offset. Which writes a reset spares is known only from the
+    // launch edges, which no port shows, so the model takes only what the specification fixes. The
+    // flip waits for the read-back, so a flipped entry means the whole copy was stored, and an entry
+    // not flipped sends no key to the target, whose copy the model then leaves unknown. Either way
+    // every key must return the owner's result. The last write's launch E is found afterwards from
+    // the first offset whose node read finds that write stored, at E + 2 + 3 * (STAGES - 1).
+    offset = first_offset;
+    stored_offset = -1;
+    flip_offset = -1;
+    total_keys = 0;
+    sent_keys = 0;
+    forever begin
+      logic [33:0] entry;
+      logic [15:0] word [3];
+      longint ring_edge;
+      int id;
+      bit flipped;
+      bit stored;
+
+      ring_drain();
+      watch_ready();
+      migration_send(chain_subtrie, CHAIN_TARGET, chain_maps, 1'b1, order);
+      wait_ready_falls(1, 2000);
+      start = ready_falls[0];
+      ready_watch = 1'b0;
+      run_context = $sformatf("reset sweep: rst_n falls %0d edges after the copy's selector read", offset);
+      core_reset_after(start + offset, 2);
+      registers_after_reset();
+
+      // keys from the first edge that takes them, and the entry read by the first ring access taken
+      chain_keys();
+      start = cycle;
+      while (!core_taken) begin
+        wait_cycles(1);
+        if (cycle - start > 20)
+          fail("bench: the core reset's release was not taken");
+      end
+      ring_edge = ring_edge_from(core_take_time);
+      ring_wait_edge(ring_edge);
+      ring_push_frame(STATION_DISPATCHER, 1'b1, REG_SEL_COMMAND, {7'd0, 1'b0, 8'(chain_subtrie)}, id);
+      ring_push_status(STATION_DISPATCHER);
+      while (ring_queue.size() > 0)
+        @(negedge ring_clk);
+      if (ring_entry_edge[id] != ring_edge + 3)
+        fail($sformatf("bench: the selector read's data word entered at ring edge %0d, not %0d", ring_entry_edge[id],
+                       ring_edge + 3));
+      last_selector_command = {7'd0, 1'b0, 8'(chain_subtrie)};
+      wait_command(STATUS_SELECTOR, 200, waited);
+      for (int i = 0; i < 3; i++)
+        core_read(STATION_DISPATCHER, 8'(REG_SEL_DATA0 + i), word[i]);
+      entry = {word[2][1:0], word[1], word[0]};
+      flipped = entry === chain_flipped;
+      if (!flipped && entry !== chain_selector)
+        fail($sformatf("selector entry %h after a core reset %0d edges into the copy, neither %h nor the flipped %h",
+                       entry, offset, chain_selector, chain_flipped));
+      if (flipped)
+        model.commit_change(order);
+      else
+        model_reset_change(order);
+      // the two images differ in NODE_DATA1
+      set_register(REG_NODE_ADDRESS, {8'd0, 8'(last_address)});
+      command_write(REG_NODE_COMMAND, {8'd0, 1'b0, 3'(STAGES - 1), 4'(1 << CHAIN_TARGET)});
+      wait_command(STATUS_NODE, 200, waited);
+      core_read(STATION_DISPATCHER, REG_NODE_DATA1, word[0]);
+      core_read(STATION_DISPATCHER, REG_NODE_FLAGS, word[1]);
+      register_known[REG_NODE_DATA1] = 1'b0;
+      stored = word[0] === 16'(chain_word(1'b0, STAGES - 1, (1 << stride(STAGES - 1)) - 1) >> 16) && word[1][1:0] === 2'b00;
+      if (flipped && !stored)
+        fail($sformatf("the target's last word reads NODE_DATA1 %h and NODE_FLAGS %b with the entry flipped after a core reset %0d edges into the copy",
+                       word[0], word[1][1:0], offset));
+
+      chain_results(target_keys);
+      if (!flipped && target_keys != 0)
+        fail($sformatf("%0d keys went to the target with the entry not flipped", target_keys));
+      total_keys += target_keys;
+      sent_keys += chain_words_before(STAGES);
+      offsets.push_back(offset);
+      flips.push_back(flipped);
+      stores.push_back(stored);
+      if (stored && stored_offset < 0)
+        stored_offset = offset;
+      if (flipped && flip_offset < 0)
+        flip_offset = offset;
+      run_context = "";
+
+      // from E to two edges past the end, which comes two edges after the flip's write at flip_offset + 1
+      if (stored_offset >= 0 && flip_offset >= 0 && offset >= flip_offset + 5 &&
+          offset >= stored_offset - 1 - 3 * (STAGES - 1) + 3 * STAGES + 9)
+        break;
+      if (offsets.size() > 3 * STAGES + 40)
+        fail("bench: the reset sweep found no end to the copy");
+      chain_restore(flipped);
+      offset++;
+    end
+
+    // what the edges found, against the specification's order of events
+    begin
+      int launch;
+      launch = stored_offset - 1 - 3 * (STAGES - 1);
+      if (first_offset > launch)
+        fail($sformatf("bench: the reset sweep began %0d edges after the last write's launch", first_offset - launch));
+      foreach (offsets[i]) begin
+        if (i > 0 && (flips[i - 1] && !flips[i] || stores[i - 1] && !stores[i]))
+          fail($sformatf("a core reset %0d edges into the copy left the entry flipped %0d and the last write stored %0d, one edge earlier %0d and %0d",
+                         offsets[i], flips[i], stores[i], flips[i - 1], stores[i - 1]));
+        if (flips[i] && offsets[i] <= launch + 3 * STAGES + 2)
+          fail($sformatf("the entry was flipped by a core reset %0d edges after the last write's launch, before its read-back can have returned",
+                         offsets[i] - launch));
+      end
+      if (!flips[flips.size() - 1])
+        fail("the copy had not flipped the entry two edges past its end");
+      if (total_keys == 0)
+        fail("no key of the subtrie went to the target over the reset sweep");
+      $display("reset sweep: %0d offsets from E%s to E%s; E is %0d edges after the copy's selector read, the flip is written at E%s and the copy ends at E%s; %0d of %0d keys went to the target",
+               offsets.size(), signed_text(first_offset - launch), signed_text(offset - launch), launch,
+               signed_text(flip_offset + 1 - launch), signed_text(flip_offset + 3 - launch), total_keys, sent_keys);
+    end
+  endtask
+
   task automatic test_core_reset();
     int moved;
     int mid;
@@ -3482,7 +3899,7 @@ module lpm_engine_tb;
     expect_core(STATION_DISPATCHER, REG_SEL_DATA0, 16'hffff, 16'h0000, "SEL_DATA0 after a core reset");
     expect_core(STATION_DISPATCHER, REG_NODE_DATA1, 16'hffff, 16'h0000, "NODE_DATA1 after a core reset");
     expect_core(STATION_DISPATCHER, REG_NODE_ADDRESS, 16'hffff, 16'h0000, "NODE_ADDRESS after a core reset");
-    expect_core(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'h001f, 16'h0000, "COMMAND_STATUS after a core reset");
+    expect_core(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'h003f, 16'h0000, "COMMAND_STATUS after a core reset");
     expect_core(STATION_DISPATCHER, REG_SEL_COMMAND, 16'hffff, 16'h0000, "SEL_COMMAND after a core reset");
     expect_core(STATION_DISPATCHER, REG_HIT_ADDRESS, 16'hffff, 16'h0000, "HIT_ADDRESS after a core reset");
     expect_core(1, REG_INJECT, 16'h7f7f, 16'h0000, "INJECT after a core reset");
@@ -3504,13 +3921,13 @@ module lpm_engine_tb;
     core_reset(4);
     model_reset_change(order);
     wait_cycles(200);
-    expect_core(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'h001f, 16'h0000, "COMMAND_STATUS after a reset mid-migration");
+    expect_core(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'h003f, 16'h0000, "COMMAND_STATUS after a reset mid-migration");
     expect_selector(moved, selector_before, "after a core reset mid-migration");
     for (int s = 0; s < STAGES; s++)
       expect_core(STATION_DISPATCHER, 8'(REG_MIG_MAP + 4 * s), 16'hffff, 16'h0000, "MIG_MAP after a core reset");
     traffic_mode = TRAFFIC_MIX;
     wait_cycles(2000);
-    expect_core(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'h001f, 16'h0000, "COMMAND_STATUS long after the reset");
+    expect_core(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'h003f, 16'h0000, "COMMAND_STATUS long after the reset");
     expect_selector(moved, selector_before, "long after a core reset mid-migration");
 
     // reset with every reorder entry and the egress taken and the pipelines busy
@@ -3580,6 +3997,8 @@ module lpm_engine_tb;
     expect_core(STATION_TOP, REG_RESULTS_LEFT, 16'hffff, 16'(transfers_since_reset), "RESULTS_LEFT");
     if (keys_dropped == 0)
       $display("no key was accepted after rst_n fell");
+
+    reset_sweep();
   endtask
 
   // core-domain accesses at each ring edge around a core reset
