@@ -1853,6 +1853,21 @@ module lpm_engine_tb;
     ready_mode = READY_ALWAYS;
   endtask
 
+  // rising edges of clk up to a time, one at that very instant included, counted from the last rise
+  // while the period stays as it is
+  function automatic longint clk_edges_by(input realtime at);
+    return cycle + longint'($floor((at - clk_last_rise) / clk_period_ns + 1.0e-6));
+  endfunction
+
+  function automatic realtime ring_edge_at(input longint ring_edge);
+    return RING_FIRST_EDGE_NS + (ring_edge - 1) * RING_PERIOD_NS;
+  endfunction
+
+  // the clk edge at which a station takes the core access whose data word it takes at a ring edge
+  function automatic longint core_take_edge(input longint ring_edge);
+    return clk_edges_by(ring_edge_at(ring_edge)) + 4;
+  endfunction
+
   // the first ring edge at or after a time; a clk edge at the same instant counts as before it
   function automatic longint ring_edge_from(input realtime at);
     return longint'($ceil((at - RING_FIRST_EDGE_NS) / RING_PERIOD_NS - 1.0e-6)) + 1;
@@ -3301,6 +3316,198 @@ module lpm_engine_tb;
     end
   endtask
 
+  // a double error in the stored word of a copy's last write: INJECT takes the next write, and every
+  // node has at least four entries, so the frames of MIG_COMMAND and INJECT are placed on ring edges
+  // whose take edges lie a chosen number of clk edges apart. Each copy shows whether INJECT was taken
+  // by an earlier write, by none, or by the last, which narrows the last write's edge until it is hit.
+
+  real clk_nominal_ns = 0.943;
+
+  // the clk period within 1% of the nominal one at which some number of ring periods comes closest to
+  // `wanted` clk periods, so that most phases put two ring edges that many clk edges apart
+  function automatic int period_for(input longint wanted);
+    longint ring_ps;
+    int best;
+    real best_error;
+    ring_ps = longint'(RING_PERIOD_NS * 1000.0 + 0.5);
+    best = 0;
+    best_error = 0.5;
+    for (int step = -9; step <= 9; step++) begin
+      longint period_ps;
+      period_ps = longint'(clk_nominal_ns * 1000.0 + 0.5) + step;
+      for (longint j = wanted * period_ps / ring_ps; j <= wanted * period_ps / ring_ps + 1; j++) begin
+        real error;
+        error = real'(j * ring_ps) / real'(period_ps) - real'(wanted);
+        if (error < 0.0)
+          error = -error;
+        if (error < best_error) begin
+          best = int'(period_ps);
+          best_error = error;
+        end
+      end
+    end
+    return best;
+  endfunction
+
+  // MIG_COMMAND's data word enters at ring_edge + 3 and INJECT's `gap` idle words later. Ring edges j
+  // apart are floor or ceil of j * 4.0 / 0.943 clk edges apart, which misses about half of all
+  // offsets, so clk moves within 1% of its period when the wanted one is missed.
+  task automatic plan_inject(input int pipeline, input longint wanted, input bit exact, output longint ring_edge,
+                             output int gap, output longint take, output longint offset);
+    longint best;
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      @(negedge clk);
+      best = -1;
+      for (longint c = ring_cycle + 1; c < ring_cycle + 40; c++)
+        for (int g = 0; g < 200; g++) begin
+          longint apart;
+          apart = core_take_edge(c + g + 5 + 1 + pipeline) - core_take_edge(c + 3);
+          if (best < 0 || (apart > wanted ? apart - wanted : wanted - apart) < best) begin
+            best = apart > wanted ? apart - wanted : wanted - apart;
+            ring_edge = c;
+            gap = g;
+            take = core_take_edge(c + 3);
+            offset = apart;
+          end
+        end
+      if (!exact || best == 0)
+        return;
+      if (attempt == 0 && period_for(wanted) > 0) begin
+        clk_period_ns = period_for(wanted) / 1000.0;
+        wait_cycles(3);
+      end
+    end
+    fail($sformatf("bench: no pair of ring edges puts INJECT %0d clk edges after MIG_COMMAND", wanted));
+  endtask
+
+  task automatic readback_case(input int subtrie, input int shape, input int target);
+    logic [63:0] maps [MAX_STAGES];
+    logic [33:0] entry_before;
+    logic [15:0] status;
+    logic [15:0] inject;
+    logic [56:0] data;
+    logic [1:0] flags;
+    longint lookup;
+    longint low;
+    longint high;
+    longint waited;
+    int node;
+    int last_address;
+    int trials;
+
+    model.shape_map(shape, maps);
+    for (int s = 0; s < STAGES - 1; s++)
+      maps[s] = '0;
+    if ($countones(maps[STAGES - 1]) != 1)
+      fail("bench: the copied shape has not exactly one node in the last stage");
+    node = 0;
+    while (!maps[STAGES - 1][node])
+      node++;
+    last_address = (node << stride(STAGES - 1)) + (1 << stride(STAGES - 1)) - 1;
+    entry_before = model.selector_base[subtrie];
+    clk_nominal_ns = clk_period_ns;
+    set_register(REG_MIG_TARGET, {6'd0, 2'(target), 8'(subtrie)});
+    for (int s = 0; s < STAGES; s++)
+      for (int w = 0; w < 4; w++)
+        set_register(8'(REG_MIG_MAP + 4 * s + w), maps[s][16 * w +: 16]);
+
+    // the last write lies after `low` and before `high`, counted from MIG_COMMAND's take edge
+    low = -1;
+    high = -1;
+    lookup = -1;
+    trials = 0;
+    forever begin
+      int order;
+      longint ring_edge;
+      longint wanted;
+      longint offset;
+      longint take;
+      int gap;
+      int id;
+      bit armed;
+
+      if (high >= 0 && high - low < 2)
+        fail($sformatf("INJECT taken by a write %0d clk edges after MIG_COMMAND and by none at %0d, with no edge left for the copy's last write",
+                       low, high));
+      armed = high >= 0;
+      // first guess: the read-back's 3 * STAGES + 5 edges and the flip's two before key_ready falls
+      wanted = high - low == 2 ? low + 1 : (low + high) / 2;
+      if (trials == 1)
+        wanted = high - 3 * STAGES - 7;
+      clear_error_counts(target);
+      ring_drain();
+      plan_inject(target, wanted, armed, ring_edge, gap, take, offset);
+      if (armed && (offset <= low || offset >= high))
+        fail($sformatf("bench: INJECT can be placed %0d clk edges after MIG_COMMAND, outside %0d to %0d", offset, low, high));
+      order = model.open_migration_change(subtrie, model.subtrie_owner[subtrie], target, maps, 1'b1);
+      check_model();
+      watch_ready();
+      ring_wait_edge(ring_edge);
+      ring_push_frame(STATION_DISPATCHER, 1'b1, REG_MIG_COMMAND, 16'(random_word()), id);
+      if (armed) begin
+        ring_push_idle(gap);
+        ring_push_frame(1 + target, 1'b1, REG_INJECT, {1'b0, 1'b1, 6'(random_range(32, 63)), 1'b0, 1'b1,
+                                                      6'(random_range(0, 31))}, id);
+      end
+      ring_push_status(STATION_DISPATCHER);
+      wait_command(STATUS_MIGRATION, 20000, waited);
+      ready_watch = 1'b0;
+      clk_period_ns = clk_nominal_ns;
+      if (ready_falls.size() < (armed ? 1 : 2))
+        fail("key_ready did not fall for the copy's selector read and flip");
+      if (lookup >= 0 && ready_falls[0] - take != lookup)
+        fail($sformatf("bench: the copy's selector read came %0d clk edges after MIG_COMMAND's take edge, in the first copy %0d",
+                       ready_falls[0] - take, lookup));
+      trials++;
+      read_command_status(status);
+      core_read(1 + target, REG_INJECT, inject);
+      if (!armed) begin
+        lookup = ready_falls[0] - take;
+        low = lookup;
+        high = ready_falls[1] - take;
+      end
+
+      if (status[STATUS_STOPPED] && !status[STATUS_FLIPPED]) begin
+        if (!armed || inject[6] || inject[14])
+          fail($sformatf("the copy stopped without a double error (INJECT %h)", inject));
+        $display("INJECT taken by the copy's last write %0d clk edges after MIG_COMMAND, found in %0d copies", offset,
+                 trials);
+        model_reset_change(order);
+        break;
+      end
+      if (!status[STATUS_FLIPPED] || status[STATUS_STOPPED] || status[STATUS_MIGRATION])
+        fail($sformatf("COMMAND_STATUS %h after a copy with INJECT %0d clk edges after MIG_COMMAND", status, offset));
+      if (armed && (inject[6] || inject[14])) begin
+        high = offset;
+        core_write(1 + target, REG_INJECT, 16'h0000);
+      end else if (armed) begin
+        node_read(target, STAGES - 1, last_address, data, flags);
+        if (flags[1])
+          fail($sformatf("the copy's last write was stored with a double error (INJECT %0d clk edges after MIG_COMMAND) and the copy flipped the entry",
+                         offset));
+        low = offset;
+      end
+      model_reset_change(order);
+      selector_write(subtrie, entry_before);
+      if (trials > 30)
+        fail("bench: the copy's last write was not hit in 30 copies");
+    end
+
+    // the read-back found the error, and the entry and the keys stay with the owner
+    expect_core(1 + target, REG_UNCORRECTABLE_COUNT, 16'hffff, 16'h0001, "UNCORRECTABLE_COUNT after the read-back");
+    expect_core(1 + target, REG_CORRECTED_COUNT, 16'hffff, 16'h0000, "CORRECTED_COUNT after the read-back");
+    expect_selector(subtrie, entry_before, "after the copy stopped at its read-back");
+    node_read(target, STAGES - 1, last_address, data, flags);
+    if (flags !== 2'b10)
+      fail($sformatf("the last word of the stopped copy reads NODE_FLAGS %b, not uncorrectable", flags));
+    traffic_list.delete();
+    traffic_list.push_back(subtrie);
+    traffic_mode = TRAFFIC_MIX;
+    wait_cycles(1000);
+    drain_results(2000);
+    clear_error_counts(target);
+  endtask
+
   task automatic test_ecc();
     int mid;
     int deep;
@@ -3467,6 +3674,8 @@ module lpm_engine_tb;
     if (status[STATUS_STOPPED] !== 1'b1)
       fail("COMMAND_STATUS[3] cleared before the next migration start");
     table_settled = 1'b1;
+
+    readback_case(checked, mid, 3);
   endtask
 
   // reset sweep: one marked node in each stage, copied to a target that holds other nodes in the same
