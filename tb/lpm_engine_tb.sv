@@ -2449,6 +2449,8 @@ module lpm_engine_tb;
     int rate;
     logic [56:0] data;
     logic [1:0] flags;
+    int empty_subtrie;
+    logic [33:0] flipped_selector;
 
     add_short_routes(2);
     flat = shape_for(0, 4'hf);
@@ -2574,6 +2576,69 @@ module lpm_engine_tb;
     shape_mask[mid] = 4'b0111;
     expect_selector(moved, model.selector_base[moved], "after the second migration");
     wait_cycles(1500);
+
+    // with no marked node nothing is written or read back, and the flip comes at once
+    empty_subtrie = solo_list[3][0];
+    flipped_selector = model.selector_base[empty_subtrie];
+    flipped_selector[4:2] = {2'd1, 1'b1};
+    for (int s = 0; s < MAX_STAGES; s++)
+      maps[s] = '0;
+    migration_send(empty_subtrie, 1, maps, 1'b1, order_migration);
+    wait_command(STATUS_MIGRATION, 2000, waited);
+    read_command_status(status);
+    if (status[STATUS_FLIPPED:STATUS_STOPPED] !== 2'b10)
+      fail($sformatf("COMMAND_STATUS after a migration with no marked node is %h", status));
+    model.commit_change(order_migration);
+    model.subtrie_replica_valid[empty_subtrie] = 1'b1;
+    model.subtrie_replica[empty_subtrie] = 1;
+    expect_selector(empty_subtrie, flipped_selector, "after a migration with no marked node");
+    wait_cycles(1000);
+
+    // under a full load of the subtrie's keys, a write to another subtrie goes ahead during a migration
+    // and a write to the subtrie itself is refused at once
+    hot_subtrie = moved;
+    traffic_mode = TRAFFIC_HOT;
+    table_settled = 1'b0;
+    foreach (model.short_routes[i])
+      if (model.short_routes[i].prefix == {8'(moved), 24'd0} && model.short_routes[i].length == 6'd8)
+        model.short_routes[i].hop = 20'hc0ffe;
+    model.subtrie_replica_valid[moved] = 1'b0;
+    new_selector = model.subtrie_selector(moved);
+    model.short_routes.push_back('{prefix: {8'(neighbor_subtrie), 24'd0}, length: 6'd8, hop: 20'h0d0d0});
+    flipped_selector = model.selector_base[moved];
+    flipped_selector[4:2] = {2'(target), 1'b1};
+    model.shape_map(mid, maps);
+    migration_send(moved, target, maps, 1'b1, order_migration);
+    selector_write(neighbor_subtrie, model.subtrie_selector(neighbor_subtrie));
+    read_command_status(status);
+    if (!status[STATUS_MIGRATION])
+      fail("bench: the migration ended before the write to another subtrie was done");
+    if (status[STATUS_REFUSED])
+      fail($sformatf("a selector write to another subtrie during a migration set the refusal bit (COMMAND_STATUS %h)", status));
+    set_register(REG_SEL_DATA0, new_selector[15:0]);
+    set_register(REG_SEL_DATA1, new_selector[31:16]);
+    set_register(REG_SEL_DATA2, {14'd0, new_selector[33:32]});
+    command_write(REG_SEL_COMMAND, {7'd0, 1'b1, 8'(moved)});
+    read_command_status(status);
+    if (!status[STATUS_MIGRATION])
+      fail("bench: the migration ended before the host's selector write arrived");
+    if (status[STATUS_SELECTOR] || !status[STATUS_REFUSED])
+      fail($sformatf("a selector write sent during a migration was not refused (COMMAND_STATUS %h)", status));
+    wait_command(STATUS_MIGRATION, 40000, waited);
+    read_command_status(status);
+    if (!status[STATUS_FLIPPED] || status[STATUS_STOPPED] || !status[STATUS_REFUSED])
+      fail($sformatf("COMMAND_STATUS after a migration that refused a host write is %h", status));
+    model.commit_change(order_migration);
+    expect_selector(moved, flipped_selector, "after a migration that refused a host write");
+    core_write(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'h0020);
+    expect_core(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'h003f, 16'h0010, "COMMAND_STATUS after clearing bit 5");
+
+    // the host writes again once the migration has ended
+    selector_write(moved, new_selector);
+    expect_selector(moved, new_selector, "after the host wrote again");
+    table_settled = 1'b1;
+    traffic_mode = TRAFFIC_MIX;
+    wait_cycles(1000);
   endtask
 
   task automatic random_update();
