@@ -3929,11 +3929,14 @@ module lpm_engine_tb;
 
     table_settled = 1'b0;
     ready_mode = READY_ALWAYS;
+    // the last stage's node is its last, so that the copy's walk ends with the last write
     for (int s = 0; s < STAGES; s++) begin
       int n;
-      n = random_range(0, stage_nodes(s) - 1);
-      while (model.slot_shape[s][n] >= 0)
+      n = s + 1 < STAGES ? random_range(0, stage_nodes(s) - 1) : stage_nodes(s) - 1;
+      while (model.slot_shape[s][n] >= 0 && s + 1 < STAGES)
         n = (n + 1) % stage_nodes(s);
+      if (model.slot_shape[s][n] >= 0)
+        fail("bench: the last node of the last stage is taken");
       model.slot_shape[s][n] = CHAIN_SHAPE;
       chain_node[s] = n;
       chain_entry[s] = random_range(0, (1 << stride(s)) - 1);
