@@ -1853,8 +1853,7 @@ module lpm_engine_tb;
     ready_mode = READY_ALWAYS;
   endtask
 
-  // rising edges of clk up to a time, one at that very instant included, counted from the last rise
-  // while the period stays as it is
+  // clk edges up to a time, one at that instant included, while the period holds
   function automatic longint clk_edges_by(input realtime at);
     return cycle + longint'($floor((at - clk_last_rise) / clk_period_ns + 1.0e-6));
   endfunction
@@ -1863,18 +1862,17 @@ module lpm_engine_tb;
     return RING_FIRST_EDGE_NS + (ring_edge - 1) * RING_PERIOD_NS;
   endfunction
 
-  // the clk edge at which a station takes the core access whose data word it takes at a ring edge
+  // take edge of a core access
   function automatic longint core_take_edge(input longint ring_edge);
     return clk_edges_by(ring_edge_at(ring_edge)) + 4;
   endfunction
 
-  // the first ring edge at or after a time; a clk edge at the same instant counts as before it
+  // first ring edge at or after a time, a clk edge at that instant counting as before it
   function automatic longint ring_edge_from(input realtime at);
     return longint'($ceil((at - RING_FIRST_EDGE_NS) / RING_PERIOD_NS - 1.0e-6)) + 1;
   endfunction
 
-  // the falling edge of ring_clk after a ring edge, with the ring queue empty, where a frame
-  // pushed has its data word enter the block three ring edges later
+  // a frame pushed here has its data word enter the block three ring edges later
   task automatic ring_wait_edge(input longint ring_edge);
     if (ring_queue.size() > 0 || ring_cycle > ring_edge || ring_cycle == ring_edge && ring_clk !== 1'b1)
       fail($sformatf("bench: ring edge %0d for a timed frame is taken or has passed", ring_edge));
@@ -1882,8 +1880,7 @@ module lpm_engine_tb;
       @(negedge ring_clk);
   endtask
 
-  // falls of key_ready as the design registered them; with no key offered they mark a migration's
-  // selector read and flip
+  // key_ready falls, which mark a migration's selector operations while no key is offered
   bit     ready_watch = 1'b0;
   bit     ready_was_low = 1'b0;
   longint ready_falls [$];
@@ -1911,7 +1908,7 @@ module lpm_engine_tb;
     end
   endtask
 
-  // rst_n falls between a clk edge and the next one, so the core is held from two edges later
+  // rst_n falls after a clk edge, so the core is held from two edges later
   task automatic core_reset_after(input longint last_edge, input int length);
     if (cycle >= last_edge)
       fail($sformatf("bench: edge %0d for a core reset has passed", last_edge));
@@ -2525,8 +2522,7 @@ module lpm_engine_tb;
       command_write(REG_NODE_COMMAND, {8'd0, 1'b1, 3'(changed.stage), 4'b0001});
     end
 
-    // the selector write is refused at once; a second node command while the first is held is
-    // ignored, and it would write pipeline 3
+    // refused selector write, and a second node command ignored while the first is held
     command_write(REG_NODE_COMMAND, {8'd0, 1'b1, 3'(changed.stage), 4'b1000});
     read_command_status(status);
     if (!status[STATUS_MIGRATION])
@@ -2548,7 +2544,7 @@ module lpm_engine_tb;
     shape_mask[mid] = 4'b0101;
     expect_selector(moved, model.selector_base[moved], "after the migration, with the host write refused");
 
-    // the refusal stays flagged until the host writes bit 5, and the host then writes the entry again
+    // bit 5 until written, then the host's second write
     core_write(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'hffdf);
     expect_core(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'h003f, 16'h0030, "COMMAND_STATUS written with bit 5 clear");
     core_write(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'h0020);
@@ -2577,7 +2573,7 @@ module lpm_engine_tb;
     expect_selector(moved, model.selector_base[moved], "after the second migration");
     wait_cycles(1500);
 
-    // with no marked node nothing is written or read back, and the flip comes at once
+    // migration with no marked node
     empty_subtrie = solo_list[3][0];
     flipped_selector = model.selector_base[empty_subtrie];
     flipped_selector[4:2] = {2'd1, 1'b1};
@@ -2594,8 +2590,7 @@ module lpm_engine_tb;
     expect_selector(empty_subtrie, flipped_selector, "after a migration with no marked node");
     wait_cycles(1000);
 
-    // under a full load of the subtrie's keys, a write to another subtrie goes ahead during a migration
-    // and a write to the subtrie itself is refused at once
+    // selector writes during a migration under full load
     hot_subtrie = moved;
     traffic_mode = TRAFFIC_HOT;
     table_settled = 1'b0;
@@ -2633,7 +2628,7 @@ module lpm_engine_tb;
     core_write(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'h0020);
     expect_core(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'h003f, 16'h0010, "COMMAND_STATUS after clearing bit 5");
 
-    // the host writes again once the migration has ended
+    // second write after the migration
     selector_write(moved, new_selector);
     expect_selector(moved, new_selector, "after the host wrote again");
     table_settled = 1'b1;
@@ -3381,15 +3376,13 @@ module lpm_engine_tb;
     end
   endtask
 
-  // a double error in the stored word of a copy's last write: INJECT takes the next write, and every
-  // node has at least four entries, so the frames of MIG_COMMAND and INJECT are placed on ring edges
-  // whose take edges lie a chosen number of clk edges apart. Each copy shows whether INJECT was taken
-  // by an earlier write, by none, or by the last, which narrows the last write's edge until it is hit.
+  // double error in the stored word of a copy's last write. INJECT takes the next write and every
+  // node has at least four entries, so MIG_COMMAND and INJECT go on ring edges whose take edges lie a
+  // chosen distance apart, and each copy's outcome narrows the last write's edge until INJECT hits it.
 
   real clk_nominal_ns = 0.943;
 
-  // the clk period within 1% of the nominal one at which some number of ring periods comes closest to
-  // `wanted` clk periods, so that most phases put two ring edges that many clk edges apart
+  // clk period within 1% of nominal at which some number of ring periods comes closest to `wanted`
   function automatic int period_for(input longint wanted);
     longint ring_ps;
     int best;
@@ -3414,9 +3407,8 @@ module lpm_engine_tb;
     return best;
   endfunction
 
-  // MIG_COMMAND's data word enters at ring_edge + 3 and INJECT's `gap` idle words later. Ring edges j
-  // apart are floor or ceil of j * 4.0 / 0.943 clk edges apart, which misses about half of all
-  // offsets, so clk moves within 1% of its period when the wanted one is missed.
+  // Ring edges j apart are floor or ceil of j * 4.0 / 0.943 clk edges apart, which misses about half
+  // of all distances, so clk moves within 1% of its period when the wanted one is missed.
   task automatic plan_inject(input int pipeline, input longint wanted, input bit exact, output longint ring_edge,
                              output int gap, output longint take, output longint offset);
     longint best;
@@ -3558,7 +3550,7 @@ module lpm_engine_tb;
         fail("bench: the copy's last write was not hit in 30 copies");
     end
 
-    // the read-back found the error, and the entry and the keys stay with the owner
+    // outcome of the stopped copy
     expect_core(1 + target, REG_UNCORRECTABLE_COUNT, 16'hffff, 16'h0001, "UNCORRECTABLE_COUNT after the read-back");
     expect_core(1 + target, REG_CORRECTED_COUNT, 16'hffff, 16'h0000, "CORRECTED_COUNT after the read-back");
     expect_selector(subtrie, entry_before, "after the copy stopped at its read-back");
@@ -3743,8 +3735,7 @@ module lpm_engine_tb;
     readback_case(checked, mid, 3);
   endtask
 
-  // reset sweep: one marked node in each stage, copied to a target that holds other nodes in the same
-  // slots, with rst_n falling at each edge from the copy's last write to two edges past its end
+  // reset sweep over a copy's end
 
   localparam int CHAIN_SHAPE = 98;
   localparam int CHAIN_OWNER = 0;
@@ -3828,8 +3819,7 @@ module lpm_engine_tb;
     end
   endtask
 
-  // one key for each entry of each marked node, in pairs behind keys that keep the owner's launch
-  // queue longer than the target's, so that both lanes of a pair go to the target once it holds a replica
+  // one key per marked entry, behind keys that keep the owner's launch queue the longer one
   task automatic chain_keys();
     logic [31:0] dests [$];
     for (int s = 0; s < STAGES; s++)
@@ -3852,7 +3842,7 @@ module lpm_engine_tb;
     traffic_mode = TRAFFIC_SCRIPT;
   endtask
 
-  // keys that went to the target: every other key of the subtrie reads one single error in the owner
+  // keys served by the target, from the owner's CORRECTED_COUNT
   task automatic chain_results(output int target_keys);
     int waited;
     logic [15:0] owner_reads;
@@ -3882,7 +3872,7 @@ module lpm_engine_tb;
     return value < 0 ? $sformatf("%0d", value) : $sformatf("+%0d", value);
   endfunction
 
-  // the data registers that set_register writes read 0 after a core reset
+  // data registers at their reset values
   task automatic registers_after_reset();
     for (int a = REG_SEL_DATA0; a <= REG_SEL_DATA2; a++)
       register_known[a] = 1'b1;
@@ -3895,7 +3885,7 @@ module lpm_engine_tb;
         register_cache[a] = '0;
   endtask
 
-  // the other subtrie's copy puts the other contents back into the target's slots
+  // other contents back into the target
   task automatic chain_restore(input bit flipped);
     int order;
     longint waited;
@@ -3961,8 +3951,7 @@ module lpm_engine_tb;
     selector_write(chain_subtrie, chain_selector);
     selector_write(chain_other, make_selector(CHAIN_OTHER, 1'b0, 0, 1'b1, chain_node[0], 20'h5d001, 12));
 
-    // the owner serves every key before the copy and both copies after it. The copy's selector read
-    // and flip show as falls of key_ready, which time the sweep.
+    // calibration copy, timed by key_ready
     chain_counts_cleared();
     chain_keys();
     chain_results(target_keys);
@@ -3987,12 +3976,10 @@ module lpm_engine_tb;
              ready_falls[1] - start, target_keys, chain_words_before(STAGES));
     chain_restore(1'b1);
 
-    // rst_n falls after edge start + offset. Which writes a reset spares is known only from the
-    // launch edges, which no port shows, so the model takes only what the specification fixes. The
-    // flip waits for the read-back, so a flipped entry means the whole copy was stored, and an entry
-    // not flipped sends no key to the target, whose copy the model then leaves unknown. Either way
-    // every key must return the owner's result. The last write's launch E is found afterwards from
-    // the first offset whose node read finds that write stored, at E + 2 + 3 * (STAGES - 1).
+    // Which writes a reset spares depends on launch edges that no port shows, so the model takes
+    // only what the specification fixes. A flipped entry means the whole copy was stored, and an
+    // entry not flipped sends no key to the target, whose copy is then left unknown. The last
+    // write's launch E is found afterwards from the first offset at which it is stored.
     offset = first_offset;
     stored_offset = -1;
     flip_offset = -1;
@@ -4016,7 +4003,7 @@ module lpm_engine_tb;
       core_reset_after(start + offset, 2);
       registers_after_reset();
 
-      // keys from the first edge that takes them, and the entry read by the first ring access taken
+      // first key transfer and ring access allowed
       chain_keys();
       start = cycle;
       while (!core_taken) begin
@@ -4072,7 +4059,7 @@ module lpm_engine_tb;
         flip_offset = offset;
       run_context = "";
 
-      // from E to two edges past the end, which comes two edges after the flip's write at flip_offset + 1
+      // E to two edges past the end, which is two edges after the flip's write
       if (stored_offset >= 0 && flip_offset >= 0 && offset >= flip_offset + 5 &&
           offset >= stored_offset - 1 - 3 * (STAGES - 1) + 3 * STAGES + 9)
         break;
@@ -4082,7 +4069,7 @@ module lpm_engine_tb;
       offset++;
     end
 
-    // what the edges found, against the specification's order of events
+    // order of events
     begin
       int launch;
       launch = stored_offset - 1 - 3 * (STAGES - 1);
