@@ -48,6 +48,7 @@ module lpm_engine_tb;
   localparam int STATUS_MIGRATION = 2;
   localparam int STATUS_STOPPED = 3;
   localparam int STATUS_FLIPPED = 4;
+  localparam int STATUS_REFUSED = 5;
 
   localparam int TRAFFIC_IDLE = 0;
   localparam int TRAFFIC_MIX = 1;
@@ -1852,6 +1853,75 @@ module lpm_engine_tb;
     ready_mode = READY_ALWAYS;
   endtask
 
+  // clk edges up to a time, one at that instant included, while the period holds
+  function automatic longint clk_edges_by(input realtime at);
+    return cycle + longint'($floor((at - clk_last_rise) / clk_period_ns + 1.0e-6));
+  endfunction
+
+  function automatic realtime ring_edge_at(input longint ring_edge);
+    return RING_FIRST_EDGE_NS + (ring_edge - 1) * RING_PERIOD_NS;
+  endfunction
+
+  // take edge of a core access
+  function automatic longint core_take_edge(input longint ring_edge);
+    return clk_edges_by(ring_edge_at(ring_edge)) + 4;
+  endfunction
+
+  // first ring edge at or after a time, a clk edge at that instant counting as before it
+  function automatic longint ring_edge_from(input realtime at);
+    return longint'($ceil((at - RING_FIRST_EDGE_NS) / RING_PERIOD_NS - 1.0e-6)) + 1;
+  endfunction
+
+  // a frame pushed here has its data word enter the block three ring edges later
+  task automatic ring_wait_edge(input longint ring_edge);
+    if (ring_queue.size() > 0 || ring_cycle > ring_edge || ring_cycle == ring_edge && ring_clk !== 1'b1)
+      fail($sformatf("bench: ring edge %0d for a timed frame is taken or has passed", ring_edge));
+    while (ring_cycle < ring_edge || ring_clk === 1'b1)
+      @(negedge ring_clk);
+  endtask
+
+  // key_ready falls, which mark a migration's selector operations while no key is offered
+  bit     ready_watch = 1'b0;
+  bit     ready_was_low = 1'b0;
+  longint ready_falls [$];
+
+  always @(negedge clk)
+    if (ready_watch) begin
+      if (key_ready !== 1'b1 && !ready_was_low)
+        ready_falls.push_back(cycle);
+      ready_was_low = key_ready !== 1'b1;
+    end
+
+  task automatic watch_ready();
+    ready_falls.delete();
+    ready_was_low = key_ready !== 1'b1;
+    ready_watch = 1'b1;
+  endtask
+
+  task automatic wait_ready_falls(input int count, input int limit);
+    longint start;
+    start = cycle;
+    while (ready_falls.size() < count) begin
+      wait_cycles(1);
+      if (cycle - start > limit)
+        fail($sformatf("key_ready fell %0d times in %0d cycles, not %0d", ready_falls.size(), limit, count));
+    end
+  endtask
+
+  // rst_n falls after a clk edge, so the core is held from two edges later
+  task automatic core_reset_after(input longint last_edge, input int length);
+    if (cycle >= last_edge)
+      fail($sformatf("bench: edge %0d for a core reset has passed", last_edge));
+    do
+      @(negedge clk);
+    while (cycle < last_edge);
+    #(clk_period_ns * 0.2);
+    rst_n = 1'b0;
+    wait_cycles(length);
+    rst_n = 1'b1;
+    core_reset_taken();
+  endtask
+
   // hand-worked values for the model itself
 
   task automatic model_self_test();
@@ -2364,9 +2434,7 @@ module lpm_engine_tb;
     int neighbor_subtrie;
     int target;
     int order_migration;
-    int order_selector;
     int order_node;
-    longint selector_sent;
     longint waited;
     logic [63:0] maps [MAX_STAGES];
     logic [15:0] status;
@@ -2378,6 +2446,8 @@ module lpm_engine_tb;
     int rate;
     logic [56:0] data;
     logic [1:0] flags;
+    int empty_subtrie;
+    logic [33:0] flipped_selector;
 
     add_short_routes(2);
     flat = shape_for(0, 4'hf);
@@ -2443,9 +2513,6 @@ module lpm_engine_tb;
     table_settled = 1'b0;
     model.shape_map(mid, maps);
     migration_send(moved, target, maps, 1'b1, order_migration);
-    selector_sent = cycle;
-    order_selector = model.open_selector_change(moved, new_selector, order_migration);
-    check_model();
     command_write(REG_SEL_COMMAND, {7'd0, 1'b1, 8'(moved)});
     begin
       logic [63:0] words [PIPELINES];
@@ -2455,29 +2522,36 @@ module lpm_engine_tb;
       command_write(REG_NODE_COMMAND, {8'd0, 1'b1, 3'(changed.stage), 4'b0001});
     end
 
-    // second commands while the first are held are ignored; they would write pipeline 3 and another subtrie
+    // refused selector write, and a second node command ignored while the first is held
     command_write(REG_NODE_COMMAND, {8'd0, 1'b1, 3'(changed.stage), 4'b1000});
-    command_write(REG_SEL_COMMAND, {7'd0, 1'b1, 8'(neighbor_subtrie)});
     read_command_status(status);
     if (!status[STATUS_MIGRATION])
-      fail("the migration ended before the host commands arrived, so their hold was not tested");
-    if (!status[STATUS_SELECTOR] || !status[STATUS_NODE])
-      fail($sformatf("host commands to the subtrie under migration are not held (COMMAND_STATUS %h)", status));
+      fail("the migration ended before the host commands arrived, so their hold and refusal were not tested");
+    if (status[STATUS_SELECTOR] || !status[STATUS_REFUSED])
+      fail($sformatf("a selector write to the subtrie under migration was not refused (COMMAND_STATUS %h)", status));
+    if (!status[STATUS_NODE])
+      fail($sformatf("a node write to the subtrie under migration is not held (COMMAND_STATUS %h)", status));
 
     wait_command(STATUS_MIGRATION, 40000, waited);
     read_command_status(status);
-    if (!status[STATUS_FLIPPED] || status[STATUS_STOPPED])
+    if (!status[STATUS_FLIPPED] || status[STATUS_STOPPED] || !status[STATUS_REFUSED])
       fail($sformatf("COMMAND_STATUS after the migration is %h", status));
     model.commit_change(order_migration);
-    selector_finish(order_selector, selector_sent);
     node_finish(order_node, 20000, waited);
     foreach (writes[i])
       if (i > 0)
         node_write(4'b0101, int'(writes[i].stage), int'(writes[i].address), moved, writes[i].data);
     shape_mask[mid] = 4'b0101;
-    table_settled = 1'b1;
+    expect_selector(moved, model.selector_base[moved], "after the migration, with the host write refused");
 
-    expect_selector(moved, new_selector, "after the migration and the host write");
+    // bit 5 until written, then the host's second write
+    core_write(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'hffdf);
+    expect_core(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'h003f, 16'h0030, "COMMAND_STATUS written with bit 5 clear");
+    core_write(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'h0020);
+    expect_core(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'h003f, 16'h0010, "COMMAND_STATUS written with bit 5 set");
+    selector_write(moved, new_selector);
+    table_settled = 1'b1;
+    expect_selector(moved, new_selector, "after the host wrote the entry again");
     node_read(3, int'(changed.stage), int'(changed.address), data, flags);
     node_read(target, int'(changed.stage), int'(changed.address), data, flags);
 
@@ -2498,6 +2572,68 @@ module lpm_engine_tb;
     shape_mask[mid] = 4'b0111;
     expect_selector(moved, model.selector_base[moved], "after the second migration");
     wait_cycles(1500);
+
+    // migration with no marked node
+    empty_subtrie = solo_list[3][0];
+    flipped_selector = model.selector_base[empty_subtrie];
+    flipped_selector[4:2] = {2'd1, 1'b1};
+    for (int s = 0; s < MAX_STAGES; s++)
+      maps[s] = '0;
+    migration_send(empty_subtrie, 1, maps, 1'b1, order_migration);
+    wait_command(STATUS_MIGRATION, 2000, waited);
+    read_command_status(status);
+    if (status[STATUS_FLIPPED:STATUS_STOPPED] !== 2'b10)
+      fail($sformatf("COMMAND_STATUS after a migration with no marked node is %h", status));
+    model.commit_change(order_migration);
+    model.subtrie_replica_valid[empty_subtrie] = 1'b1;
+    model.subtrie_replica[empty_subtrie] = 1;
+    expect_selector(empty_subtrie, flipped_selector, "after a migration with no marked node");
+    wait_cycles(1000);
+
+    // selector writes during a migration under full load
+    hot_subtrie = moved;
+    traffic_mode = TRAFFIC_HOT;
+    table_settled = 1'b0;
+    foreach (model.short_routes[i])
+      if (model.short_routes[i].prefix == {8'(moved), 24'd0} && model.short_routes[i].length == 6'd8)
+        model.short_routes[i].hop = 20'hc0ffe;
+    model.subtrie_replica_valid[moved] = 1'b0;
+    new_selector = model.subtrie_selector(moved);
+    model.short_routes.push_back('{prefix: {8'(neighbor_subtrie), 24'd0}, length: 6'd8, hop: 20'h0d0d0});
+    flipped_selector = model.selector_base[moved];
+    flipped_selector[4:2] = {2'(target), 1'b1};
+    model.shape_map(mid, maps);
+    migration_send(moved, target, maps, 1'b1, order_migration);
+    selector_write(neighbor_subtrie, model.subtrie_selector(neighbor_subtrie));
+    read_command_status(status);
+    if (!status[STATUS_MIGRATION])
+      fail("bench: the migration ended before the write to another subtrie was done");
+    if (status[STATUS_REFUSED])
+      fail($sformatf("a selector write to another subtrie during a migration set the refusal bit (COMMAND_STATUS %h)", status));
+    set_register(REG_SEL_DATA0, new_selector[15:0]);
+    set_register(REG_SEL_DATA1, new_selector[31:16]);
+    set_register(REG_SEL_DATA2, {14'd0, new_selector[33:32]});
+    command_write(REG_SEL_COMMAND, {7'd0, 1'b1, 8'(moved)});
+    read_command_status(status);
+    if (!status[STATUS_MIGRATION])
+      fail("bench: the migration ended before the host's selector write arrived");
+    if (status[STATUS_SELECTOR] || !status[STATUS_REFUSED])
+      fail($sformatf("a selector write sent during a migration was not refused (COMMAND_STATUS %h)", status));
+    wait_command(STATUS_MIGRATION, 40000, waited);
+    read_command_status(status);
+    if (!status[STATUS_FLIPPED] || status[STATUS_STOPPED] || !status[STATUS_REFUSED])
+      fail($sformatf("COMMAND_STATUS after a migration that refused a host write is %h", status));
+    model.commit_change(order_migration);
+    expect_selector(moved, flipped_selector, "after a migration that refused a host write");
+    core_write(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'h0020);
+    expect_core(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'h003f, 16'h0010, "COMMAND_STATUS after clearing bit 5");
+
+    // second write after the migration
+    selector_write(moved, new_selector);
+    expect_selector(moved, new_selector, "after the host wrote again");
+    table_settled = 1'b1;
+    traffic_mode = TRAFFIC_MIX;
+    wait_cycles(1000);
   endtask
 
   task automatic random_update();
@@ -3240,6 +3376,195 @@ module lpm_engine_tb;
     end
   endtask
 
+  // double error in the stored word of a copy's last write. INJECT takes the next write and every
+  // node has at least four entries, so MIG_COMMAND and INJECT go on ring edges whose take edges lie a
+  // chosen distance apart, and each copy's outcome narrows the last write's edge until INJECT hits it.
+
+  real clk_nominal_ns = 0.943;
+
+  // clk period within 1% of nominal at which some number of ring periods comes closest to `wanted`
+  function automatic int period_for(input longint wanted);
+    longint ring_ps;
+    int best;
+    real best_error;
+    ring_ps = longint'(RING_PERIOD_NS * 1000.0 + 0.5);
+    best = 0;
+    best_error = 0.5;
+    for (int step = -9; step <= 9; step++) begin
+      longint period_ps;
+      period_ps = longint'(clk_nominal_ns * 1000.0 + 0.5) + step;
+      for (longint j = wanted * period_ps / ring_ps; j <= wanted * period_ps / ring_ps + 1; j++) begin
+        real error;
+        error = real'(j * ring_ps) / real'(period_ps) - real'(wanted);
+        if (error < 0.0)
+          error = -error;
+        if (error < best_error) begin
+          best = int'(period_ps);
+          best_error = error;
+        end
+      end
+    end
+    return best;
+  endfunction
+
+  // Ring edges j apart are floor or ceil of j * 4.0 / 0.943 clk edges apart, which misses about half
+  // of all distances, so clk moves within 1% of its period when the wanted one is missed.
+  task automatic plan_inject(input int pipeline, input longint wanted, input bit exact, output longint ring_edge,
+                             output int gap, output longint take, output longint offset);
+    longint best;
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      @(negedge clk);
+      best = -1;
+      for (longint c = ring_cycle + 1; c < ring_cycle + 40; c++)
+        for (int g = 0; g < 200; g++) begin
+          longint apart;
+          apart = core_take_edge(c + g + 5 + 1 + pipeline) - core_take_edge(c + 3);
+          if (best < 0 || (apart > wanted ? apart - wanted : wanted - apart) < best) begin
+            best = apart > wanted ? apart - wanted : wanted - apart;
+            ring_edge = c;
+            gap = g;
+            take = core_take_edge(c + 3);
+            offset = apart;
+          end
+        end
+      if (!exact || best == 0)
+        return;
+      if (attempt == 0 && period_for(wanted) > 0) begin
+        clk_period_ns = period_for(wanted) / 1000.0;
+        wait_cycles(3);
+      end
+    end
+    fail($sformatf("bench: no pair of ring edges puts INJECT %0d clk edges after MIG_COMMAND", wanted));
+  endtask
+
+  task automatic readback_case(input int subtrie, input int shape, input int target);
+    logic [63:0] maps [MAX_STAGES];
+    logic [33:0] entry_before;
+    logic [15:0] status;
+    logic [15:0] inject;
+    logic [56:0] data;
+    logic [1:0] flags;
+    longint lookup;
+    longint low;
+    longint high;
+    longint waited;
+    int node;
+    int last_address;
+    int trials;
+
+    model.shape_map(shape, maps);
+    for (int s = 0; s < STAGES - 1; s++)
+      maps[s] = '0;
+    if ($countones(maps[STAGES - 1]) != 1)
+      fail("bench: the copied shape has not exactly one node in the last stage");
+    node = 0;
+    while (!maps[STAGES - 1][node])
+      node++;
+    last_address = (node << stride(STAGES - 1)) + (1 << stride(STAGES - 1)) - 1;
+    entry_before = model.selector_base[subtrie];
+    clk_nominal_ns = clk_period_ns;
+    set_register(REG_MIG_TARGET, {6'd0, 2'(target), 8'(subtrie)});
+    for (int s = 0; s < STAGES; s++)
+      for (int w = 0; w < 4; w++)
+        set_register(8'(REG_MIG_MAP + 4 * s + w), maps[s][16 * w +: 16]);
+
+    // the last write lies after `low` and before `high`, counted from MIG_COMMAND's take edge
+    low = -1;
+    high = -1;
+    lookup = -1;
+    trials = 0;
+    forever begin
+      int order;
+      longint ring_edge;
+      longint wanted;
+      longint offset;
+      longint take;
+      int gap;
+      int id;
+      bit armed;
+
+      if (high >= 0 && high - low < 2)
+        fail($sformatf("INJECT taken by a write %0d clk edges after MIG_COMMAND and by none at %0d, with no edge left for the copy's last write",
+                       low, high));
+      armed = high >= 0;
+      // first guess: the read-back's 3 * STAGES + 5 edges and the flip's two before key_ready falls
+      wanted = high - low == 2 ? low + 1 : (low + high) / 2;
+      if (trials == 1)
+        wanted = high - 3 * STAGES - 7;
+      clear_error_counts(target);
+      ring_drain();
+      plan_inject(target, wanted, armed, ring_edge, gap, take, offset);
+      if (armed && (offset <= low || offset >= high))
+        fail($sformatf("bench: INJECT can be placed %0d clk edges after MIG_COMMAND, outside %0d to %0d", offset, low, high));
+      order = model.open_migration_change(subtrie, model.subtrie_owner[subtrie], target, maps, 1'b1);
+      check_model();
+      watch_ready();
+      ring_wait_edge(ring_edge);
+      ring_push_frame(STATION_DISPATCHER, 1'b1, REG_MIG_COMMAND, 16'(random_word()), id);
+      if (armed) begin
+        ring_push_idle(gap);
+        ring_push_frame(1 + target, 1'b1, REG_INJECT, {1'b0, 1'b1, 6'(random_range(32, 63)), 1'b0, 1'b1,
+                                                      6'(random_range(0, 31))}, id);
+      end
+      ring_push_status(STATION_DISPATCHER);
+      wait_command(STATUS_MIGRATION, 20000, waited);
+      ready_watch = 1'b0;
+      clk_period_ns = clk_nominal_ns;
+      if (ready_falls.size() < (armed ? 1 : 2))
+        fail("key_ready did not fall for the copy's selector read and flip");
+      if (lookup >= 0 && ready_falls[0] - take != lookup)
+        fail($sformatf("bench: the copy's selector read came %0d clk edges after MIG_COMMAND's take edge, in the first copy %0d",
+                       ready_falls[0] - take, lookup));
+      trials++;
+      read_command_status(status);
+      core_read(1 + target, REG_INJECT, inject);
+      if (!armed) begin
+        lookup = ready_falls[0] - take;
+        low = lookup;
+        high = ready_falls[1] - take;
+      end
+
+      if (status[STATUS_STOPPED] && !status[STATUS_FLIPPED]) begin
+        if (!armed || inject[6] || inject[14])
+          fail($sformatf("the copy stopped without a double error (INJECT %h)", inject));
+        $display("INJECT taken by the copy's last write %0d clk edges after MIG_COMMAND, found in %0d copies", offset,
+                 trials);
+        model_reset_change(order);
+        break;
+      end
+      if (!status[STATUS_FLIPPED] || status[STATUS_STOPPED] || status[STATUS_MIGRATION])
+        fail($sformatf("COMMAND_STATUS %h after a copy with INJECT %0d clk edges after MIG_COMMAND", status, offset));
+      if (armed && (inject[6] || inject[14])) begin
+        high = offset;
+        core_write(1 + target, REG_INJECT, 16'h0000);
+      end else if (armed) begin
+        node_read(target, STAGES - 1, last_address, data, flags);
+        if (flags[1])
+          fail($sformatf("the copy's last write was stored with a double error (INJECT %0d clk edges after MIG_COMMAND) and the copy flipped the entry",
+                         offset));
+        low = offset;
+      end
+      model_reset_change(order);
+      selector_write(subtrie, entry_before);
+      if (trials > 30)
+        fail("bench: the copy's last write was not hit in 30 copies");
+    end
+
+    // outcome of the stopped copy
+    expect_core(1 + target, REG_UNCORRECTABLE_COUNT, 16'hffff, 16'h0001, "UNCORRECTABLE_COUNT after the read-back");
+    expect_core(1 + target, REG_CORRECTED_COUNT, 16'hffff, 16'h0000, "CORRECTED_COUNT after the read-back");
+    expect_selector(subtrie, entry_before, "after the copy stopped at its read-back");
+    node_read(target, STAGES - 1, last_address, data, flags);
+    if (flags !== 2'b10)
+      fail($sformatf("the last word of the stopped copy reads NODE_FLAGS %b, not uncorrectable", flags));
+    traffic_list.delete();
+    traffic_list.push_back(subtrie);
+    traffic_mode = TRAFFIC_MIX;
+    wait_cycles(1000);
+    drain_results(2000);
+    clear_error_counts(target);
+  endtask
+
   task automatic test_ecc();
     int mid;
     int deep;
@@ -3406,6 +3731,366 @@ module lpm_engine_tb;
     if (status[STATUS_STOPPED] !== 1'b1)
       fail("COMMAND_STATUS[3] cleared before the next migration start");
     table_settled = 1'b1;
+
+    readback_case(checked, mid, 3);
+  endtask
+
+  // reset sweep over a copy's end
+
+  localparam int CHAIN_SHAPE = 98;
+  localparam int CHAIN_OWNER = 0;
+  localparam int CHAIN_TARGET = 2;
+  localparam int CHAIN_OTHER = 3;
+
+  int          chain_node [MAX_STAGES];
+  int          chain_entry [MAX_STAGES];
+  int          chain_subtrie = 0;
+  int          chain_other = 0;
+  logic [33:0] chain_selector = '0;
+  logic [33:0] chain_flipped = '0;
+  logic [63:0] chain_maps [MAX_STAGES];
+
+  function automatic int chain_words_before(input int stage);
+    int count;
+    count = 0;
+    for (int s = 0; s < stage; s++)
+      count += 1 << stride(s);
+    return count;
+  endfunction
+
+  // every entry matches with a hop of its own, and the other contents end each walk at once
+  function automatic logic [56:0] chain_word(input bit other, input int stage, input int entry);
+    bit child_valid;
+    child_valid = !other && stage + 1 < STAGES && entry == chain_entry[stage];
+    return make_node(child_valid, child_valid ? chain_node[stage + 1] : 0, 1'b1,
+                     {other ? 12'h7c3 : 12'h3a5, 8'(chain_words_before(stage) + entry)}, 32, 23'h2b1e5);
+  endfunction
+
+  function automatic logic [31:0] chain_dest(input int stage, input int entry);
+    int entries [MAX_STAGES];
+    for (int s = 0; s < MAX_STAGES; s++)
+      entries[s] = s < stage ? chain_entry[s] : (s == stage ? entry : -1);
+    return {8'(chain_subtrie), sweep_bits(entries)};
+  endfunction
+
+  // the words of one image at the ring's pace; the owner's stage 0 words take a single error each,
+  // so that CORRECTED_COUNT counts the keys that the owner served
+  task automatic chain_write(input logic [3:0] mask, input bit other);
+    int id;
+    longint waited;
+    logic [15:0] value;
+    node_data(chain_word(other, 0, 0), 0, 0);
+    ring_drain();
+    for (int s = 0; s < STAGES; s++)
+      for (int e = 0; e < (1 << stride(s)); e++) begin
+        logic [56:0] data;
+        logic [63:0] word;
+        int address;
+        data = chain_word(other, s, e);
+        address = (chain_node[s] << stride(s)) + e;
+        word = ecc_encode(data);
+        if (!other && s == 0) begin
+          int position;
+          position = random_range(0, 63);
+          ring_push_frame(1 + CHAIN_OWNER, 1'b1, REG_INJECT, {9'd0, 1'b1, 6'(position)}, id);
+          word[position] = ~word[position];
+        end
+        ring_push_frame(STATION_DISPATCHER, 1'b1, REG_NODE_DATA0, data[15:0], id);
+        ring_push_idle(HANDSHAKE_LIMIT - 1);
+        ring_push_frame(STATION_DISPATCHER, 1'b1, REG_NODE_ADDRESS, {8'd0, 8'(address)}, id);
+        ring_push_idle(HANDSHAKE_LIMIT - 1);
+        ring_push_frame(STATION_DISPATCHER, 1'b1, REG_NODE_COMMAND, {8'd0, 1'b1, 3'(s), mask}, id);
+        ring_push_idle(HANDSHAKE_LIMIT - 1);
+        for (int p = 0; p < PIPELINES; p++)
+          if (mask[p]) begin
+            model.node_base[p][s][address] = word;
+            model.node_known[p][s][address] = 1'b1;
+          end
+        register_cache[REG_NODE_DATA0] = data[15:0];
+        register_cache[REG_NODE_ADDRESS] = {8'd0, 8'(address)};
+        last_node_command = {8'd0, 1'b1, 3'(s), mask};
+      end
+    ring_drain();
+    wait_command(STATUS_NODE, 200, waited);
+    for (int station = 0; station <= 1 + CHAIN_OWNER; station++) begin
+      ring_read(station, REG_STATUS, value);
+      if (value[1:0] !== 2'b00)
+        fail($sformatf("station %0d STATUS is %h after the chain's node writes", station, value));
+    end
+  endtask
+
+  // one key per marked entry, behind keys that keep the owner's launch queue the longer one
+  task automatic chain_keys();
+    logic [31:0] dests [$];
+    for (int s = 0; s < STAGES; s++)
+      for (int e = 0; e < (1 << stride(s)); e++)
+        dests.push_back(chain_dest(s, e));
+    for (int i = dests.size() - 1; i > 0; i--) begin
+      int other;
+      logic [31:0] swap;
+      other = random_range(0, i);
+      swap = dests[i];
+      dests[i] = dests[other];
+      dests[other] = swap;
+    end
+    repeat (6)
+      script.push_back(solo_pair(CHAIN_OWNER));
+    while (dests.size() > 1) begin
+      script.push_back('{lanes: 2'b11, dest_0: dests.pop_front(), dest_1: dests.pop_front()});
+      script.push_back(solo_pair(CHAIN_OWNER));
+    end
+    traffic_mode = TRAFFIC_SCRIPT;
+  endtask
+
+  // keys served by the target, from the owner's CORRECTED_COUNT
+  task automatic chain_results(output int target_keys);
+    int waited;
+    logic [15:0] owner_reads;
+    logic [15:0] target_reads;
+    waited = 0;
+    while (script.size() > 0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 2000)
+        fail("bench: the chain's keys were not taken");
+    end
+    drain_results(2000);
+    core_read(1 + CHAIN_OWNER, REG_CORRECTED_COUNT, owner_reads);
+    core_read(1 + CHAIN_TARGET, REG_CORRECTED_COUNT, target_reads);
+    if (owner_reads > chain_words_before(STAGES) || target_reads != 0)
+      fail($sformatf("CORRECTED_COUNT reads %0d at the owner and %0d at the target after %0d keys, each of which reads one single error at the owner alone",
+                     owner_reads, target_reads, chain_words_before(STAGES)));
+    target_keys = chain_words_before(STAGES) - int'(owner_reads);
+  endtask
+
+  task automatic chain_counts_cleared();
+    clear_error_counts(CHAIN_OWNER);
+    clear_error_counts(CHAIN_TARGET);
+  endtask
+
+  function automatic string signed_text(input int value);
+    return value < 0 ? $sformatf("%0d", value) : $sformatf("+%0d", value);
+  endfunction
+
+  // data registers at their reset values
+  task automatic registers_after_reset();
+    for (int a = REG_SEL_DATA0; a <= REG_SEL_DATA2; a++)
+      register_known[a] = 1'b1;
+    for (int a = REG_NODE_DATA0; a <= REG_NODE_ADDRESS; a++)
+      register_known[a] = 1'b1;
+    for (int a = REG_MIG_TARGET; a < REG_MIG_MAP + 4 * STAGES; a++)
+      register_known[a] = a != REG_MIG_COMMAND;
+    for (int a = 0; a < 256; a++)
+      if (register_known[a])
+        register_cache[a] = '0;
+  endtask
+
+  // other contents back into the target
+  task automatic chain_restore(input bit flipped);
+    int order;
+    longint waited;
+    logic [15:0] status;
+    if (flipped)
+      selector_write(chain_subtrie, chain_selector);
+    migration_send(chain_other, CHAIN_TARGET, chain_maps, 1'b1, order);
+    wait_command(STATUS_MIGRATION, 20000, waited);
+    read_command_status(status);
+    if (!status[STATUS_FLIPPED] || status[STATUS_STOPPED])
+      fail($sformatf("COMMAND_STATUS after the copy of the other contents is %h", status));
+    model.commit_change(order);
+  endtask
+
+  task automatic reset_sweep();
+    int order;
+    int offset;
+    int first_offset;
+    int stored_offset;
+    int flip_offset;
+    int offsets [$];
+    bit flips [$];
+    bit stores [$];
+    int target_keys;
+    int total_keys;
+    int sent_keys;
+    longint start;
+    longint waited;
+    logic [15:0] status;
+    int last_address;
+
+    table_settled = 1'b0;
+    ready_mode = READY_ALWAYS;
+    // the last stage's node is its last, so that the copy's walk ends with the last write
+    for (int s = 0; s < STAGES; s++) begin
+      int n;
+      n = s + 1 < STAGES ? random_range(0, stage_nodes(s) - 1) : stage_nodes(s) - 1;
+      while (model.slot_shape[s][n] >= 0 && s + 1 < STAGES)
+        n = (n + 1) % stage_nodes(s);
+      if (model.slot_shape[s][n] >= 0)
+        fail("bench: the last node of the last stage is taken");
+      model.slot_shape[s][n] = CHAIN_SHAPE;
+      chain_node[s] = n;
+      chain_entry[s] = random_range(0, (1 << stride(s)) - 1);
+    end
+    for (int s = 0; s < MAX_STAGES; s++)
+      chain_maps[s] = '0;
+    for (int s = 0; s < STAGES; s++)
+      chain_maps[s][chain_node[s]] = 1'b1;
+    last_address = (chain_node[STAGES - 1] << stride(STAGES - 1)) + (1 << stride(STAGES - 1)) - 1;
+
+    chain_subtrie = pick_subtrie();
+    model.subtrie_used[chain_subtrie] = 1'b1;
+    model.subtrie_owner[chain_subtrie] = CHAIN_OWNER;
+    chain_other = pick_subtrie();
+    model.subtrie_used[chain_other] = 1'b1;
+    model.subtrie_owner[chain_other] = CHAIN_OTHER;
+    chain_selector = make_selector(CHAIN_OWNER, 1'b0, 0, 1'b1, chain_node[0], 20'h5d000, 12);
+    chain_flipped = chain_selector;
+    chain_flipped[4:2] = {2'(CHAIN_TARGET), 1'b1};
+    chain_write(4'(1 << CHAIN_OWNER), 1'b0);
+    chain_write(4'(1 << CHAIN_TARGET | 1 << CHAIN_OTHER), 1'b1);
+    selector_write(chain_subtrie, chain_selector);
+    selector_write(chain_other, make_selector(CHAIN_OTHER, 1'b0, 0, 1'b1, chain_node[0], 20'h5d001, 12));
+
+    // calibration copy, timed by key_ready
+    chain_counts_cleared();
+    chain_keys();
+    chain_results(target_keys);
+    if (target_keys != 0)
+      fail($sformatf("%0d keys of a subtrie without a replica went to another pipeline", target_keys));
+    chain_counts_cleared();
+    watch_ready();
+    migration_send(chain_subtrie, CHAIN_TARGET, chain_maps, 1'b1, order);
+    wait_ready_falls(2, 20000);
+    start = ready_falls[0];
+    first_offset = int'(ready_falls[1] - start) - 3 * STAGES - 8;
+    wait_command(STATUS_MIGRATION, 20000, waited);
+    ready_watch = 1'b0;
+    read_command_status(status);
+    if (!status[STATUS_FLIPPED] || status[STATUS_STOPPED])
+      fail($sformatf("COMMAND_STATUS after the chain's copy is %h", status));
+    model.commit_change(order);
+    expect_selector(chain_subtrie, chain_flipped, "after the chain's copy");
+    chain_keys();
+    chain_results(target_keys);
+    $display("reset sweep: the copy flipped %0d edges after its selector read, %0d of %0d keys went to the target",
+             ready_falls[1] - start, target_keys, chain_words_before(STAGES));
+    chain_restore(1'b1);
+
+    // Which writes a reset spares depends on launch edges that no port shows, so the model takes
+    // only what the specification fixes. A flipped entry means the whole copy was stored, and an
+    // entry not flipped sends no key to the target, whose copy is then left unknown. The last
+    // write's launch E is found afterwards from the first offset at which it is stored.
+    offset = first_offset;
+    stored_offset = -1;
+    flip_offset = -1;
+    total_keys = 0;
+    sent_keys = 0;
+    forever begin
+      logic [33:0] entry;
+      logic [15:0] word [3];
+      longint ring_edge;
+      int id;
+      bit flipped;
+      bit stored;
+
+      ring_drain();
+      watch_ready();
+      migration_send(chain_subtrie, CHAIN_TARGET, chain_maps, 1'b1, order);
+      wait_ready_falls(1, 2000);
+      start = ready_falls[0];
+      ready_watch = 1'b0;
+      run_context = $sformatf("reset sweep: rst_n falls %0d edges after the copy's selector read", offset);
+      core_reset_after(start + offset, 2);
+      registers_after_reset();
+
+      // first key transfer and ring access allowed
+      chain_keys();
+      start = cycle;
+      while (!core_taken) begin
+        wait_cycles(1);
+        if (cycle - start > 20)
+          fail("bench: the core reset's release was not taken");
+      end
+      ring_edge = ring_edge_from(core_take_time);
+      ring_wait_edge(ring_edge);
+      ring_push_frame(STATION_DISPATCHER, 1'b1, REG_SEL_COMMAND, {7'd0, 1'b0, 8'(chain_subtrie)}, id);
+      ring_push_status(STATION_DISPATCHER);
+      while (ring_queue.size() > 0)
+        @(negedge ring_clk);
+      if (ring_entry_edge[id] != ring_edge + 3)
+        fail($sformatf("bench: the selector read's data word entered at ring edge %0d, not %0d", ring_entry_edge[id],
+                       ring_edge + 3));
+      last_selector_command = {7'd0, 1'b0, 8'(chain_subtrie)};
+      wait_command(STATUS_SELECTOR, 200, waited);
+      for (int i = 0; i < 3; i++)
+        core_read(STATION_DISPATCHER, 8'(REG_SEL_DATA0 + i), word[i]);
+      entry = {word[2][1:0], word[1], word[0]};
+      flipped = entry === chain_flipped;
+      if (!flipped && entry !== chain_selector)
+        fail($sformatf("selector entry %h after a core reset %0d edges into the copy, neither %h nor the flipped %h",
+                       entry, offset, chain_selector, chain_flipped));
+      if (flipped)
+        model.commit_change(order);
+      else
+        model_reset_change(order);
+      // the two images differ in NODE_DATA1
+      set_register(REG_NODE_ADDRESS, {8'd0, 8'(last_address)});
+      command_write(REG_NODE_COMMAND, {8'd0, 1'b0, 3'(STAGES - 1), 4'(1 << CHAIN_TARGET)});
+      wait_command(STATUS_NODE, 200, waited);
+      core_read(STATION_DISPATCHER, REG_NODE_DATA1, word[0]);
+      core_read(STATION_DISPATCHER, REG_NODE_FLAGS, word[1]);
+      register_known[REG_NODE_DATA1] = 1'b0;
+      stored = word[0] === 16'(chain_word(1'b0, STAGES - 1, (1 << stride(STAGES - 1)) - 1) >> 16) && word[1][1:0] === 2'b00;
+      if (flipped && !stored)
+        fail($sformatf("the target's last word reads NODE_DATA1 %h and NODE_FLAGS %b with the entry flipped after a core reset %0d edges into the copy",
+                       word[0], word[1][1:0], offset));
+
+      chain_results(target_keys);
+      if (!flipped && target_keys != 0)
+        fail($sformatf("%0d keys went to the target with the entry not flipped", target_keys));
+      total_keys += target_keys;
+      sent_keys += chain_words_before(STAGES);
+      offsets.push_back(offset);
+      flips.push_back(flipped);
+      stores.push_back(stored);
+      if (stored && stored_offset < 0)
+        stored_offset = offset;
+      if (flipped && flip_offset < 0)
+        flip_offset = offset;
+      run_context = "";
+
+      // E to two edges past the end, which is two edges after the flip's write
+      if (stored_offset >= 0 && flip_offset >= 0 && offset >= flip_offset + 5 &&
+          offset >= stored_offset - 1 - 3 * (STAGES - 1) + 3 * STAGES + 9)
+        break;
+      if (offsets.size() > 3 * STAGES + 40)
+        fail("bench: the reset sweep found no end to the copy");
+      chain_restore(flipped);
+      offset++;
+    end
+
+    // order of events
+    begin
+      int launch;
+      launch = stored_offset - 1 - 3 * (STAGES - 1);
+      if (first_offset > launch)
+        fail($sformatf("bench: the reset sweep began %0d edges after the last write's launch", first_offset - launch));
+      foreach (offsets[i]) begin
+        if (i > 0 && (flips[i - 1] && !flips[i] || stores[i - 1] && !stores[i]))
+          fail($sformatf("a core reset %0d edges into the copy left the entry flipped %0d and the last write stored %0d, one edge earlier %0d and %0d",
+                         offsets[i], flips[i], stores[i], flips[i - 1], stores[i - 1]));
+        if (flips[i] && offsets[i] <= launch + 3 * STAGES + 2)
+          fail($sformatf("the entry was flipped by a core reset %0d edges after the last write's launch, before its read-back can have returned",
+                         offsets[i] - launch));
+      end
+      if (!flips[flips.size() - 1])
+        fail("the copy had not flipped the entry two edges past its end");
+      if (total_keys == 0)
+        fail("no key of the subtrie went to the target over the reset sweep");
+      $display("reset sweep: %0d offsets from E%s to E%s; E is %0d edges after the copy's selector read, the flip is written at E%s and the copy ends at E%s; %0d of %0d keys went to the target",
+               offsets.size(), signed_text(first_offset - launch), signed_text(offset - launch), launch,
+               signed_text(flip_offset + 1 - launch), signed_text(flip_offset + 3 - launch), total_keys, sent_keys);
+    end
   endtask
 
   task automatic test_core_reset();
@@ -3478,7 +4163,7 @@ module lpm_engine_tb;
     expect_core(STATION_DISPATCHER, REG_SEL_DATA0, 16'hffff, 16'h0000, "SEL_DATA0 after a core reset");
     expect_core(STATION_DISPATCHER, REG_NODE_DATA1, 16'hffff, 16'h0000, "NODE_DATA1 after a core reset");
     expect_core(STATION_DISPATCHER, REG_NODE_ADDRESS, 16'hffff, 16'h0000, "NODE_ADDRESS after a core reset");
-    expect_core(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'h001f, 16'h0000, "COMMAND_STATUS after a core reset");
+    expect_core(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'h003f, 16'h0000, "COMMAND_STATUS after a core reset");
     expect_core(STATION_DISPATCHER, REG_SEL_COMMAND, 16'hffff, 16'h0000, "SEL_COMMAND after a core reset");
     expect_core(STATION_DISPATCHER, REG_HIT_ADDRESS, 16'hffff, 16'h0000, "HIT_ADDRESS after a core reset");
     expect_core(1, REG_INJECT, 16'h7f7f, 16'h0000, "INJECT after a core reset");
@@ -3500,13 +4185,13 @@ module lpm_engine_tb;
     core_reset(4);
     model_reset_change(order);
     wait_cycles(200);
-    expect_core(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'h001f, 16'h0000, "COMMAND_STATUS after a reset mid-migration");
+    expect_core(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'h003f, 16'h0000, "COMMAND_STATUS after a reset mid-migration");
     expect_selector(moved, selector_before, "after a core reset mid-migration");
     for (int s = 0; s < STAGES; s++)
       expect_core(STATION_DISPATCHER, 8'(REG_MIG_MAP + 4 * s), 16'hffff, 16'h0000, "MIG_MAP after a core reset");
     traffic_mode = TRAFFIC_MIX;
     wait_cycles(2000);
-    expect_core(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'h001f, 16'h0000, "COMMAND_STATUS long after the reset");
+    expect_core(STATION_DISPATCHER, REG_COMMAND_STATUS, 16'h003f, 16'h0000, "COMMAND_STATUS long after the reset");
     expect_selector(moved, selector_before, "long after a core reset mid-migration");
 
     // reset with every reorder entry and the egress taken and the pipelines busy
@@ -3576,6 +4261,8 @@ module lpm_engine_tb;
     expect_core(STATION_TOP, REG_RESULTS_LEFT, 16'hffff, 16'(transfers_since_reset), "RESULTS_LEFT");
     if (keys_dropped == 0)
       $display("no key was accepted after rst_n fell");
+
+    reset_sweep();
   endtask
 
   // core-domain accesses at each ring edge around a core reset
