@@ -14,7 +14,10 @@ core reset's ring-side release), and the runs in their last column were made. Ro
 to 30 come from the review of release 1.2's plan, power recovery at the same clock and
 outline. For row 26 both benches were run with a monitor on each pipeline's node ports,
 and row 27's case was reproduced in simulation. The runs in the last column of rows 28 to
-30 were made in run 30, and row 27's belongs to the next functional release.
+30 were made in run 30, and row 27's in release 1.3. Rows 31 to 35 come from the review
+of release 1.3's plan, in which the migration flips only after a read-back of its last
+write has returned from the target, and the runs in their last column were made in run
+32.
 
 The only runs made for the review are the two Murphi models of the ordering rules
 (``make model``, described in model/README.rst). Both pass at their reduced sizes, and
@@ -320,16 +323,15 @@ checks that must show each fix. None of them was run for this review.
        a core reset). After a core reset the host reads the selector entry of a
        migration whose end it had not received, clears the replica or runs the
        migration again, and repeats every write whose completion it had not received.
-       In the next functional release the flip waits until a read of the last written
-       slot returns from the target, whose in-order return shows that every earlier
-       write was stored.
-     - The next functional release's bench run with a core reset between the flip and
-       the last write's stage. The row stays open until then. A test added to a copy of
-       the engine bench that is not committed reproduced the case on release 1.1's RTL
-       and on the working RTL of release 1.2. With the reset holding the core from 5 to
-       24 edges after the last write's launch, the entry kept ``replica_v`` and pipeline
-       2's stage 7 word stayed old. A reset holding from 4 edges stopped the flip itself,
-       and one holding from 25 edges found the word stored.
+       In release 1.3 the flip waits until a read of the last written word returns from
+       the target, whose in-order return shows that every write of the migration was
+       stored (*Strengite-LPM interface*, section Migration), and the hazard is gone.
+     - Closed in release 1.3 by the engine bench's reset sweep in ``+test=core_reset``
+       (row 33), which passes on release 1.3's RTL and fails on release 1.2's at its
+       first offset after the flip, with a key that returns the target's old stage 7
+       word. Before that, a test added to a copy of the engine bench that was not
+       committed had reproduced the case on release 1.1's RTL and on the working RTL of
+       release 1.2.
    * - 28
      - The engine's power counts each pipeline at the activity of the pipeline's own
        bench, which offers fewer keys a cycle than the engine's spread workload gives a
@@ -366,3 +368,78 @@ checks that must show each fix. None of them was run for this review.
      - ``make macro-clocks``, seen to fail with one enable held at 1 (``make
        macro-clocks-fails``). In run 30 no pin pulsed without an access, and with stage
        3's enable held at 1 the check failed on exactly the four stage 3 pins.
+   * - 31
+     - Subtrie 10/8 has owner 0 and replica 1 and is migrated to pipeline 2. The host
+       changes the default and writes the whole entry with replica 1. The write waits,
+       the migration flips to 2, and the write then restores replica 1, whose slots the
+       host takes as free and reuses, so keys sent to pipeline 1 read another subtrie's
+       nodes. Had the host written replica 2, a migration stopped by an uncorrectable
+       read would leave the entry naming a partial copy. No entry sent before the
+       outcome is known is right for both outcomes.
+     - serious
+     - The dispatcher refuses a host selector write to a subtrie under migration, leaves
+       the entry unchanged and sets ``COMMAND_STATUS[5]``, which stays set until the host
+       writes 1 to it. The host reads the outcome and the entry, then writes again
+       (*Strengite-LPM interface*, sections Selector command and Requests that meet).
+     - Engine bench ``+test=migration``: a write sent during a migration is refused at
+       once with bit 5 set, a write to another subtrie in the same migration goes ahead
+       without it, the entry after the migration is the migration's, bit 5 stays when
+       written 0 and clears when written 1, and the write sent again is performed and
+       every later key returns the new default. On release 1.2's RTL the case fails
+       (the write is held, not refused).
+   * - 32
+     - A migration whose bitmaps are all zero (a subtrie with a default alone, hot but
+       with no nodes) launches no write, so with the read-back no read is ever launched
+       or returned. The migration never ends, host writes to the subtrie wait for ever
+       and the station stays busy until a core reset. Release 1.2 flipped at once.
+     - serious
+     - With no marked node the engine writes nothing, sends no read-back and flips at
+       once, after walking the empty maps.
+     - Engine bench ``+test=migration``: a migration with empty maps flips and ends,
+       and the entry names the target.
+   * - 33
+     - The bench case as first planned checks every key of the subtrie (2^24 of them,
+       about 590 M cycles over 34 reset offsets) and cannot meet sign-off's 40 s for all
+       runs. Sent one at a time, a key finds both launch queues empty and a tie goes to
+       the owner, so the target is never read and the case passes on release 1.2's RTL.
+     - serious
+     - One marked node in each stage, the last in stage 7, one key for each of its
+       entries (68 keys at eight stages), sent while the owner's launch queue is kept
+       longer so that both lanes go to the target. The target's slots hold valid nodes of
+       other contents, and the run counts the keys sent to the target and fails on none.
+     - Engine bench ``+test=core_reset``: 39 offsets of ``rst_n`` from the last write's
+       launch to two edges past the migration's end, one migration each, and 402 of the
+       2,652 keys sent after the resets went to the target. The count comes from the
+       owner's corrected-error counter, since each owner word in stage 0 carries one
+       flipped bit. On release 1.2's RTL the sweep fails at its first flipped offset with
+       a key that returns the target's old stage 7 word. All twelve runs take 24 to 33 s
+       together (``rtl_simulation_s``, the higher figure on a loaded machine).
+   * - 34
+     - The plan gave the extra migration time as ``3 x STAGES + 4`` cycles. Counted
+       through the launch register, the pipeline's input register and queue, the stages,
+       the read-return register and the dispatcher's input register, it is
+       ``3 x STAGES + 5``, plus one for each register station on the node request and
+       read-return buses.
+     - minor
+     - The specification's end-of-migration table gives the edges from the last write's
+       transfer: the read-back at ``E + 1`` at the earliest, its return at
+       ``T + 3 * STAGES + 4``, and the flip's read at ``E + 3 * STAGES + 7`` (``E + 31``,
+       29 edges after release 1.2's ``E + 2``). The reset sweep runs to two edges past
+       the migration's end.
+     - Engine bench ``+test=core_reset``: with the read-back launched at the first slot
+       the flip's write came at ``E + 32`` and the migration ended at ``E + 34``, with
+       *E* taken from the first node read that finds the last write stored.
+   * - 35
+     - An uncorrectable error injected by flipping two bits of the write's data on the
+       node bus is encoded at the stage into a valid code word, so the read-back returns
+       clean and the case fails on correct RTL.
+     - minor
+     - The case flips two bits of the stored code word of the last write, through the
+       target pipeline's ``INJECT`` register, which acts on the code word of the next
+       node write that the pipeline takes.
+     - Engine bench ``+test=ecc``: ``INJECT`` is armed on a ring edge a chosen number of
+       clk edges after ``MIG_COMMAND``, found from each migration's outcome, until the
+       double error lands in the last write's stored word. The read-back then stops the
+       migration without a flip, ``COMMAND_STATUS[3]`` is set and keys go to the owner.
+       On release 1.2's RTL the case fails: the copy's last write was stored with a
+       double error and the entry was flipped.

@@ -489,18 +489,24 @@ free in the target, then polls ``COMMAND_STATUS`` until the migration is no long
 Node slots that a selector write or a migration has made unreachable may be reused once
 the command is no longer pending or active.
 
+The dispatcher refuses a selector write to a subtrie under migration and sets
+``COMMAND_STATUS[5]``, because an entry written before the migration's outcome is known
+is wrong for one of its outcomes. Host software that changes a subtrie's default or
+replica while it may be migrating checks bit 5 once the write is no longer pending. If it
+is set, the host writes 1 to it, waits until the migration is no longer active, reads
+the entry with a selector read, and writes the new entry built from it. Node writes to
+a subtrie under migration wait for the migration's end as before.
+
 Recovery after a core reset
 ---------------------------
 
 A core reset loses every command in flight and clears the command registers and
-``COMMAND_STATUS``, while the SRAMs keep what was stored. In release 1.2, as in the
-releases before it, a migration flips the selector entry once its last node write has
-been launched, and that write reaches its stage up to ``3 * STAGES`` cycles later (24
-cycles, 22.6 ns). A core reset in that time can keep the flipped entry and lose the
-write, and keys of the subtrie sent to the new replica then return a wrong next hop
-without a fault. Host node writes lost in the same way leave a consistent table, because
-the host sends a parent only after its child's write has completed, and by then the
-child is stored.
+``COMMAND_STATUS``, while the SRAMs keep what was stored. A migration flips the selector
+entry only after a read of its last written word has returned from the target, and that
+read returns behind every write of the migration, so a reset at any edge leaves either
+the entry as it was or the flipped entry with the whole copy stored. Host node writes
+lost in the same way leave a consistent table, because the host sends a parent only
+after its child's write has completed, and by then the child is stored.
 
 The host software therefore keeps a record of every selector and node write until it has
 received its completion in ``COMMAND_STATUS``, and of the subtrie and target of the last
@@ -510,24 +516,22 @@ it takes these steps before it trusts the tables:
 1. Poll ``STATUS`` of station 0 until ``busy`` reads 0.
 2. If the end of the last migration (``COMMAND_STATUS[2]`` at 0) had not reached the
    host before ``rst_n`` fell, read that subtrie's selector entry with a selector read.
-3. If the entry has ``replica_v`` at 1 and ``replica`` equal to the migration's target,
-   write it back with ``replica_v`` at 0 and poll until the selector command is no longer
-   pending. The owner alone then serves the subtrie.
-4. Send again every node and selector write whose completion had not reached the host
-   before ``rst_n`` fell, child nodes before the entries that point at them.
-5. If the replica is still wanted, write ``MIG_MAP`` and ``MIG_TARGET`` again and start
-   the migration anew.
+   An entry that names the target as replica shows a completed copy, and any other
+   entry shows that the target's slots are free again.
+3. Send again every node and selector write whose completion had not reached the host
+   before ``rst_n`` fell, child nodes before the entries that point at them. A node
+   write to the migrated subtrie goes to the replica too if the entry read in step 2
+   names one, and a selector write is built from that entry.
+4. If the replica is wanted and the migration did not flip, write ``MIG_MAP`` and
+   ``MIG_TARGET`` again and start the migration anew.
 
-Until step 3 is done, keys of that subtrie that go to the target can return wrong
-results. A chip that cannot accept this holds the engine's keys back until the host has
-finished. A completion that reached the host before ``rst_n`` fell needs no check, since
-a ring read takes longer to return than a write takes to reach its stage
-(*Strengite-LPM interface*, section After a core reset).
-
-The hazard stays until the next functional release, in which the migration flips the
-selector only after a read of its last written word has returned from the target. The
-read returns in order behind every write to that pipeline, so all of them have been
-stored, and only step 4 remains.
+A completion that reached the host before ``rst_n`` fell needs no check, since a ring
+read takes longer to return than a write takes to reach its stage (*Strengite-LPM
+interface*, section After a core reset). Releases 1.0 to 1.2 flipped the selector once
+the last write had been launched, and there a reset in the following ``3 * STAGES``
+cycles could keep the flip and lose the write. Software written for those releases also
+cleared a replica that the migration had left, which is harmless here but no longer
+needed.
 
 Test
 ----

@@ -214,8 +214,8 @@ Core reset alone (``rst_n``):
   is lost, whether in flight or not yet launched.
 * Core-domain registers, including the command registers in the ring map below, return to
   their reset values. A migration in progress stops. One stopped before its flip leaves
-  the selector entry unchanged, but a reset between the flip and the store of the
-  migration's last node write keeps the flip and loses that write (see Migration). A ring
+  the selector entry unchanged, and one stopped after its flip has stored every node
+  write (see Migration). A ring
   access to a core-domain register that is in flight is cancelled: the station's busy bit
   clears and its overrun bit is set, since a write may be lost and a read may not reach
   ``RDATA`` (``RDATA`` may hold either its old value or the read's).
@@ -325,10 +325,12 @@ Address Name            Reset  Bits
 0x18    NODE_ADDRESS    0      [7:0] word address, [15:8] subtrie
 0x19    NODE_COMMAND    0      write: [3:0] pipeline mask, [6:4] stage, [7] 1 write, 0 read; starts the command
 0x1A    NODE_FLAGS      0      [0] corrected, [1] uncorrectable, of the last node read (read only)
-0x1B    COMMAND_STATUS  0      read only: [0] selector command pending, [1] node command pending,
+0x1B    COMMAND_STATUS  0      [0] selector command pending, [1] node command pending,
                                [2] migration active, [3] migration stopped on an
                                uncorrectable word (sticky until the next start),
-                               [4] last migration flipped the selector
+                               [4] last migration flipped the selector, [5] a selector
+                               write was refused (sticky; writing 1 to bit 5 clears
+                               it). Bits [4:0] are read only
 0x1C    SAMPLE          0x0016 [3:0] N, [4] sampling enabled; N below 3 acts as 3
 0x1D    HIT_ADDRESS     0      write: [7:0] subtrie; starts a read of its hit count
 0x1E    HIT_DATA0       0      hit count [15:0] of the last hit count read
@@ -381,8 +383,16 @@ copies. The ingress first lets the keys that it holds pass the selector, then ta
 cycle for the write, so ``key_ready`` is 0 for at most six cycles for each selector
 operation (host write or read, migration read or flip) while the dispatch stage is not
 stalled. A stalled pair that has read the selector must leave it first. A selector read copies the entry
-into ``SEL_DATA``. A selector write to a subtrie under migration waits until the
-migration ends.
+into ``SEL_DATA``.
+
+A selector write to a subtrie under migration is refused, because it carries a whole
+entry and the host cannot yet know whether the migration will flip. The entry is not
+changed, the command stops being pending at once, and ``COMMAND_STATUS[5]`` is set and
+stays set until the host writes 1 to it. A write is refused if a migration of its subtrie
+is active in any cycle from its start to its performance, so a write that waits for older
+keys when the migration starts is refused too. The host reads ``COMMAND_STATUS`` for the
+migration's outcome, reads the entry, and then writes again. Selector reads are served
+during a migration.
 
 The selector write stays pending until every key that read the selector before the write
 has been launched to its pipeline. Once it is no longer pending, no key that follows the
@@ -415,9 +425,14 @@ lookups continue. On start the dispatcher reads the subtrie's selector entry and
 its owner as the source. The target must not be the owner, which the engine does not
 check. A migration of a subtrie that already has a replica replaces that replica. For each stage in turn and each node marked in that stage's
 ``MIG_MAP``, it reads every entry of the node from the source and writes the corrected
-data to the same address in the target. After the last write has been launched it reads
-the selector entry and writes it back with ``replica_v`` set and ``replica`` equal to the
-target, in two consecutive ingress cycles with no other selector write between them.
+data to the same address in the target. After the last write has been launched it sends
+a read of the same word to the target, with tag 1. Operations on one pipeline pass every
+stage in launch order and every read returns from the last stage, so the return shows
+that every write of the migration has been stored. Only then does the migration flip
+the selector: it reads the selector entry and writes it back with ``replica_v`` set and
+``replica`` equal to the target, in two consecutive ingress cycles with no other
+selector write between them. A migration with no marked node writes nothing, sends no
+read-back and flips at once.
 Like a host selector write, the migration stays active until every key that read the
 selector before the flip has been launched, so a replica that the flip replaces may be
 reused once the migration is no longer active.
@@ -425,38 +440,42 @@ reused once the migration is no longer active.
 Stage s has one ``MIG_MAP`` word for every 16 of its nodes, and at least one (one at a
 stride of 4 or 5, two at 3 and four at 2). Addresses past a stage's last word hold no register.
 
-A read that returns an uncorrectable word stops the migration. No further node is
-copied, the selector is not changed, and ``COMMAND_STATUS[3]`` is set. The migration ends
+A read from the source or a read-back from the target that returns an uncorrectable
+word stops the migration. No further node is copied, the selector is not changed, and
+``COMMAND_STATUS[3]`` is set. The migration ends
 once every read that it launched has returned. Their data and any writes not yet
 launched are discarded, and only then are held commands released and a new
 ``MIG_COMMAND`` accepted.
 
-The flip waits for the launch of the last node write, not for its store. With *E* the
-edge at which the target pipeline takes that write (its transfer edge, see Partition
-interfaces) and *s* the write's stage, the migration ends as follows:
+The flip waits for the return of the read-back. With *E* the edge at which the target
+pipeline takes the last node write (its transfer edge, see Partition interfaces), *T* the
+edge at which it takes the read-back and *s* the last write's stage, the migration ends
+as follows:
 
-=================================================== ======================================
+=================================================== ==========================================
 Event                                               Edge
-=================================================== ======================================
-the flip reads the selector entry                   ``E + 2`` at the earliest
-the flip writes the selector entry                  ``E + 3`` at the earliest
-``COMMAND_STATUS[2]`` reads 0, with ``[4]`` at 1    two edges after the flip's write
+=================================================== ==========================================
 the last write is stored in stage *s*               ``E + 2 + 3s`` (``E + 23`` in stage 7)
-=================================================== ======================================
+the target takes the read-back                      *T*, ``E + 1`` at the earliest
+the read-back's return reaches the migration        ``T + 3 * STAGES + 4`` (``T + 28``)
+the flip reads the selector entry                   ``T + 3 * STAGES + 6`` at the earliest,
+                                                    so ``E + 3 * STAGES + 7`` (``E + 31``)
+the flip writes the selector entry                  one edge after the flip's read
+``COMMAND_STATUS[2]`` reads 0, with ``[4]`` at 1    two edges after the flip's write
+=================================================== ==========================================
 
-The flip comes later while keys wait in the ingress or the selector's read stage, or
-while keys of the old epoch are still ahead of the key bus. Every earlier write of the
-migration is stored before the last one.
+These edges hold with no register station on the node buses, as in lpm_engine. Each
+station on the node request or read-return bus of the target adds one edge from *E* to
+the flip. The read-back is launched later while keys or host operations take the
+target's node bus slots, and the flip comes later while keys wait in the ingress or the
+selector's read stage, or while keys of the old epoch are still ahead of the key bus.
 
-If a core reset holds the core at an edge after the flip's write and no later than
-``E + 2 + 3s``, the selector SRAMs keep the flipped entry and the last write is lost,
-with any other write not yet stored. Keys of the subtrie that go to the target then read
-the target's old words and, where those are valid code words, return a wrong result
-without a fault. With the last write in stage 7 and the flip at its earliest, this
-happens when ``rst_n`` falls after edge ``E + 2`` and before edge ``E + 22``, a window of
-``3 * STAGES - 4`` cycles (20). The reset also clears ``COMMAND_STATUS``, ``MIG_TARGET``
-and ``MIG_MAP``, so the selector entry is the only trace of the flip. The engine does not
-guard against this case. The host's recovery is given under After a core reset.
+Every write of the migration is stored before the read-back leaves the last stage. A
+core reset that holds the core at any edge therefore leaves either the selector entry as
+it was, with a partial copy in the target that no key reads, or the flipped entry with
+every write of the copy stored. A reset between the flip's read and its write leaves the
+entry as it was. The reset also clears ``COMMAND_STATUS``, ``MIG_TARGET`` and
+``MIG_MAP`` (see After a core reset).
 
 Node operations and keys
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -496,25 +515,26 @@ its own record of each selector and node write until it has received the write's
 completion, and of the subtrie and target of the last migration that it started. A node
 write is complete when ``COMMAND_STATUS[1]`` reads 0 after its command, or when a node
 read returns the written word. A selector write is complete when ``COMMAND_STATUS[0]``
-reads 0 after its command, and a migration when ``COMMAND_STATUS[2]`` reads 0 after its
-start. After a core reset, and before it relies on the tables again, the host must:
+reads 0 after its command with ``COMMAND_STATUS[5]`` at 0, and a migration when
+``COMMAND_STATUS[2]`` reads 0 after its start. A refused selector write is not complete:
+the host clears ``COMMAND_STATUS[5]`` and writes the entry again once the migration has
+ended. After a core reset, and before it relies on the tables again, the host must:
 
 1. poll ``STATUS`` of station 0 until ``busy`` reads 0,
 2. read the selector entry of the last migration's subtrie, unless it had received the
-   migration's completion before ``rst_n`` fell, and if the entry has ``replica_v`` at 1
-   and ``replica`` equal to the migration's target, either write the entry back with
-   ``replica_v`` at 0 or write ``MIG_MAP`` and ``MIG_TARGET`` again and start the
-   migration anew,
+   migration's completion before ``rst_n`` fell. An entry with ``replica_v`` at 1 and
+   ``replica`` equal to the migration's target means that the migration flipped after
+   its whole copy was stored. Any other entry means that it did not flip, and the
+   target's slots that it wrote are free again; the host may start the migration anew,
 3. repeat every selector and node write whose completion it had not received before
-   ``rst_n`` fell, child nodes before the entries that point at them.
+   ``rst_n`` fell, child nodes before the entries that point at them, taking the entry
+   read in step 2 as the subtrie's entry.
 
-Repeating a write that had been stored changes nothing. Clearing ``replica_v`` does not
-bring back a replica that the migration replaced. Until step 2 is done, keys of the
-subtrie that go to the target can return a wrong result without a fault.
+Repeating a write that had been stored changes nothing.
 
-A completion that the host received before ``rst_n`` fell needs no check, although
-``COMMAND_STATUS`` can show it up to ``3 * STAGES`` cycles (22.6 ns) before the
-command's last write is stored. The station samples a core register at the fourth
+A completion that the host received before ``rst_n`` fell needs no check, although for a
+node write ``COMMAND_STATUS`` can show it up to ``3 * STAGES`` cycles (22.6 ns) before
+the write is stored. The station samples a core register at the fourth
 ``clk`` edge after the ring edge *D* that takes the read's data word, and loads
 ``RDATA`` at ``D + 3``. A read of ``RDATA`` therefore leaves the block at ``D + 9`` at
 the earliest, at least 32 ns (34 cycles) after the sample with both clocks at their
@@ -529,10 +549,10 @@ Requests                                    Outcome
 Key selector read and host selector write   The write takes an ingress cycle of its own.
                                             Keys accepted before it read the old entry,
                                             keys accepted after it the new one.
-Migration flip and host selector write to   The host write waits until the migration
-the same subtrie                            ends, so it is applied after the flip and
-                                            keeps the flip's replica fields only if the
-                                            host wrote them.
+Migration and host selector write to the    The host write is refused and sets
+subtrie under migration                     ``COMMAND_STATUS[5]``. The entry keeps the
+                                            migration's outcome, and the host writes
+                                            again after reading it.
 Node write and lookup at one stage          Never in one cycle. Launch order decides
                                             (see node operations and keys).
 Migration and host node write to the        The host write waits until the migration
@@ -731,7 +751,8 @@ Pipeline P answers each read with one pulse of ``node_in_P_valid``, in the order
 the reads were sent, with ``node_in_P_tag`` equal to the read's ``node_out_P_tag``. The
 dispatcher takes a return at any edge and cannot refuse one. A host read completes on
 the first return with tag 0. A migration takes returns with tag 1 from its source pipeline
-only, and an uncorrectable return stops it. A return with tag 1 while no migration read is
+while it copies, and from its target while its read-back is out, and an uncorrectable
+return stops it. A return with tag 1 while no migration read is
 outstanding is taken as migration data and misaligns every write of the next migration,
 which then does not end before a core reset. The dispatcher does not check the tags.
 
