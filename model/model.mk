@@ -1,8 +1,9 @@
 MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD ?= $(MODEL_DIR)/../build/model
 MODELS := lpm_commands lpm_dispatch
+MODEL_THREADS ?= 0
 
-.PHONY: model model-tools
+.PHONY: model model-old-rule model-tools
 .PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%-verifier
 
 model: $(MODELS:%=$(MODEL_BUILD)/%.log)
@@ -14,7 +15,7 @@ model-tools:
 
 $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m $(MODEL_DIR)/model.mk | model-tools
 	mkdir -p $(MODEL_BUILD)
-	rumur --deadlock-detection stuck --output $@ $<
+	rumur --deadlock-detection stuck --threads $(MODEL_THREADS) --output $@ $<
 
 # never -march=native here, because gcc 12.2 miscompiles under it on some hosts
 $(MODEL_BUILD)/%-verifier: $(MODEL_BUILD)/%.c
@@ -27,6 +28,24 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%-verifier
 	    /cover|violated|Rule |Startstate|No error|error\(s\)|states, / { print }' $@.partial; \
 	  echo "$* took $$(( $$(date +%s) - start )) s"; \
 	  test $$status -eq 0 && mv $@.partial $@
+
+# release 1.2's flip rule must fail on a key that reads the replica's old word. One
+# thread keeps the search breadth first, so the trace is the shortest one.
+model-old-rule: $(MODEL_BUILD)/lpm_commands_old_rule.log
+
+$(MODEL_BUILD)/lpm_commands_old_rule.c: $(MODEL_DIR)/lpm_commands.m $(MODEL_DIR)/model.mk | model-tools
+	mkdir -p $(MODEL_BUILD)
+	sed 's/^  OLD_FLIP_RULE: false;/  OLD_FLIP_RULE: true;/' $< > $(MODEL_BUILD)/lpm_commands_old_rule.m
+	grep -q '^  OLD_FLIP_RULE: true;' $(MODEL_BUILD)/lpm_commands_old_rule.m
+	rumur --deadlock-detection stuck --threads 1 --output $@ $(MODEL_BUILD)/lpm_commands_old_rule.m
+
+$(MODEL_BUILD)/lpm_commands_old_rule.log: $(MODEL_BUILD)/lpm_commands_old_rule-verifier
+	@echo "checking lpm_commands with release 1.2's flip rule, which must fail"
+	@start=$$(date +%s); $< > $@.partial 2>&1; status=$$?; \
+	  awk '/error trace for/ { getline; getline; print; next } /Rule "core reset"|error\(s\)|states, / { print }' $@.partial; \
+	  echo "lpm_commands_old_rule took $$(( $$(date +%s) - start )) s"; \
+	  test $$status -ne 0 && grep -q 'Assertion failed: .*: key read an old word through the replica$$' $@.partial && \
+	  mv $@.partial $@
 
 # mutant proofs
 MUTANT_BUILD ?= $(MODEL_DIR)/../build/mutant_proofs
