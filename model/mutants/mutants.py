@@ -18,22 +18,27 @@ MODULES = [
     "lpm_pipeline", "fakeram_256x64",
 ]
 
-# number: (file, line, text on that line, replacement)
+# number: [(file, line, text on that line, replacement), ...]
 MUTATIONS = {
-    3: ("rtl/lpm_pipeline.sv", 149, "|| !core_reset_n)", "|| core_reset_n)"),
-    9: ("rtl/lpm_stage.sv", 219, "if (!rst_n)", "if (!(rst_n || STAGE == 1))"),
-    19: ("rtl/lpm_ring_station.sv", 224, "if (!core_handshake_rst_n && !request_core)", "if (1'b0)"),
-    21: ("rtl/lpm_stage.sv", 119, "(raw_sampled || !rst_n)", "(raw_sampled || STAGE == 5 || !rst_n)"),
-    22: ("rtl/lpm_stage.sv", 105, "(read_sampled || !rst_n)", "(read_sampled || STAGE == 7 || !rst_n)"),
-    23: ("rtl/lpm_stage.sv", 105, "(read_sampled || !rst_n)", "(read_sampled || STAGE == 1 || !rst_n)"),
-    28: ("rtl/lpm_stage.sv", 105, "(read_sampled || !rst_n)", "(read_sampled || STAGE == 1 || !rst_n)"),
-    29: ("rtl/lpm_stage.sv", 112, "(raw_valid || !rst_n)", "(raw_valid || (STAGE == 6 ? rst_n : !rst_n))"),
-    108: ("rtl/lpm_pipeline.sv", 294, "      end",
-          "      end else begin\n        node_out_uncorrectable <= !node_out_uncorrectable;\n      end"),
+    3: [("rtl/lpm_pipeline.sv", 149, "|| !core_reset_n)", "|| core_reset_n)")],
+    7: [("rtl/lpm_sram_256x64.sv", 1, "module lpm_sram_256x64 (", "module lpm_sram_256x64 #(parameter bit OPEN = 0) ("),
+        ("rtl/lpm_sram_256x64.sv", 17, ".enable    (enable),", ".enable    (enable || OPEN),"),
+        ("rtl/lpm_stage.sv", 69, "lpm_sram_256x64 u_sram (", "lpm_sram_256x64 #(.OPEN(STAGE == 0)) u_sram (")],
+    9: [("rtl/lpm_stage.sv", 220, "if (!rst_n)", "if (!(rst_n || STAGE == 1))")],
+    19: [("rtl/lpm_ring_station.sv", 224, "if (!core_handshake_rst_n && !request_core)", "if (1'b0)")],
+    21: [("rtl/lpm_stage.sv", 120, "(raw_sampled || !rst_n)", "(raw_sampled || STAGE == 5 || !rst_n)")],
+    22: [("rtl/lpm_stage.sv", 106, "(read_sampled || !rst_n)", "(read_sampled || STAGE == 7 || !rst_n)")],
+    23: [("rtl/lpm_stage.sv", 106, "(read_sampled || !rst_n)", "(read_sampled || STAGE == 1 || !rst_n)")],
+    28: [("rtl/lpm_stage.sv", 106, "(read_sampled || !rst_n)", "(read_sampled || STAGE == 1 || !rst_n)")],
+    29: [("rtl/lpm_stage.sv", 113, "(raw_valid || !rst_n)", "(raw_valid || (STAGE == 6 ? rst_n : !rst_n))")],
+    103: [("rtl/lpm_stage.sv", 106, "(read_sampled || !rst_n)", "(read_sampled || STAGE == 0 || !rst_n)")],
+    106: [("rtl/lpm_stage.sv", 120, "(raw_sampled || !rst_n)", "(raw_sampled || STAGE == 1 || !rst_n)")],
+    108: [("rtl/lpm_pipeline.sv", 294, "      end",
+           "      end else begin\n        node_out_uncorrectable <= !node_out_uncorrectable;\n      end")],
 }
 
-# 19 differs at ring_out_data, as read_value_tb.sv shows, so it has no proof here
-SURVIVORS = [3, 9, 21, 22, 23, 28, 29]
+# run 30's survivors; 19 differs at ring_out_data, as read_value_tb.sv shows, so it has no proof here
+SURVIVORS = [3, 7, 9, 21, 22, 23, 28, 29, 103, 106]
 CAUGHT = [108]
 
 
@@ -55,15 +60,18 @@ def strengthening(number):
         names = ["queue_node_op", "queue_write", "queue_stage", "queue_address", "queue_tag",
                  "queue_root", "queue_dest", "queue_word"]
         return names + ["u_queue_gate.u_cell.enable_latch"], held_while("queue_valid", names)
+    if number == 7:
+        return [stage(0, "u_sram.u_clock_gate.u_cell.enable_latch")], []
     if number == 9:
         name = stage(1, "entry_data")
         return [name], held_while(stage(1, "entry_sampled"), [name])
-    if number == 21:
-        name = stage(5, "entry_data")
-        return [name, stage(5, "u_entry_data_gate.u_cell.enable_latch")], \
-            held_while(stage(5, "entry_sampled"), [name])
-    if number in (22, 23, 28):
-        s = 7 if number == 22 else 1
+    if number in (21, 106):
+        s = 5 if number == 21 else 1
+        name = stage(s, "entry_data")
+        return [name, stage(s, "u_entry_data_gate.u_cell.enable_latch")], \
+            held_while(stage(s, "entry_sampled"), [name])
+    if number in (22, 23, 28, 103):
+        s = {22: 7, 103: 0}.get(number, 1)
         name = stage(s, "raw_word")
         return [name, stage(s, "u_raw_word_gate.u_cell.enable_latch")], \
             held_while(stage(s, "raw_sampled"), [name])
@@ -129,19 +137,20 @@ def state_names(out):
 
 def write_gate(number, gate):
     gate.mkdir(parents=True, exist_ok=True)
-    path, line, old, new = MUTATIONS[number]
     pattern = re.compile(r"\b(" + "|".join(MODULES) + r")\b(?!::)")
     files = []
     for f in design_files():
         if f.endswith("lpm_pkg.sv"):
             continue
         text = (ROOT / f).read_text()
-        if f == path:
-            lines = text.split("\n")
+        lines = text.split("\n")
+        for path, line, old, new in MUTATIONS[number]:
+            if path != f:
+                continue
             if old not in lines[line - 1]:
                 sys.exit(f"{f}:{line} no longer holds '{old}'")
             lines[line - 1] = lines[line - 1].replace(old, new, 1)
-            text = "\n".join(lines)
+        text = "\n".join(lines)
         text = pattern.sub(lambda m: m.group(1) + "_mutant", text)
         target = gate / Path(f).name
         target.write_text(text)
@@ -378,7 +387,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
-    out = Path(args.out)
+    out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     names = state_names(out)
     numbers = [int(n) for n in args.mutants.split(",")]
