@@ -516,9 +516,11 @@ completion, and of the subtrie and target of the last migration that it started.
 write is complete when ``COMMAND_STATUS[1]`` reads 0 after its command, or when a node
 read returns the written word. A selector write is complete when ``COMMAND_STATUS[0]``
 reads 0 after its command with ``COMMAND_STATUS[5]`` at 0, and a migration when
-``COMMAND_STATUS[2]`` reads 0 after its start. A refused selector write is not complete:
-the host clears ``COMMAND_STATUS[5]`` and writes the entry again once the migration has
-ended. After a core reset, and before it relies on the tables again, the host must:
+``COMMAND_STATUS[2]`` reads 0 after its start. A refused selector write is not complete.
+The host then waits until ``COMMAND_STATUS[2]`` reads 0, reads the entry, writes 1 to
+``COMMAND_STATUS[5]`` and writes its change into the entry that it read. A host node read
+in flight at a core reset is lost without a return. After a core reset, and before it
+relies on the tables again, and before it starts any other command, the host must:
 
 1. poll ``STATUS`` of station 0 until ``busy`` reads 0,
 2. read the selector entry of the last migration's subtrie, unless it had received the
@@ -526,11 +528,17 @@ ended. After a core reset, and before it relies on the tables again, the host mu
    ``replica`` equal to the migration's target means that the migration flipped after
    its whole copy was stored. Any other entry means that it did not flip, and the
    target's slots that it wrote are free again; the host may start the migration anew,
-3. repeat every selector and node write whose completion it had not received before
-   ``rst_n`` fell, child nodes before the entries that point at them, taking the entry
-   read in step 2 as the subtrie's entry.
+3. repeat every node write whose completion it had not received before ``rst_n`` fell,
+   to the pipelines that the subtrie's entry names (for the migrated subtrie, the entry
+   read in step 2), since a write that was held for the migration loses its copy to the
+   target with the reset,
+4. then repeat every selector write whose completion it had not received, as its own
+   change (a root or a default) written into the subtrie's entry (for the migrated
+   subtrie, the entry read in step 2), so that the replica fields that a flip set are
+   kept.
 
-Repeating a write that had been stored changes nothing.
+Repeating a write that had been stored changes nothing. A refusal that the host had not
+yet read is cleared by the reset and is repeated as an unconfirmed write.
 
 A completion that the host received before ``rst_n`` fell needs no check, although for a
 node write ``COMMAND_STATUS`` can show it up to ``3 * STAGES`` cycles (22.6 ns) before
