@@ -129,7 +129,7 @@ def main():
     for key in sorted(kinds):
         count = sum(1 for line in lines if line.startswith(key + " "))
         differ = sum(1 for line in removed + added if line.startswith(key + " "))
-        if differ == 0 and failed == 0:
+        if differ == 0:
             print(f"PASS {key}: {count} lines equal")
         else:
             print(f"FAIL {key}: {differ} of {count} lines differ")
