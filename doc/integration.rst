@@ -225,6 +225,40 @@ run's power, and 132.2 mW with each pipeline at the activity of that workload
 (``make engine-power``), against 236.3 mW in release 1.1. The static drop of the top's
 own grid is 1.07% on VDD and 1.63% on VSS, and 2.51% with the worst partition.
 
+Release 1.3
+-----------
+
+Release 1.3 changes the dispatcher's function and no port, pin or timing constraint. A
+migration now flips the selector only after a read-back of its last write has returned
+from the target, and a selector write to a subtrie under migration is refused and sets
+``COMMAND_STATUS[5]`` (see Programming and Recovery after a core reset). Only the
+dispatcher was implemented from new RTL. The pipeline's and the top's synthesized
+netlists equal release 1.2's, and the dispatcher's LEF keeps its size and every pin
+shape (``make release-compare``). Against release 1.2's hand-off the views change as
+follows (run 32):
+
+================================ ============================================================
+File                             Change in release 1.3
+================================ ============================================================
+lpm_pipeline.*                   The same DEF, LEF, netlist, Liberty and SDC. The GDS and
+                                 SPEF differ only in their date stamps.
+lpm_dispatcher.*                 A new layout of the changed RTL inside the same outline and
+                                 pins (15,347 cells at synthesis against 15,275), so its
+                                 netlist, LEF obstructions, timing views and parasitics are
+                                 new.
+lpm_engine.*                     The top laid out again on the dispatcher's new views. The
+                                 block's LEF keeps its size, its 330 pins and their shapes,
+                                 and the SDC names another reference register for the
+                                 virtual input delays.
+================================ ============================================================
+
+Read back from release 1.3's views, the block's slack lies within 2.1 ps of sign-off's at
+every corner in both modes, with no unconstrained endpoint. The block takes 152.0 mW on
+the engine bench's workload at the typical corner, sign-off's figure, and 132.4 mW with
+each pipeline at the activity of that workload (``make engine-power``). The static drop
+of the top's own grid is 1.08% on VDD and 1.46% on VSS, and 2.33% with the worst
+partition.
+
 Outline and pins
 ----------------
 

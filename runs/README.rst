@@ -63,6 +63,11 @@ Run  Level           Stage reached  WNS (ps) TNS (ps)  Hold     Overflow DRC   A
 30   lpm_pipeline    sign-off       +0.6     0         +0.8     0        0     15,105      release-1.2.rst
 30   lpm_dispatcher  sign-off       +0.4     0         +0.0     3        0     8,092       release-1.2.rst
 30   lpm_engine      sign-off       +50.6    0         +8.7     0        0     92,649      release-1.2.rst
+31   lpm_dispatcher  sign-off       +1.0     0         +1.2     4        0     8,092       release-1.3.rst
+31   lpm_engine      sign-off       +67.5    0         +8.1     0        0     92,649      release-1.3.rst
+32   lpm_pipeline    sign-off       +0.6     0         +0.8     0        0     15,105      release-1.3.rst
+32   lpm_dispatcher  sign-off       +1.0     0         +1.2     4        0     8,092       release-1.3.rst
+32   lpm_engine      sign-off       +67.5    0         +8.1     0        0     92,649      release-1.3.rst
 ==== =============== ============== ======== ========= ======== ======== ===== =========== ==========================
 
 Run 16 judged the top after its first regridding. Its record was not kept, and its
@@ -87,3 +92,8 @@ check missed both layouts at the ports, so that change was withdrawn. Run 30 is 
 ``make checks`` and ``make handoff``, and gives the figures of the README and of release
 1.2.
 
+Runs 31 and 32 belong to release 1.3, in which the migration flips only after its copy is
+stored. Run 31 laid out the changed dispatcher and the top on its views in a working build
+folder and judged their timing, routing and LVS. Run 32 is one ``make signoff`` from a
+clean checkout of 7318213 with an empty build folder, followed by ``make checks`` and
+``make handoff``, and gives the figures of the README and of release 1.3.

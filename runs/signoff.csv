@@ -3,37 +3,37 @@ lpm_dispatcher,bench_hot_lookups_per_kcycle,1000
 lpm_dispatcher,bench_latency_cycles,34
 lpm_dispatcher,bench_lookups_per_kcycle,2000
 lpm_dispatcher,bench_stages,8
-lpm_dispatcher,cell_area_um2,3291.8
+lpm_dispatcher,cell_area_um2,3346.69
 lpm_dispatcher,core_area_um2,8088.66
 lpm_dispatcher,die_area_um2,8091.9
-lpm_dispatcher,excepted_endpoints,958
+lpm_dispatcher,excepted_endpoints,960
 lpm_dispatcher,exceptions,6
-lpm_dispatcher,hold_slack_ns,0.000834
+lpm_dispatcher,hold_slack_ns,0.001392
 lpm_dispatcher,max_delays_ns,0.943
 lpm_dispatcher,period_ns,0.943
-lpm_dispatcher,power_mw,16.3027
-lpm_dispatcher,setup_slack_ns,0.002768
-lpm_dispatcher,synth_cells,15275
-lpm_dispatcher,timed_endpoints,21998
-lpm_dispatcher,wire_length_um,142597
+lpm_dispatcher,power_mw,16.5118
+lpm_dispatcher,setup_slack_ns,0.003318
+lpm_dispatcher,synth_cells,15347
+lpm_dispatcher,timed_endpoints,22006
+lpm_dispatcher,wire_length_um,138543
 lpm_engine,bench_hot_lookups_per_kcycle,1000
 lpm_engine,bench_latency_cycles,34
 lpm_engine,bench_lookups_per_kcycle,2000
 lpm_engine,bench_stages,8
-lpm_engine,cell_area_um2,5734.63
+lpm_engine,cell_area_um2,5597.86
 lpm_engine,core_area_um2,92586.5
 lpm_engine,die_area_um2,92649.1
 lpm_engine,excepted_endpoints,102
 lpm_engine,exceptions,11
-lpm_engine,hold_slack_ns,0.008239
+lpm_engine,hold_slack_ns,0.008193
 lpm_engine,latency_base_cycles,10
 lpm_engine,max_delays_ns,0.943
 lpm_engine,period_ns,0.943
-lpm_engine,power_mw,151.872
-lpm_engine,setup_slack_ns,0.082356
+lpm_engine,power_mw,152.033
+lpm_engine,setup_slack_ns,0.070475
 lpm_engine,synth_cells,17641
 lpm_engine,timed_endpoints,21220
-lpm_engine,wire_length_um,514888
+lpm_engine,wire_length_um,497648
 lpm_pipeline,bench_cycles,13569
 lpm_pipeline,cell_area_um2,2450.15
 lpm_pipeline,core_area_um2,15099.5

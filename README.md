@@ -12,64 +12,67 @@ is checked flat.
 
 The routed block, 483 x 191.82 um: the dispatcher at the west, the four pipelines with
 their SRAM columns, the reorder logic at the east and the top's buses in the band across
-the middle (release 1.2, run 30, drawn by `make doc/lpm_engine.png`).
+the middle (release 1.3, run 32, drawn by `make doc/lpm_engine.png`).
 
-**The design is not signed off.** The current block is release 1.2, power recovery:
-every level is implemented again from `rtl/` with each macro's clock gated by its
-accesses. `lpm_dispatcher` gives SIGNOFF PASS. `lpm_pipeline` is open on its mutant
-score alone, and `lpm_engine` on its levels check, which waits for the pipeline, and on
-its mutant score, two of whose survivors show only in test mode. The figures below come
-from run 30 (runs/release-1.2.rst): one `make signoff` from a clean checkout of 17c03e5
-with an empty build folder, followed by `make checks`, `make macro-skew` and `make
-handoff` in the same checkout. The top was judged again at c06d829, which adds its mutant
-row to the pending list. On the same build `make macro-clocks` and `make
-macro-clocks-fails` ran at 325a33c, `make handoff` again at 325a33c, and `make
-engine-power` at f5cebc7, which mends its output paths.
+**The design is not signed off.** The current block is release 1.3, in which a migration
+flips the selector only after its copy is stored: the dispatcher is implemented again
+with the change, and the pipelines and the top's own logic keep release 1.2's RTL.
+`lpm_dispatcher` gives SIGNOFF PASS. `lpm_pipeline` is open on its mutant score alone,
+and `lpm_engine` on its mutant score and on its levels check, which waits for the
+pipeline. The figures below come from run 32 (runs/release-1.3.rst): one `make signoff`
+from a clean checkout of 7318213 with an empty build folder, followed by `make checks`,
+`make macro-skew` and `make handoff` in the same checkout. `make release-compare-fails`
+and `make macro-clocks-fails` ran on the same build at a8fbb11, which mends the first
+one's report. `make model` and `make model-old-rule` ran at 9731b7a, which adds the
+command model's core reset and changes nothing that the layouts or sign-off read.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Engine power on its workload, sign-off's figure | at most 200 mW | 151.9 mW (release 1.1: 236.3 mW) | sign-off power check, run 30 |
-| Engine power, each pipeline at the engine workload's activity | at most 200 mW | 132.2 mW (release 1.1: 225.0 mW) | `make engine-power`, run 30 |
-| Power by level (goals) | pipeline 42, dispatcher 18 mW | pipeline 30.7 mW (at the engine's activity up to 26.1 mW), dispatcher 16.3 mW, top's own logic 12.9 mW | sign-off goals check, run 30 |
-| Macro clock pulses without an access | none | 0 pulses without an access and 0 accesses lost at the 37 pins in 57,123 cycles | `make macro-clocks`, run 30 |
-| Core clock at SS, 0.63 V, 100 C | 0.943 ns | sign-off setup slack: pipeline +1.1 ps, dispatcher +2.8 ps, top +82.4 (release 1.1: +85.0) ps | run 30 |
-| Hold at FF | 0 ps | pipeline +1.8 ps, dispatcher +0.8 ps, top +8.2 (release 1.1: +10.2) ps | run 30 |
-| Flat setup, func | 0 ps | +29 ps at SS, +242 ps at FF (release 1.1: +47 and +251 ps) | `make flat-timing`, run 30 |
-| Flat hold, func | 0 ps | +26 ps at SS, +8 ps at FF | `make flat-timing`, run 30 |
-| Flat setup and hold, shift | 0 ps | setup +4,729 ps at SS, +4,777 ps at FF; hold +26 ps at SS, +5 ps at FF | `make flat-timing`, run 30 |
-| Ring clock | 4.0 ns | met at every level | sign-off slack check, run 30 |
-| Throughput, keys spread | 2000 per 1000 cycles | 2000 | bench +test=workload, run 30 |
-| Throughput, one hot subtrie | 1000 per 1000 cycles | 1000 | bench +test=hot, run 30 |
-| Uncontended latency | 12 + 3 x STAGES = 36 | 34 (STAGES = 8) | bench +test=latency, run 30 |
-| Die area (goal) | at most 92,700 um² | 92,649 um², 483 x 191.82 um | top's goals check, run 30 |
-| Starting utilization | 52% within 2 points | pipeline 51.5%, dispatcher 50.5%, top region 52.2% | `make targets`, run 30 |
-| Channels between partitions | at most 12 um | 10.03 um | `make targets`, run 30 |
-| Clock insertion across levels | spread at most 47 ps | 360.5 ps at the top, partitions within 15.2 ps of it | `make targets`, run 30 |
-| Partition port budgets | 150 ps | at most 146.6 ps (dispatcher), 139.6 ps (pipelines) | `make targets`, run 30 |
-| SLVT share at every level | at most 28% | 0% | `make targets`, run 30 |
-| Static IR drop, partition | 1% | pipeline 0.87%, dispatcher 0.70% | run 30 |
-| Static IR drop, top | 2% | VDD 1.07%, VSS 1.63% | run 30 |
-| Static IR drop, worst partition with the top | 3% | 2.51% | `make targets`, run 30 |
-| Router markers, DRC, LVS | none | 0, clean, clean at every level | run 30 |
-| Scan | 1,100 registers a chain | 32 chains, longest 852, 12 clock crossings each held by a lockup latch, every chain shifts 256 bits | `make scan-shift`, run 30 |
-| Four-state reset | control outputs known after reset | 37 of 37, on the RTL and the synthesized netlists | `make xprop`, run 30 |
-| Testbench | every run passes | engine 12 of 12, dispatcher 12 of 12, pipeline 8 of 8 runs of its own bench, on the RTL and on the synthesized and routed netlists | sign-off bench and gatesim checks, run 30 |
-| Coverage | 90% lines and branches | lines 99.8 to 100%, branches 99.4 to 100% | sign-off coverage check, run 30 |
-| Mutants | 85% of 30, 70% of 20 in control | top 83% (missed) and 95%, dispatcher 93% and 95%, pipeline 73% (missed) and 90% | sign-off mutant check, run 30 |
-| Cells at synthesis | (estimates 21,000, 18,000, 13,000) | pipeline 11,736 at eight stages, dispatcher 15,275, top 17,641 of its own | sign-off size check, run 30 |
+| Engine power on its workload, sign-off's figure | at most 200 mW | 152.0 mW (release 1.2: 151.9 mW) | sign-off power check, run 32 |
+| Engine power, each pipeline at the engine workload's activity | at most 200 mW | 132.4 mW (release 1.2: 132.2 mW) | `make engine-power`, run 32 |
+| Power by level (goals) | pipeline 42, dispatcher 18 mW | pipeline 30.7 mW (at the engine's activity up to 26.1 mW), dispatcher 16.5 mW, top's own logic 12.9 mW | sign-off goals check, run 32 |
+| Macro clock pulses without an access | none | 0 pulses without an access and 0 accesses lost at the 37 pins in 57,123 cycles | `make macro-clocks`, run 32 |
+| Core clock at SS, 0.63 V, 100 C | 0.943 ns | sign-off setup slack: pipeline +1.1 ps, dispatcher +3.3 (release 1.2: +2.8) ps, top +70.5 (release 1.2: +82.4) ps | run 32 |
+| Hold at FF | 0 ps | pipeline +1.8 ps, dispatcher +1.4 (release 1.2: +0.8) ps, top +8.2 ps | run 32 |
+| Flat setup, func | 0 ps | +29 ps at SS, +255 ps at FF (release 1.2: +29 and +242 ps) | `make flat-timing`, run 32 |
+| Flat hold, func | 0 ps | +26 ps at SS, +8 ps at FF | `make flat-timing`, run 32 |
+| Flat setup and hold, shift | 0 ps | setup +4,730 ps at SS, +4,781 ps at FF; hold +26 ps at SS, +6 ps at FF | `make flat-timing`, run 32 |
+| Ring clock | 4.0 ns | met at every level | sign-off slack check, run 32 |
+| Throughput, keys spread | 2000 per 1000 cycles | 2000 | bench +test=workload, run 32 |
+| Throughput, one hot subtrie | 1000 per 1000 cycles | 1000 | bench +test=hot, run 32 |
+| Uncontended latency | 12 + 3 x STAGES = 36 | 34 (STAGES = 8) | bench +test=latency, run 32 |
+| Die area (goal) | at most 92,700 um² | 92,649 um², 483 x 191.82 um | top's goals check, run 32 |
+| Starting utilization | 52% within 2 points | pipeline 51.5%, dispatcher 50.4%, top region 52.2% | `make targets`, run 32 |
+| Channels between partitions | at most 12 um | 10.03 um | `make targets`, run 32 |
+| Clock insertion across levels | spread at most 47 ps | 343.9 ps at the top, partitions within 8.6 ps of it | `make targets`, run 32 |
+| Partition port budgets | 150 ps | at most 146.6 ps (dispatcher), 139.6 ps (pipelines) | `make targets`, run 32 |
+| SLVT share at every level | at most 28% | 0% | `make targets`, run 32 |
+| Static IR drop, partition | 1% | pipeline 0.87%, dispatcher 0.70% | run 32 |
+| Static IR drop, top | 2% | VDD 1.08%, VSS 1.46% | run 32 |
+| Static IR drop, worst partition with the top | 3% | 2.33% | `make targets`, run 32 |
+| Router markers, DRC, LVS | none | 0, clean, clean at every level | run 32 |
+| Scan | 1,100 registers a chain | 32 chains, longest 853, 12 clock crossings each held by a lockup latch, every chain shifts 256 bits | `make scan-shift`, run 32 |
+| Four-state reset | control outputs known after reset | 37 of 37, on the RTL and the synthesized netlists | `make xprop`, run 32 |
+| Testbench | every run passes | engine 12 of 12 (with release 1.3's cases), dispatcher 12 of 12, pipeline 8 of 8 runs of its own bench, on the RTL and on the synthesized and routed netlists | sign-off bench and gatesim checks, run 32 |
+| Coverage | 90% lines and branches | lines 99.8 to 100%, branches 99.4 to 100% | sign-off coverage check, run 32 |
+| Mutants | 85% of 30, 70% of 20 in control | top 83% (missed) and 95%, dispatcher 93% and 95%, pipeline 73% (missed) and 90% | sign-off mutant check, run 32 |
+| Cells at synthesis | (estimates 21,000, 18,000, 13,000) | pipeline 11,736 at eight stages, dispatcher 15,347, top 17,641 of its own | sign-off size check, run 32 |
 
 ## Status
 
 **RTL freeze.** The RTL was frozen at bcb9781 and changed once after it, in ccf38e8 (a
 ring access to a core register just after a core reset was lost, doc/design_review.rst,
 row 17). Release 1.1 added the top's third core-reset flop, which is now part of `rtl/`
-(rows 21 to 25). Release 1.2 changes no function: it gates each macro's clock with the
+(rows 21 to 25). Release 1.2 changed no function: it gates each macro's clock with the
 macro's own accesses (4778c06), gates the top's reorder select rings and lane state by
 the cycles in which they load (02e1a03), and reads the reorder's handle only while its
-queue is occupied. The testbench is release 1.1's, unchanged, and equals the
-specification's frozen copy.
+queue is occupied. Release 1.3 changes the dispatcher alone: the migration flips the
+selector only after a read-back of its last write has returned from the target, and a
+host selector write to a subtrie under migration is refused (4997631, 0613d76; rows 27
+and 31 to 35). The engine bench gains the release's cases in its migration, ecc and
+core_reset runs.
 
 Closed: the specification with the partition interfaces (doc/interface.rst), the plan
 (doc/plan.rst) and the review table (doc/design_review.rst); the ordering models (`make
@@ -77,36 +80,42 @@ model`, both pass); the RTL of every level, the engine's self-checking testbench
 pipeline's own bench; constraints for both modes; every level synthesized, placed, routed
 and streamed to GDS with scan, lockup latches, clock trees, macro clock gates and power
 grids, on the 483 um die; the partitions' LEF and timing views at three corners, each in
-a session of its own; whole sign-off runs of every level from a clean checkout (run 30);
+a session of its own; whole sign-off runs of every level from a clean checkout (run 32);
 flat timing in both modes at both corners; every target of `make targets`; the power
 targets on both figures; the hand-off views (`make handoff`) and the integration notes
 (doc/integration.rst); the bus plan (doc/bus_plan.rst).
 
 Open, each with its figure in signoff/pending:
 
-- mutants at the pipeline level: 22 of 30 against 26, and 18 of 20 in control logic. The
-  pipeline's own bench checks every output in every cycle and is frozen for this release.
-  Seven survivors (four hold a stage's clock gate open, three drop or invert a reset term
-  of registers that are reloaded before they are read) are proved equal to the design at
-  every port in every cycle under the specification's input rules (`make mutant-proofs`,
-  run 26), and the eighth holds stage 0's macro clock gate open, which `make macro-clocks`
-  catches. The attempts are recorded in runs/pipeline-mutants.rst.
-- mutants at the top: 25 of 30 against 26 (release 1.1: 26 of 30). Two survivors hold a
-  macro clock gate's test enable at 0, which changes the macro's clock only while
-  `scan_en` is 1, and sign-off's analysis that would set them aside did not finish at the
-  top's size. The bench is frozen for this release.
+- mutants at the pipeline level: 22 of 30 against 26, and 18 of 20 in control logic, on
+  run 30's draw, which release 1.3 keeps. The pipeline's own bench checks every output in
+  every cycle. Every survivor of the draw, the control draw's two included, is proved
+  equal to the design at every port in every cycle under the specification's input rules
+  (`make mutant-proofs` on release 1.3's RTL), and survivor 7, which holds stage 0's
+  macro clock gate open, is also caught by `make macro-clocks`. The attempts are recorded
+  in runs/pipeline-mutants.rst and model/README.rst.
+- mutants at the top: 25 of 30 against 26, on the same draw as release 1.2. Survivors 4,
+  7 and 27 change no port while `scan_en` is 0 (model/README.rst, Survivors at the top).
+  Survivors 16 and 21 hold a macro clock gate's test enable at 0. Sign-off's set-aside
+  analysis would take such mutants, but it decides at once that they may show, because the
+  configurations keep each `lpm_clock_gate` as an opaque instance (`[[mutants.keep]]`),
+  whose pins it counts as outputs. A trial without that entry caught 30 of 30 at the top
+  and at the pipeline, but it redraws the mutants, so it was not adopted.
 - the top's levels check, which needs the pipeline's own run to pass.
 
 Weaknesses found outside the checks:
 
-- A core reset between a migration's flip and the store of its last node write keeps
-  the flipped selector entry and loses that write, so keys of the subtrie sent to the
-  replica read a stale node without a fault, in a window of 20 cycles at eight stages
-  (doc/design_review.rst, row 27; reproduced in simulation on a copy of the bench). The
-  specification and the integration notes give the host's recovery after a core reset.
-  The fix and its test wait for the next functional release, whose bench may change.
+- The reset sweep finds *E* from the first node read that sees the last write stored,
+  so its check that no flip comes before the read-back can return is relative to the
+  store. At the offsets that did not flip only the last target word is read back, the
+  sweep uses one owner and target and a two-cycle reset at one phase, the empty-map case
+  cannot see whether a read-back was sent, and the refused selector write is sent during
+  the copy rather than between the last write and the flip (runs/release-1.3.rst).
+- The command model's host learns of a migration's end from the model itself, so the
+  model cannot show that the host must read the entry again after a core reset, and a
+  flip after an uncorrectable read-back is checked by the bench alone.
 - The thinnest margins are on partition ports: the dispatcher's hold at FF is
-  +0.8 ps and its setup at SS +2.8 ps, the pipeline's setup +1.1 ps,
+  +1.4 ps and its setup at SS +3.3 ps, the pipeline's setup +1.1 ps,
   all in sign-off with the port budget's outside delays. The same gating of the
   dispatcher's rarely loaded registers that the top got would save about 0.8 mW, but it
   spread the dispatcher's clock arrivals and missed these port paths by up to 1.9 ps
@@ -131,6 +140,41 @@ Weaknesses found outside the checks:
 - On one ring chained through several engines, every engine answers to the same station
   numbers, so a host can write to all of them but reads only the last
   (doc/integration.rst).
+
+## Release 1.3
+
+Release 1.3 removes release 1.2's one functional hazard (runs/release-1.3.rst). In
+release 1.2 a migration flipped the selector entry once its last node write to the target
+had been launched, and a core reset in the next `3 x STAGES` cycles flushed that write
+while the selector kept the flip, so keys of the subtrie sent to the target read a stale
+node without a fault. In release 1.3 the migration engine reads the last written word
+back from the target and flips only when that read has returned, which it does behind
+every write of the copy. An uncorrectable read-back stops the migration without a flip, a
+migration with no marked node flips at once, and a host selector write to a subtrie
+under migration is refused and sets `COMMAND_STATUS[5]`, since no entry written before
+the outcome is known is right for both outcomes. A migration takes `3 x STAGES + 5`
+cycles longer than in release 1.2 (doc/interface.rst, Migration).
+
+The command model now takes a core reset at any step: with release 1.2's rule it fails on
+a key that reads an old word through the replica, and with release 1.3's it passes every
+check (18,953,250 states). The engine bench's new cases sweep `rst_n` over 39 offsets
+from the last write's launch to two edges past the migration's end, inject a double error
+into the last write's stored word, migrate with empty maps and send a selector write
+during a migration. The sweep and the injection fail on release 1.2's RTL and pass on
+release 1.3's. Only the dispatcher is implemented from new RTL: the pipeline's and the
+top's synthesized netlists equal release 1.2's, and the dispatcher keeps its outline,
+pins and port budgets (`make release-compare`).
+
+| lpm_dispatcher | Release 1.2 (run 30) | Release 1.3 (run 32) |
+|---|---|---|
+| cells at synthesis | 15,275 | 15,347 |
+| sign-off setup at SS, hold at FF | +2.8 ps, +0.8 ps | +3.3 ps, +1.4 ps |
+| power (goal 18 mW) | 16.30 mW | 16.51 mW |
+| engine power, sign-off's figure / at the engine's activity | 151.87 / 132.21 mW | 152.03 / 132.37 mW |
+
+Release 1.2 is built from commit 7e32b53. In a checkout of it (`git checkout 7e32b53`),
+`make signoff`, `make checks` and `make handoff` rebuild and judge release 1.2 with its
+bench, in which the migration's run expects the held selector write.
 
 ## Release 1.2
 
@@ -206,6 +250,8 @@ command installed on the machine, which is the project's sign-off.
 | `python3 scripts/power_breakdown.py RUN...` | a level's sign-off power by cause, from its run folder |
 | `make handoff` | the hand-off views of every level from the final databases and sign-off's extraction, read back and listed in a manifest (doc/integration.rst) |
 | `make model` | the Murphi models of the ordering rules (outside CI) |
+| `make model-old-rule` | the command model with release 1.2's flip rule, which passes only if the model fails on a key that reads an old word through the replica |
+| `make release-compare` | the pipeline's and the top's synthesized netlists and the dispatcher's LEF pins against release 1.2's (also in `make checks`) |
 | `make mutant-proofs` | port-level proofs of the pipeline's surviving mutants under the specification's input rules (outside CI, about half an hour) |
 | `make pictures` | layout pictures of every level |
 
