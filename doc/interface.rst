@@ -464,7 +464,9 @@ the flip writes the selector entry                  one edge after the flip's re
 ``COMMAND_STATUS[2]`` reads 0, with ``[4]`` at 1    two edges after the flip's write
 =================================================== ==========================================
 
-These edges hold with no register station on the node buses, as in lpm_engine. Each
+The read-back makes a migration ``3 * STAGES + 5`` edges longer than in releases 1.0 to
+1.2, whose flip read the entry at ``E + 2``. These edges hold with no register station on
+the node buses, as in lpm_engine. Each
 station on the node request or read-return bus of the target adds one edge from *E* to
 the flip. The read-back is launched later while keys or host operations take the
 target's node bus slots, and the flip comes later while keys wait in the ingress or the
