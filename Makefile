@@ -69,7 +69,7 @@ build/%/floorplan.odb build/%/floorplan.def: build/flow/%/floorplan.sum
 
 # global placement, scan stitching and the partition views
 $(LEVELS:%=build/flow/%/place.sum): build/flow/%/place.sum: build/%/floorplan.odb $(FLOW_LIB) \
-    flow/lib/place.tcl flow/lib/scan.tcl flow/lib/macros.tcl flow/%/setup.tcl flow/%/eco.tcl $$(call SDC,$$*)
+    flow/lib/place.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/lib/macros.tcl flow/%/setup.tcl flow/%/eco.tcl $$(call SDC,$$*)
 
 build/%/place.odb build/%/place.def build/%/place.v build/%/scan_chains.txt: build/flow/%/place.sum
 	LEVEL=$* SDC_FILE=constraints/$*_func.sdc $(PNR) flow/lib/place.tcl 2>&1 | tee build/$*/place.log > /dev/null \

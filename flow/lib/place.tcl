@@ -16,6 +16,9 @@ global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 source flow/lib/scan.tcl
 puts "scan chains: [scan_stitch $scan_chains $scan_chain_limit $scan_chain_base $build_dir/scan_chains.txt]"
 
+source flow/lib/spares.tcl
+puts "spares: [place_spares {*}[spare_regions] $spare_units]"
+
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # Repair puts each buffer it adds into its driver's group. A buffer that it

@@ -37,6 +37,14 @@ set strap_offset 1.9
 # placement
 set ::env(PLACE_DENSITY) 0.70
 
+# Spare clusters beside the register block and the migration engine. The
+# register block takes two, enough to rebuild a register's write decode from
+# the address bits.
+set spare_units {
+  r {u_registers.*} 2
+  m {u_migration.*} 1
+}
+
 # timing repair
 set setup_margin 10
 set hold_margin 10

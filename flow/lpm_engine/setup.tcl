@@ -43,6 +43,34 @@ set signal_wire_layer M6
 # placement
 set ::env(PLACE_DENSITY) 0.70
 
+# Spare clusters beside the reorder control, over the top region, in every
+# channel and in the west margin, whose rows take the port buffers of the
+# dispatcher's inputs.
+set spare_units {
+  o {u_reorder.head* u_reorder.tail* u_reorder.reorder_used* u_reorder.u_egress.* u_reorder.alloc_*} 1
+}
+proc spare_regions {} {
+  global die_width die_height die_margin partition_height top_region_x
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {[string match lpm_* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      lappend edges [list [expr {double([$box xMin]) / $unit}] [expr {double([$box xMax]) / $unit}]]
+    }
+  }
+  set edges [lsort -real -index 0 $edges]
+  set edges [linsert $edges 0 {0.0 0.0}]
+  lappend edges [list $top_region_x $top_region_x]
+  set channels {}
+  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    lappend channels [list [lindex $left 1] 0.0 [lindex $right 0] $die_height]
+  }
+  set region [list $top_region_x $die_margin [expr {$die_width - $die_margin}] [expr {$die_margin + $partition_height}]]
+  return [list [list $region] $channels]
+}
+
 # Repair aims 30 ps past the clock, because the reset paths from the ring and
 # core reset ports run 400 um to the dispatcher, and sign-off read them 38 ps
 # worse than the flow did.

@@ -29,6 +29,13 @@ set sram_strap_pitch 2.88
 # placement
 set ::env(PLACE_DENSITY) 0.70
 
+# spare clusters beside the register block and each column's stage control
+set spare_units {
+  r {u_registers.*} 1
+  s {trie_stage*[0-3]*.u_stage.*_valid* trie_stage*[0-3]*.u_stage.*_sampled*} 1
+  t {trie_stage*[4-7]*.u_stage.*_valid* trie_stage*[4-7]*.u_stage.*_sampled*} 1
+}
+
 # timing repair
 set setup_margin 10
 set hold_margin 10
