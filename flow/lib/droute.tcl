@@ -49,6 +49,68 @@ proc slow_port_buffers {slow fast guard reserve} {
   return $changed
 }
 
+# A port register whose routed clock came late can still miss hold at the fast
+# corner where its port buffer drives a long wire, so that a slower port buffer
+# costs more setup than the register has. A larger scan register has a shorter
+# hold time on D, so such a register takes the size with the most hold that
+# keeps the setup reserve, timed on the routed wires, and its nets are routed
+# again.
+proc hold_register_sizes {slow fast guard reserve} {
+  set sized {}
+  foreach path [sta::find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+      -slack_max $guard -scenes [sta::find_scene $fast]] {
+    set pin [$path pin]
+    set endpoint [sta::sta_to_db_pin $pin]
+    if {$endpoint eq "NULL"} { continue }
+    set inst [$endpoint getInst]
+    set original [$inst getMaster]
+    if {![regexp {^SDFHx([0-9])_ASAP7_75t_(.)$} [$original getName] -> size vt]} { continue }
+    set kept $original
+    set best [sta::time_sta_ui [$path slack]]
+    for {set larger [expr {$size + 1}]} {$larger <= 4} {incr larger} {
+      $inst swapMaster [[ord::get_db] findMaster SDFHx${larger}_ASAP7_75t_$vt]
+      set setup [sta::time_sta_ui [[lindex [sta::find_timing_paths -path_delay max -to $pin \
+        -group_path_count 1 -scenes [sta::find_scene $slow]] 0] slack]]
+      set hold [sta::time_sta_ui [[lindex [sta::find_timing_paths -path_delay min -to $pin \
+        -group_path_count 1 -scenes [sta::find_scene $fast]] 0] slack]]
+      if {$hold > $best && $setup >= $reserve} {
+        set kept [$inst getMaster]
+        set best $hold
+      }
+    }
+    $inst swapMaster $kept
+    if {$kept ne $original} {
+      lappend sized $inst
+    }
+  }
+  return $sized
+}
+
+# the sized registers' nets are routed again, and nothing else moves
+proc route_sized {insts} {
+  global build_dir
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $insts} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+
 set start [clock seconds]
 
 read_db $build_dir/groute.odb
@@ -69,6 +131,21 @@ unset_dont_use [get_lib_cells {*/BUF*_ASAP7_75t_R}]
 
 extract_for_timing
 puts "port buffers slowed: [slow_port_buffers func_slow func_fast [expr {$routed_hold_margin + 0.5}] 3.5]"
+
+global_route -start_incremental
+set sized [hold_register_sizes func_slow func_fast [expr {$routed_hold_margin + 0.5}] 3.5]
+puts "port registers sized for hold: [llength $sized]"
+if {[llength $sized]} {
+  route_sized $sized
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+  extract_for_timing
+} else {
+  global_route -end_incremental
+}
+
+# the last few misses may spend setup down to a picosecond on their own paths
+puts "port buffers slowed at the last misses: [slow_port_buffers func_slow func_fast 0.5 1.0]"
 report_stage droute
 puts "droute time: [expr {[clock seconds] - $start}] s"
 
