@@ -110,6 +110,27 @@ targets-fails:
 	  | tee $(CHECKS_DIR)/targets_fails/check.log
 	grep -q '^FAIL channels: .*u_pipeline_0 to u_pipeline_1 ' $(CHECKS_DIR)/targets_fails/check.log
 
+# Spare clusters of each routed level against the spare script's contract. OpenROAD
+# refuses the layout tool's database schema, so the check runs in the layout tool.
+.PHONY: spares spares-fails
+spares:
+	LAYOUT_TOOL="$(PNR)" checks/spares.sh $(CHECKS_DIR)/spares $(CHECK_LEVELS:%=$(CHECK_BUILD)/%)
+
+# The register block's clusters (letter r) are removed from a copy of the dispatcher's
+# database, which must fail that unit and no other item.
+spares_fault_dir = $(CHECKS_DIR)/spares_fails
+spares-fails:
+	rm -rf $(spares_fault_dir)
+	mkdir -p $(spares_fault_dir)/lpm_dispatcher
+	cp $(CHECK_BUILD)/lpm_dispatcher/scan_chains.txt $(spares_fault_dir)/lpm_dispatcher/
+	SPARES_SOURCE=$(CHECK_BUILD)/lpm_dispatcher/final.odb SPARES_LETTER=r \
+	  SPARES_COPY=$(spares_fault_dir)/lpm_dispatcher/final.odb $(PNR) checks/spares_remove.tcl \
+	  > $(spares_fault_dir)/remove.log 2>&1 || { tail -5 $(spares_fault_dir)/remove.log; exit 1; }
+	! LAYOUT_TOOL="$(PNR)" checks/spares.sh $(spares_fault_dir)/check $(spares_fault_dir)/lpm_dispatcher \
+	  | tee $(spares_fault_dir)/check.log
+	grep -q '^FAIL spares: lpm_dispatcher unit r: 0 clusters beside ' $(spares_fault_dir)/check.log
+	! grep '^FAIL spares: lpm_dispatcher ' $(spares_fault_dir)/check.log | grep -v '^FAIL spares: lpm_dispatcher unit r: '
+
 # every check in turn, each run even when an earlier one failed
 .PHONY: checks
 checks:
