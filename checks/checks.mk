@@ -131,6 +131,40 @@ spares-fails:
 	grep -q '^FAIL spares: lpm_dispatcher unit r: 0 clusters beside ' $(spares_fault_dir)/check.log
 	! grep '^FAIL spares: lpm_dispatcher ' $(spares_fault_dir)/check.log | grep -v '^FAIL spares: lpm_dispatcher unit r: '
 
+# Base layers of each level's routed DEF against the committed record. A level's
+# folder can be named on its own (BASE_DIGEST_FOLDER_lpm_dispatcher=...), so that a
+# metal-only change can be checked on the database that it starts from.
+.PHONY: base-digest base-digest-record base-digest-fails
+BASE_DIGEST_REFERENCE = checks/base-layers.ref
+BASE_DIGEST_LEVELS ?= lpm_pipeline lpm_dispatcher lpm_engine
+BASE_DIGEST_BUILD ?= build
+base_digest_def = $(or $(BASE_DIGEST_FOLDER_$(1)),$(BASE_DIGEST_BUILD)/$(1))/final.def
+base_digest_inputs = $(foreach level,$(BASE_DIGEST_LEVELS),$(level)=$(call base_digest_def,$(level)))
+
+base-digest:
+	$(PYTHON_EXE) checks/base_digest.py compare $(BASE_DIGEST_REFERENCE) $(base_digest_inputs) \
+	  --listings $(CHECKS_DIR)/base_digest
+
+# BASE_DIGEST_RUN names the run that built the DEFs.
+base-digest-record:
+	$(PYTHON_EXE) checks/base_digest.py record $(BASE_DIGEST_REFERENCE) $(base_digest_inputs) \
+	  --listings $(CHECKS_DIR)/base_digest
+
+# The first placed SDFHx1 of a copy of the dispatcher's DEF is moved one site east,
+# which must fail the dispatcher on that master alone.
+base_digest_fault_dir = $(CHECKS_DIR)/base_digest_fails
+base-digest-fails:
+	mkdir -p $(base_digest_fault_dir)
+	awk '/^ROW / && !step { step = $$(NF - 2) } !done && $$1 == "-" && $$3 == "SDFHx1_ASAP7_75t_R" && $$5 == "PLACED" \
+	  { $$7 += step; done = 1 } { print }' $(call base_digest_def,lpm_dispatcher) > $(base_digest_fault_dir)/final.def
+	@! cmp -s $(call base_digest_def,lpm_dispatcher) $(base_digest_fault_dir)/final.def || { echo "FAIL base_digest:" \
+	  "$(call base_digest_def,lpm_dispatcher) has no placed SDFHx1_ASAP7_75t_R to move"; exit 1; }
+	! $(PYTHON_EXE) checks/base_digest.py compare $(BASE_DIGEST_REFERENCE) lpm_dispatcher=$(base_digest_fault_dir)/final.def \
+	  --listings $(CHECKS_DIR)/base_digest | tee $(base_digest_fault_dir)/check.log
+	grep -q '^FAIL base_digest: lpm_dispatcher components differ' $(base_digest_fault_dir)/check.log
+	grep -q '^FAIL base_digest: lpm_dispatcher master SDFHx1_ASAP7_75t_R differs' $(base_digest_fault_dir)/check.log
+	test $$(grep -c '^FAIL base_digest: lpm_dispatcher master ' $(base_digest_fault_dir)/check.log) = 1
+
 # every check in turn, each run even when an earlier one failed
 .PHONY: checks
 checks:
