@@ -169,7 +169,56 @@ foreach inst [$block getInsts] {
 say "logic cells: [llength $logic]"
 if {[llength $spares] == 0} {
   fault none "$design in $database holds no spare cells (spare_*)"
+  finish
 }
+
+# spares by master
+set blocks [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set gates {}
+set counts {}
+set tie_counts {}
+foreach inst $spares {
+  set master [[$inst getMaster] getName]
+  if {[string match TIE* $master]} {
+    dict incr tie_counts $master
+  } else {
+    dict incr counts $master
+    lappend gates $inst
+  }
+  if {![$inst isPlaced]} {
+    fault placement "[$inst getName] is not placed"
+  }
+  set box [$inst getBBox]
+  foreach block_inst $blocks {
+    set other [$block_inst getBBox]
+    if {[$box xMin] < [$other xMax] && [$box xMax] > [$other xMin] && [$box yMin] < [$other yMax] && [$box yMax] > [$other yMin]} {
+      fault placement "[$inst getName] at [place [um [$box xMin]] [um [$box yMin]]] um lies on [$block_inst getName]"
+    }
+  }
+}
+say "spare cells: [llength $spares], ties [expr {[llength $spares] - [llength $gates]}]"
+say [format "  %-24s %6s" master cells]
+foreach master [lsort [dict keys $counts]] {
+  say [format "  %-24s %6d" $master [dict get $counts $master]]
+}
+foreach master [lsort [dict keys $tie_counts]] {
+  say [format "  %-24s %6d  tie" $master [dict get $tie_counts $master]]
+}
+say "FIGURE spares_${level}_cells [llength $spares]"
+say "FIGURE spares_${level}_ties [expr {[llength $spares] - [llength $gates]}]"
+
+# clusters by letter
+set letters {}
+foreach cluster [dict keys $clusters] {
+  regexp {^[a-z]+} $cluster letter
+  dict incr letters $letter
+}
+say "clusters: [dict size $clusters]"
+say [format "  %-6s %8s" letter clusters]
+foreach letter [lsort [dict keys $letters]] {
+  say [format "  %-6s %8d" $letter [dict get $letters $letter]]
+}
+say "FIGURE spares_${level}_clusters [dict size $clusters]"
 
 # the contract of the spare script
 set mix {}
@@ -237,55 +286,7 @@ if {[catch {read_settings $setup_file spare_units} setup]} {
     lappend unit_letters $letter
   }
 }
-if {[dict exists $faults none] || [dict exists $faults settings]} { finish }
-
-# spares by master
-set blocks [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
-set gates {}
-set counts {}
-set tie_counts {}
-foreach inst $spares {
-  set master [[$inst getMaster] getName]
-  if {[string match TIE* $master]} {
-    dict incr tie_counts $master
-  } else {
-    dict incr counts $master
-    lappend gates $inst
-  }
-  if {![$inst isPlaced]} {
-    fault placement "[$inst getName] is not placed"
-  }
-  set box [$inst getBBox]
-  foreach block_inst $blocks {
-    set other [$block_inst getBBox]
-    if {[$box xMin] < [$other xMax] && [$box xMax] > [$other xMin] && [$box yMin] < [$other yMax] && [$box yMax] > [$other yMin]} {
-      fault placement "[$inst getName] at [place [um [$box xMin]] [um [$box yMin]]] um lies on [$block_inst getName]"
-    }
-  }
-}
-say "spare cells: [llength $spares], ties [expr {[llength $spares] - [llength $gates]}]"
-say [format "  %-24s %6s" master cells]
-foreach master [lsort [dict keys $counts]] {
-  say [format "  %-24s %6d" $master [dict get $counts $master]]
-}
-foreach master [lsort [dict keys $tie_counts]] {
-  say [format "  %-24s %6d  tie" $master [dict get $tie_counts $master]]
-}
-say "FIGURE spares_${level}_cells [llength $spares]"
-say "FIGURE spares_${level}_ties [expr {[llength $spares] - [llength $gates]}]"
-
-# clusters by letter
-set letters {}
-foreach cluster [dict keys $clusters] {
-  regexp {^[a-z]+} $cluster letter
-  dict incr letters $letter
-}
-say "clusters: [dict size $clusters]"
-say [format "  %-6s %8s" letter clusters]
-foreach letter [lsort [dict keys $letters]] {
-  say [format "  %-6s %8d" $letter [dict get $letters $letter]]
-}
-say "FIGURE spares_${level}_clusters [dict size $clusters]"
+if {[dict exists $faults settings]} { finish }
 
 # Each cluster must hold at least the mix, and a unit cluster may hold several.
 set partitions {}
