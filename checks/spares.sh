@@ -13,6 +13,10 @@ out="$1"
 shift
 mkdir -p "$out"
 
+figure() {
+  awk -v name="spares_${level}_$1" '$1 == "FIGURE" && $2 == name { print $3 }' "$out/$level.txt" 2>/dev/null
+}
+
 failed=()
 rows=()
 for folder in "$@"; do
@@ -35,9 +39,6 @@ for folder in "$@"; do
   if [[ $verdict != PASS* ]]; then
     failed+=("$level")
   fi
-  figure() {
-    awk -v name="spares_${level}_$1" '$1 == "FIGURE" && $2 == name { print $3 }' "$out/$level.txt" 2>/dev/null
-  }
   if [[ $verdict == PASS* ]]; then
     outcome=PASS
   else
