@@ -248,7 +248,7 @@ def compare(arguments):
                     print(f"FAIL base_digest: {level} first differing component: recorded '{difference[0]}',"
                           f" now '{difference[1]}'")
     if failed:
-        print(f"FAIL base_digest: {len(failed)} of {len(levels)} levels differ from {arguments.reference}: {' '.join(failed)}")
+        print(f"FAIL base_digest: {len(failed)} of {len(levels)} levels differ from {arguments.reference} or cannot be read: {' '.join(failed)}")
         return 1
     print(f"PASS base_digest: every level equals {arguments.reference}")
     return 0
