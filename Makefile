@@ -93,7 +93,7 @@ $(BACK_END:%=build/%/cts.odb): build/%/cts.odb: build/flow/%/cts.sum
 	cat build/$*/cts_first.log build/$*/repair.log >> build/$*/cts.log
 	grep -E '^(sram clocks|input registers|ring clock|slack cts|utilization|tree time|cts time)' build/$*/cts.log
 
-$(BACK_END:%=build/flow/%/groute.sum): build/flow/%/groute.sum: build/%/cts.odb $(FLOW_LIB) flow/lib/groute.tcl \
+$(BACK_END:%=build/flow/%/groute.sum): build/flow/%/groute.sum: build/%/cts.odb $(FLOW_LIB) flow/lib/groute.tcl flow/lib/clock.tcl \
     flow/lib/hold.tcl flow/%/setup.tcl $$(call MODES,$$*)
 $(BACK_END:%=build/%/groute.odb): build/%/groute.odb: build/flow/%/groute.sum
 	$(call BACK_END_RUN,groute)

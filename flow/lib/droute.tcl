@@ -49,6 +49,87 @@ proc slow_port_buffers {slow fast guard reserve} {
   return $changed
 }
 
+# A port register has only a few picoseconds between hold at the fast corner and
+# setup at the slow one, where its clock branch is wire-heavy and the reference
+# is not, and routing moves both by a few. Each register whose hold or setup is
+# short takes the threshold, and each single-load hold or port buffer ahead of
+# it the threshold, that leave the smaller of the two the larger, timed on the
+# routed wires. A change of threshold keeps every wire, so the timing it is
+# chosen on is the timing it ends with. Paths launched by the register count too.
+proc slack_to {pin scene delay} {
+  return [sta::time_sta_ui [[lindex [sta::find_timing_paths -path_delay $delay -to $pin \
+    -group_path_count 1 -scenes [sta::find_scene $scene]] 0] slack]]
+}
+
+proc slack_from {pin scene delay} {
+  set paths [sta::find_timing_paths -path_delay $delay -through $pin -group_path_count 1 -scenes [sta::find_scene $scene]]
+  if {![llength $paths]} { return 1e6 }
+  return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+
+proc balance_port_windows {slow fast short} {
+  set db [ord::get_db]
+  set endpoints {}
+  foreach {scene delay} [list $fast min $slow max] {
+    foreach path [sta::find_timing_paths -path_delay $delay -group_path_count 100 -endpoint_path_count 1 \
+        -slack_max $short -scenes [sta::find_scene $scene]] {
+      set endpoint [sta::sta_to_db_pin [$path pin]]
+      if {$endpoint eq "NULL" || [$endpoint getMTerm] eq "NULL" || [[$endpoint getMTerm] getName] ne "D"} { continue }
+      dict set endpoints [$endpoint getInst] [$path pin]
+    }
+  }
+
+  set changed 0
+  dict for {inst pin} $endpoints {
+    if {![regexp {^SDFHx([0-9])_ASAP7_75t_(.)$} [[$inst getMaster] getName] -> size vt]} { continue }
+    set output [get_pins [regsub {/D$} [get_full_name $pin] /QN]]
+
+    # single-load buffers ahead of the register
+    set buffers {}
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+      set driver [driver_of $net]
+      if {$driver eq "" || [llength [$net getITerms]] != 2} { break }
+      set buffer [$driver getInst]
+      if {![regexp {^BUFx[0-9a-z]+_ASAP7_75t_[LR]$} [[$buffer getMaster] getName]] || \
+          ![regexp {^(hold|input)} [$buffer getName]]} { break }
+      lappend buffers $buffer
+      set net [[$buffer findITerm A] getNet]
+    }
+
+    set original [concat [list [$inst getMaster]] [lmap buffer $buffers {$buffer getMaster}]]
+    set best_score ""
+    set best $original
+    foreach register_vt {L R} {
+      for {set code 0} {$code < (1 << [llength $buffers])} {incr code} {
+        set choice [list [$db findMaster SDFHx${size}_ASAP7_75t_$register_vt]]
+        foreach buffer $buffers bit [lrange {0 1 2} 0 [expr {[llength $buffers] - 1}]] {
+          set name [regsub {_[LR]$} [[$buffer getMaster] getName] [expr {($code >> $bit) & 1 ? "_R" : "_L"}]]
+          lappend choice [$db findMaster $name]
+        }
+        if {"NULL" in $choice} { continue }
+        foreach cell [concat [list $inst] $buffers] master $choice {
+          $cell swapMaster $master
+        }
+        set score [expr {min([slack_to $pin $fast min], [slack_to $pin $slow max], \
+          [slack_from $output $fast min], [slack_from $output $slow max])}]
+        if {$best_score eq "" || $score > $best_score + 0.05} {
+          set best_score $score
+          set best $choice
+        }
+      }
+    }
+    foreach cell [concat [list $inst] $buffers] master $best {
+      $cell swapMaster $master
+    }
+    if {$best ne $original} {
+      incr changed
+      puts [format "window %s: %s" [get_full_name $pin] [lmap master $best {$master getName}]]
+    }
+  }
+  return $changed
+}
+
 # A port register whose routed clock came late can still miss hold at the fast
 # corner where its port buffer drives a long wire, so that a slower port buffer
 # costs more setup than the register has. A larger scan register has a shorter
@@ -69,10 +150,8 @@ proc hold_register_sizes {slow fast guard reserve} {
     set best [sta::time_sta_ui [$path slack]]
     for {set larger [expr {$size + 1}]} {$larger <= 4} {incr larger} {
       $inst swapMaster [[ord::get_db] findMaster SDFHx${larger}_ASAP7_75t_$vt]
-      set setup [sta::time_sta_ui [[lindex [sta::find_timing_paths -path_delay max -to $pin \
-        -group_path_count 1 -scenes [sta::find_scene $slow]] 0] slack]]
-      set hold [sta::time_sta_ui [[lindex [sta::find_timing_paths -path_delay min -to $pin \
-        -group_path_count 1 -scenes [sta::find_scene $fast]] 0] slack]]
+      set setup [slack_to $pin $slow max]
+      set hold [slack_to $pin $fast min]
       if {$hold > $best && $setup >= $reserve} {
         set kept [$inst getMaster]
         set best $hold
@@ -86,9 +165,9 @@ proc hold_register_sizes {slow fast guard reserve} {
   return $sized
 }
 
-# the sized registers' nets are routed again, and nothing else moves
-proc route_sized {insts} {
-  global build_dir
+# the sized registers are legalized with nothing else moving, and their nets
+# lose their wires for the router
+proc release_sized {insts} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $insts} {
@@ -136,16 +215,14 @@ global_route -start_incremental
 set sized [hold_register_sizes func_slow func_fast [expr {$routed_hold_margin + 0.5}] 3.5]
 puts "port registers sized for hold: [llength $sized]"
 if {[llength $sized]} {
-  route_sized $sized
+  release_sized $sized
   global_route -end_incremental
   detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
   extract_for_timing
 } else {
   global_route -end_incremental
 }
-
-# the last few misses may spend setup down to a picosecond on their own paths
-puts "port buffers slowed at the last misses: [slow_port_buffers func_slow func_fast 0.5 1.0]"
+puts "port registers balanced: [balance_port_windows func_slow func_fast 1.0]"
 report_stage droute
 puts "droute time: [expr {[clock seconds] - $start}] s"
 

@@ -28,6 +28,18 @@ global_route -congestion_report_file $build_dir/congestion.rpt
 # timing on the routes
 estimate_parasitics -global_routing
 report_stage groute_first
+
+# Where a level asks, its input registers are aligned again on the global
+# routes, which lay the clock wires much as detailed routing will.
+if {[info exists realign_inputs] && $realign_inputs} {
+  source flow/lib/clock.tcl
+  global_route -start_incremental
+  lassign [align_registers [input_registers] clk func_slow func_fast 3] moved leaves groups
+  puts "input registers realigned: $moved moved to copies of $groups of the $leaves leaves on the mean"
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 source flow/lib/hold.tcl

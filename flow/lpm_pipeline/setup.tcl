@@ -42,6 +42,12 @@ set hold_margin 10
 set routed_setup_margin 0
 set routed_hold_margin 2
 
+# The node write registers stand beside the west SRAM column at the end of long,
+# wire-heavy clock branches, which the placement's estimate put on the mean and
+# the routes did not, by up to 29 ps at the fast corner. They are aligned again
+# at global routing. The dispatcher's input registers lost setup that way.
+set realign_inputs 1
+
 # scan
 set scan_chains 5
 set scan_chain_limit 1100
