@@ -142,6 +142,8 @@ proc spare_cluster {name x y {copies 1}} {
   set px [spare_dbu $x]
   set py [spare_dbu $y]
   set used {}
+  set saved {}
+  set plan {}
   foreach share $shares width $widths {
     set best ""
     foreach entry $spare_rows {
@@ -159,10 +161,24 @@ proc spare_cluster {name x y {copies 1}} {
       }
     }
     if {$best eq ""} {
+      # nothing is created unless every share has its place
+      foreach {row spans} $saved {
+        set spare_busy($row) $spans
+      }
       error "spare cluster $name has no room near $x $y um"
     }
     lassign $best cost row start
     lappend used $row
+    lappend saved $row $spare_busy($row)
+    set cursor $start
+    foreach cell $share {
+      set master [lindex $cell 1]
+      lappend spare_busy($row) [list $cursor [expr {$cursor + [$master getWidth]}]]
+      incr cursor [expr {[$master getWidth] + 54}]
+    }
+    lappend plan $share $row $start
+  }
+  foreach {share row start} $plan {
     set orient [$row getOrient]
     set row_y [[$row getBBox] yMin]
     set cursor $start
@@ -172,7 +188,6 @@ proc spare_cluster {name x y {copies 1}} {
       $inst setOrient $orient
       $inst setLocation $cursor $row_y
       $inst setPlacementStatus FIRM
-      lappend spare_busy($row) [list $cursor [expr {$cursor + [$master getWidth]}]]
       incr cursor [expr {[$master getWidth] + 54}]
     }
   }
@@ -243,10 +258,22 @@ proc spare_grid {x0 y0 x1 y1 reach} {
   return $points
 }
 
-# the level's logic cells, and their centres in um
+# The level's logic cells, and their centres in um. Where a level asks, its
+# signal pins count too, because the port buffers that repair puts at them come
+# after the spares.
 proc spare_logic {} {
+  global spare_pins
   set block [ord::get_db_block]
   set points {}
+  if {[info exists spare_pins] && $spare_pins} {
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] ne "SIGNAL"} { continue }
+      foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend points [list [spare_um [expr {([$box xMin] + [$box xMax]) / 2}]] [spare_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      }
+    }
+  }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} { continue }
@@ -363,7 +390,12 @@ proc place_spares {boxes channels units} {
     }
     if {$worst_distance <= $spare_reach} { break }
     lassign [lindex $logic $worst] x y
-    spare_cluster f$fill $x $y
+    if {[catch {spare_cluster f$fill $x $y}]} {
+      # a pin with no rows within reach, such as one over a partition
+      lset nearest $worst 0.0
+      set fresh {}
+      continue
+    }
     set fresh [list f$fill]
     incr fill
     if {$fill > 50} {

@@ -46,6 +46,7 @@ set ::env(PLACE_DENSITY) 0.70
 # Spare clusters beside the reorder control, over the top region, in every
 # channel and in the west margin, whose rows take the port buffers of the
 # dispatcher's inputs.
+set spare_pins 1
 set spare_units {
   o {u_reorder.head* u_reorder.tail* u_reorder.reorder_used* u_reorder.u_egress.* u_reorder.alloc_*} 1
 }
