@@ -548,6 +548,14 @@ if {[llength $partitions]} {
     lappend sides [list top_region [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
     set sides [lsort -real -index 1 $sides]
     set channels {}
+
+    # the west margin, between the die's edge and the first partition
+    set die [$block getDieArea]
+    set first [lindex $sides 0]
+    if {[lindex $first 1] > [um [$die xMin]]} {
+      lappend channels [list "die edge to [lindex $first 0]" [um [$die xMin]] [lindex $first 1] \
+        [lindex $first 2] [lindex $first 4]]
+    }
     foreach west [lrange $sides 0 end-1] east [lrange $sides 1 end] {
       lappend channels [list "[lindex $west 0] to [lindex $east 0]" [lindex $west 3] [lindex $east 1] \
         [expr {max([lindex $west 2], [lindex $east 2])}] [expr {min([lindex $west 4], [lindex $east 4])}]]
