@@ -17,7 +17,9 @@ and row 27's case was reproduced in simulation. The runs in the last column of r
 30 were made in run 30, and row 27's in release 1.3. Rows 31 to 35 come from the review
 of release 1.3's plan, in which the migration flips only after a read-back of its last
 write has returned from the target, and the runs in their last column were made in run
-32.
+32. Rows 36 to 44 come from the review of release 1.4's plan, spare cells at every level
+and a metal-only change on them in release 1.4.1. Their last column says which runs have
+been made.
 
 The only runs made for the review are the two Murphi models of the ordering rules
 (``make model``, described in model/README.rst). Both pass at their reduced sizes, and
@@ -443,3 +445,87 @@ checks that must show each fix. None of them was run for this review.
        migration without a flip, ``COMMAND_STATUS[3]`` is set and keys go to the owner.
        On release 1.2's RTL the case fails: the copy's last write was stored with a
        double error and the entry was flipped.
+   * - 36
+     - A migration's read-back returns uncorrectable at edge *E*, so the stopped bit's next
+       state is 1, and a ring write of 1 to ``COMMAND_STATUS[3]`` is taken at *E*. Built
+       as decode AND data bit 3 into the next state, the clear wins and the stop is lost.
+       RTL written as "stop first, then clear" differs from a netlist that clears only
+       while the bit is 1 in an unreachable state, which register-by-register
+       equivalence does not exclude.
+     - serious
+     - In release 1.4.1 the clear takes effect only while the bit reads 1. A stop can
+       only happen while it reads 0, so the stop wins, and RTL and netlist are written
+       the same way.
+     - Not yet run: the engine bench case with a clearing write at the edge of a stop,
+       and the ECO's equivalence, belong to release 1.4.1.
+   * - 37
+     - A metal-only change destroys and reroutes the nets it touches, and the router also
+       moves neighbouring wires and clock trunks, so the dispatcher's port registers,
+       with a few picoseconds between hold and setup, shift in clock arrival.
+       ``[frozen]`` does not see a moved wire.
+     - serious
+     - The ECO routes its nets in a scratch session in which every other net is held as
+       special wiring and splices their wiring into the patched DEF. A goal bounds
+       ``nets_rerouted`` by the nets touched, and the changed nets are listed from a
+       comparison of the two DEFs.
+     - Not yet run (release 1.4.1).
+   * - 38
+     - The flat timing, scan shift, four-state, macro-clock and engine-power checks and
+       the top's GDS merge read the dispatcher's folder by a fixed name, so they would
+       judge release 1.4's dispatcher while claiming release 1.4.1's.
+     - serious
+     - The ECO writes a folder of its own with DEF, GDS, netlist, database and views. A
+       second engine configuration and GDS merge name it, and the checks take the folder
+       and configuration name as variables.
+     - Not yet run (release 1.4.1).
+   * - 39
+     - The ``COMMAND_STATUS`` write decode may not exist as a net after flat synthesis,
+       and rebuilding the 8-bit address compare takes about ten gates, more than the
+       spares near it if they are sized for a few.
+     - minor
+     - The register block carries two clusters (24 spare gates and four flip-flops),
+       and the ECO's net query and spare count are tried on release 1.4's routed
+       dispatcher before release 1.4 is frozen.
+     - Placement of the clusters: ``make spares`` (runs 33 to 36). The trial query waits
+       for release 1.4's routed dispatcher.
+   * - 40
+     - The ``[frozen]`` start is the DEF rebuilt in the same checkout, so a rebuild that
+       differs from the released base would pass while the metal no longer fits it.
+     - minor
+     - A committed digest of each level's base layers from release 1.4's run
+       (``make base-digest``), checked before the ECO runs.
+     - ``make base-digest-fails`` moves one register by one site and fails. The digest
+       waits for release 1.4's run.
+   * - 41
+     - The kit's hold cells match the don't-use pattern, and plain spare flip-flops break
+       the rule that every register but the reset synchronizers is a scan register.
+     - minor
+     - The spare script states the hold cells' exception, and the plan (Test), the
+       specification and the integration notes state the spare flip-flops' exception. A
+       fix that uses a spare flip-flop lists it under ``except`` with its reason.
+     - ``make spares`` checks that no spare is on a chain and that every spare flop has
+       D and clock tied low. The scan checks on a layout with spares wait for release
+       1.4's run.
+   * - 42
+     - The register table says bits [4:0] are read only, and the bench's register sweep
+       writes 0x001F to ``COMMAND_STATUS`` expecting no change, which is wrong once bit 3
+       clears on a write of 1.
+     - minor
+     - The register table, Requests that meet and the integration notes change in
+       release 1.4.1, and the register sweep runs after a stopped migration.
+     - Not yet run (release 1.4.1).
+   * - 43
+     - The flow's own extraction reads the dispatcher's port paths 1.4 ps faster at the
+       fast corner than sign-off, so a hold check before routing with it would pass a
+       path that sign-off fails.
+     - minor
+     - The ECO checks hold with release 1.4's sign-off parasitics for the untouched nets,
+       keeping the dispatcher's hold margin.
+     - Not yet run (release 1.4.1).
+   * - 44
+     - At the top, standard-cell rows lie in the channels and the west margin, as far as
+       376 um from the top's region, so clusters in the region alone cannot meet 25 um.
+     - minor
+     - Clusters lie in every channel and in the west margin, five along each (38.4 um
+       apart), and the distance is taken over the top's own logic.
+     - ``make spares`` on the top (run 36).

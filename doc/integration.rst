@@ -572,7 +572,8 @@ Test
 
 The block has 32 scan chains, each on one ``scan_in`` and one ``scan_out`` bit, and none
 longer than 1,100 registers. Every register is on a chain except the two of each reset
-synchronizer. Chains invert at every scan register, because the kit's scan register has
+synchronizer and, from release 1.4, the spare flip-flops, which have D and clock tied low
+and hold no state of the design. Chains invert at every scan register, because the kit's scan register has
 only an inverting output, so a chain of odd length delivers its pattern inverted at
 ``scan_out``.
 

@@ -249,7 +249,8 @@ Ring reset alone (``ring_rst_n``):
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed, so that ``rst_n`` and
 ``ring_rst_n`` reach every register directly during scan test. ``test_mode`` is 0 in
-function.
+function. Every register is on a scan chain except the reset synchronizers and the spare
+flip-flops, which are tied off and hold no state.
 
 The first key transfer or ring frame offered at the first cycle that the rules above
 allow is accepted normally.

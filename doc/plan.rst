@@ -642,10 +642,82 @@ lpm_pipeline   every 5.4 um                     0.87%           6.5 mW
 lpm_dispatcher every 2.7 um over the east half  0.77%           6.6 mW
 ============== ================================ =============== ==============
 
+Spare cells
+-----------
+
+Every level carries clusters of spare cells, so that a later fix can be made in metal
+alone. A cluster holds the cells below, all RVT, and is placed by ``flow/lib/spares.tcl``
+after the first global placement, on whole sites in free row space in three neighbouring
+rows, and fixed. The timing-driven placement that follows then moves the logic around it.
+
+=============== ====== ==================================================================
+Cell            Count  Reason
+=============== ====== ==================================================================
+INVx2           2      polarity and small repairs, the commonest patch cell
+NAND2x1         1      the basic decode and gating terms
+NOR2x1          1      the same with the other polarity
+AOI21x1         1      a two-level term, such as clearing a register's next state
+OAI21x1         1      the same with the other polarity
+AOI22x1         1      a 2:1 select or two product terms
+OAI22x1         1      the same with the other polarity
+XOR2x1          1      a compare or a parity bit
+BUFx8           1      a strong driver for a long or heavily loaded net
+HB1xp67         1      hold delay, one step
+HB3xp67         1      hold delay, a longer step
+DFFHQNx1        2      a new state bit, or a register retimed by a fix
+TIELOx1         2      ties for every input of the cluster
+=============== ====== ==================================================================
+
+The x1 strengths are the smallest of each function that the don't-use pattern allows
+(xp sizes are kept out of synthesis) and drive a few loads over a cluster's reach. RVT
+keeps leakage low while the cells are idle. The hold cells match the don't-use pattern and
+are the one exception to it, because a metal-only fix has no other source of delay. The
+two flip-flops have D and clock tied low, are off the clock tree and out of every scan
+chain, and are not dont_touch, since a dont_touch register stops the tree builder. A fix
+that uses one adds a register outside the chains and a clock sink. A tie cell drives at most
+16 inputs, so a cluster of 29 inputs takes two. A cluster is 7.3 um of cells, 2.0 um².
+
+Clusters lie on a grid over each level's logic. A cell's distance to a cluster is taken
+between centres, and the grid is the fewest columns and rows whose half-diagonal is at
+most 24 um, a micron short of the 25 um goal because a cluster spans three rows and about
+3 um of width. A grid point over a macro moves to the nearest rows with room.
+
+================ ================== ========== ========== =================================
+Area             Extent (um)        Grid       Pitch (um) Half-diagonal (um)
+================ ================== ========== ========== =================================
+lpm_pipeline     84.0 x 179.82      3 x 5      28 x 36    22.8
+lpm_dispatcher   45.0 x 179.82      2 x 5      22.5 x 36  21.2
+top region       40.0 x 179.82      1 x 7      40 x 25.7  23.8
+channel          10.0 x 191.82      1 x 5      38.4       19.8
+west margin      6.0 x 191.82       1 x 5      38.4       19.4
+================ ================== ========== ========== =================================
+
+Extra clusters stand beside the logic that a fix is most likely to touch, found by the
+instance names of the units, and a grid point within 12 um of one is left out. The
+dispatcher's register block takes two, enough to rebuild the 8-bit write decode of one
+register (about ten gates) and its next-state change.
+
+=============== ========================================================= ========
+Level           Unit (instance names)                                     Clusters
+=============== ========================================================= ========
+lpm_dispatcher  register block (``u_registers.*``)                        2
+lpm_dispatcher  migration engine (``u_migration.*``)                      1
+lpm_pipeline    register block (``u_registers.*``)                        1
+lpm_pipeline    stage control, stages 0 to 3 (valid and sampled flags)    1
+lpm_pipeline    stage control, stages 4 to 7                              1
+lpm_engine      reorder control (head, tail, use, egress and allocation)  1
+=============== ========================================================= ========
+
+At the top the channels and the west margin carry clusters too, for the bus stations,
+repeaters and port buffers there. Where a cell of the level's logic is still more than
+24 um from every cluster after the grid, a cluster is added at that cell, until none is.
+Spare logic comes to 1 to 2% of each level's cells.
+
 Test
 ----
 
-Every register is a scan register except the two of each ``lpm_reset_sync``. Scan
+Every register is a scan register except the two of each ``lpm_reset_sync`` and the
+spare flip-flops (see Spare cells). Scan
 registers are SDFH cells, which have no asynchronous reset, so every other register has a
 synchronous active-low reset. SDFH has only a QN output, so the data is inverted at each
 register of a chain, and the shift test expects the pattern at ``scan_out`` inverted when
