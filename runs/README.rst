@@ -68,6 +68,16 @@ Run  Level           Stage reached  WNS (ps) TNS (ps)  Hold     Overflow DRC   A
 32   lpm_pipeline    sign-off       +0.6     0         +0.8     0        0     15,105      release-1.3.rst
 32   lpm_dispatcher  sign-off       +1.0     0         +1.2     4        0     8,092       release-1.3.rst
 32   lpm_engine      sign-off       +67.5    0         +8.1     0        0     92,649      release-1.3.rst
+33   lpm_pipeline    sign-off       +0.3     0         +0.6     0        0     15,105      release-1.4-spares.rst
+33   lpm_dispatcher  detailed route +2.5     0         -2.3     --       0     8,092       release-1.4-spares.rst
+33   lpm_engine      detailed route +26.2    0         +6.0     --       0     92,649      release-1.4-spares.rst
+34   lpm_pipeline    detailed route +1.0     0         -2.2     --       0     15,105      release-1.4-spares.rst
+34   lpm_dispatcher  detailed route +0.9     0         +2.2     --       0     8,092       release-1.4-spares.rst
+35   lpm_pipeline    sign-off       -0.4     -0.6      -0.5     --       0     15,105      release-1.4-spares.rst
+35   lpm_dispatcher  sign-off       -0.7     -1.6      +1.0     --       0     8,092       release-1.4-spares.rst
+36   lpm_pipeline    sign-off       +0.5     0         -1.2     --       0     15,105      release-1.4-spares.rst
+36   lpm_dispatcher  sign-off       +0.9     0         +2.2     --       0     8,092       release-1.4-spares.rst
+36   lpm_engine      detailed route -0.0     -0.0      +8.6     --       0     92,649      release-1.4-spares.rst
 ==== =============== ============== ======== ========= ======== ======== ===== =========== ==========================
 
 Run 16 judged the top after its first regridding. Its record was not kept, and its
@@ -97,3 +107,8 @@ stored. Run 31 laid out the changed dispatcher and the top on its views in a wor
 folder and judged their timing, routing and LVS. Run 32 is one ``make signoff`` from a
 clean checkout of 7318213 with an empty build folder, followed by ``make checks`` and
 ``make handoff``, and gives the figures of the README and of release 1.3.
+
+Runs 33 to 36 belong to release 1.4, spare cells at every level, and were made in a
+working build folder. Their sign-off rows ran only ``signoff run --only
+slack,clocks,electrical`` or ``--only slack``, whose results the record gives. None of
+them is a release run.

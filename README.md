@@ -14,7 +14,11 @@ The routed block, 483 x 191.82 um: the dispatcher at the west, the four pipeline
 their SRAM columns, the reorder logic at the east and the top's buses in the band across
 the middle (release 1.3, run 32, drawn by `make doc/lpm_engine.png`).
 
-**The design is not signed off.** The current block is release 1.3, in which a migration
+**The design is not signed off.** The flow on main is release 1.4's work in progress
+(spare cells at every level, below), which does not meet timing yet, so `make signoff`
+on main builds that layout and not release 1.3. Release 1.3 is rebuilt from commit
+5499173: `git checkout 5499173`, then `make signoff` and `make checks` with an empty
+build folder. The figures in this README are release 1.3's. The current released block is release 1.3, in which a migration
 flips the selector only after its copy is stored: the dispatcher is implemented again
 with the change, and the pipelines and the top's own logic keep release 1.2's RTL.
 `lpm_dispatcher` gives SIGNOFF PASS. `lpm_pipeline` is open on its mutant score alone,
@@ -102,6 +106,9 @@ Open, each with its figure in signoff/pending:
   whose pins it counts as outputs. A trial without that entry caught 30 of 30 at the top
   and at the pipeline, but it redraws the mutants, so it was not adopted.
 - the top's levels check, which needs the pipeline's own run to pass.
+- release 1.4, spare cells: the pipeline's port hold at FF (-3.1 ps at sign-off in run
+  36), the top's timing with spares, a whole sign-off, `make checks` and the release
+  run; then release 1.4.1, the metal-only change of `COMMAND_STATUS[3]` (see Release 1.4).
 
 Weaknesses found outside the checks:
 
@@ -140,6 +147,30 @@ Weaknesses found outside the checks:
 - On one ring chained through several engines, every engine answers to the same station
   numbers, so a host can write to all of them but reads only the last
   (doc/integration.rst).
+
+## Release 1.4 (in progress)
+
+Release 1.4 gives every level clusters of spare cells for later metal-only changes
+(doc/plan.rst, Spare cells): 14 RVT cells a cluster (inverters, NAND2, NOR2, AOI21,
+OAI21, AOI22, OAI22, XOR2, BUFx8, two hold cells and two plain flip-flops) with their
+tie cells, on a grid that keeps every cell of the logic within about 25 um of a spare,
+beside the units most likely to change, and in the top's channels and west margin.
+`make spares` checks each routed level's clusters, ties, distances and share, and
+`make base-digest` records and checks each level's base layers for the metal-only
+release 1.4.1 that will follow.
+
+Status at this commit (runs/release-1.4-spares.rst, development runs 33 to 36, no
+release run):
+
+| Item | State |
+|---|---|
+| Spare clusters | placed by the flow at every level; `make spares` passes the pipeline (272 cells, 1.89%, farthest cell 24.2 um) and the dispatcher (192, 0.99%, 20.3 um) of run 36, and failed the top of run 36 on one port buffer at 30.2 um and on the west margin's clusters, which the script and the check now cover (not yet rerun) |
+| Dispatcher timing | sign-off's slack check passes on run 36's layout |
+| Pipeline timing | **misses**: hold at FF -3.1 ps and setup at SS -0.1 ps at sign-off (run 36), at the node write registers' port paths |
+| Top timing | **unknown**: the flow ended at -0.0 ps of setup at SS on run 36's partitions, not judged |
+| `make checks`, whole sign-off, release run | not run on any layout with spares |
+| Base-layer digest | the check and its failing case exist; no digest is committed until release 1.4's run |
+| Release 1.4.1 (COMMAND_STATUS[3] write-1-to-clear as a metal-only ECO) | not started |
 
 ## Release 1.3
 
@@ -251,6 +282,8 @@ command installed on the machine, which is the project's sign-off.
 | `make handoff` | the hand-off views of every level from the final databases and sign-off's extraction, read back and listed in a manifest (doc/integration.rst) |
 | `make model` | the Murphi models of the ordering rules (outside CI) |
 | `make model-old-rule` | the command model with release 1.2's flip rule, which passes only if the model fails on a key that reads an old word through the replica |
+| `make spares` | each routed level's spare clusters: count by cell, ties, share, the farthest logic cell from a spare, the units' and channels' clusters (`make spares-fails` drops the register block's clusters and must fail) |
+| `make base-digest` | each level's base layers (every cell's master, place and orientation, fill included) against the committed record (`make base-digest-fails` moves one cell and must fail) |
 | `make release-compare` | the pipeline's and the top's synthesized netlists and the dispatcher's LEF pins against release 1.2's (also in `make checks`) |
 | `make mutant-proofs` | port-level proofs of the pipeline's surviving mutants under the specification's input rules (outside CI, about half an hour) |
 | `make pictures` | layout pictures of every level |
