@@ -224,3 +224,9 @@ doc/lpm_engine.png: build/lpm_engine/final.def scripts/picture.tcl
 doc/lpm_pipeline_gate.png: build/lpm_pipeline/final.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=lpm_pipeline DEF_FILE=$< IMAGE=$@ RESOLUTION=0.01 AREA="12 172 24 179.82" \
 	  HIGHLIGHT="trie_stage?0?.u_stage.u_sram.u_clock_gate*" $(OPENROAD) -gui -no_splash -exit scripts/picture.tcl
+
+# the dispatcher's two register-block spare clusters (green) among the register
+# block's cells (yellow), at 0.02 um a pixel
+doc/lpm_dispatcher_spares.png: build/lpm_dispatcher/final.def scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=lpm_dispatcher DEF_FILE=$< IMAGE=$@ RESOLUTION=0.02 AREA="20 128 40 140" \
+	  HIGHLIGHT="spare_r* u_registers.*" $(OPENROAD) -gui -no_splash -exit scripts/picture.tcl

@@ -78,6 +78,7 @@ Run  Level           Stage reached  WNS (ps) TNS (ps)  Hold     Overflow DRC   A
 36   lpm_pipeline    sign-off       +0.5     0         -1.2     --       0     15,105      release-1.4-spares.rst
 36   lpm_dispatcher  sign-off       +0.9     0         +2.2     --       0     8,092       release-1.4-spares.rst
 36   lpm_engine      detailed route -0.0     -0.0      +8.6     --       0     92,649      release-1.4-spares.rst
+37   lpm_engine      detailed route +71.1    0         +8.5     --       0     92,649      release-1.4-spares.rst
 ==== =============== ============== ======== ========= ======== ======== ===== =========== ==========================
 
 Run 16 judged the top after its first regridding. Its record was not kept, and its
@@ -108,7 +109,7 @@ folder and judged their timing, routing and LVS. Run 32 is one ``make signoff`` 
 clean checkout of 7318213 with an empty build folder, followed by ``make checks`` and
 ``make handoff``, and gives the figures of the README and of release 1.3.
 
-Runs 33 to 36 belong to release 1.4, spare cells at every level, and were made in a
+Runs 33 to 37 belong to release 1.4, spare cells at every level, and were made in a
 working build folder. Their sign-off rows ran only ``signoff run --only
 slack,clocks,electrical`` or ``--only slack``, whose results the record gives. None of
 them is a release run.

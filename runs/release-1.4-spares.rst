@@ -1,8 +1,8 @@
-Release 1.4, spare cells: development runs 33 to 36
+Release 1.4, spare cells: development runs 33 to 37
 ===================================================
 
 Release 1.4 adds clusters of spare cells at every level (doc/plan.rst, Spare cells).
-Runs 33 to 36 laid out the three levels with them in a working build folder, at 4
+Runs 33 to 37 laid out the three levels with them in a working build folder, at 4
 threads for the partitions, and judged the partitions' timing with ``signoff run
 --only slack,clocks,electrical``. No whole sign-off and no ``make checks`` ran on these
 layouts, and release 1.4 has no release run yet: the pipeline misses hold at the fast
@@ -22,15 +22,29 @@ lpm_dispatcher   12       3      9     0        0       192     21.0 um
 lpm_engine       38       1      6     30       1       608     23.3 um
 ================ ======== ====== ===== ======== ======= ======= ================
 
-``make spares`` on the routed databases of run 36 passes the pipeline (272 spares,
+``make spares`` on the routed databases of run 36 passed the pipeline (272 spares,
 1.89% of its logic cells, farthest cell 24.17 um) and the dispatcher (192, 0.99%,
-20.32 um). It fails the top on two items. A port buffer that repair placed in the
-bottom margin at (481.92, 0.14) um lies 30.17 um from the nearest spare, because port
+20.32 um). It failed the top on two items. A port buffer that repair placed in the
+bottom margin at (481.92, 0.14) um lay 30.17 um from the nearest spare, because port
 buffers are made after the spares and the fill-in never saw them. The check also took
 the five clusters of the west margin for strays, because its channels ran only between
-partitions. The spare script now counts the top's pins as points of its logic and the
-check counts the west margin as a channel. That layout had not been routed when this was
-written.
+partitions. The spare script now counts the top's pins as points of its logic, and the
+check counts the west margin as a channel. Run 37 laid out the top again on run 36's
+partitions, which the changed script rebuilt bit for bit. Its placement added 9
+fill-in clusters (46 in all, 736 cells), and ``make spares`` passes every level:
+
+=============== ====== ===== ======== ======= ============== =======
+Level           Spares Ties  Clusters Share   Farthest logic Verdict
+=============== ====== ===== ======== ======= ============== =======
+lpm_pipeline    272    34    17       1.89%   24.17 um       PASS
+lpm_dispatcher  192    24    12       0.99%   20.32 um       PASS
+lpm_engine      736    92    46       1.84%   22.93 um       PASS
+=============== ====== ===== ======== ======= ============== =======
+
+``make spares-fails`` removes the dispatcher's two register-block clusters from a copy
+of its database, and the check then fails on that unit alone ("unit r: 0 clusters
+beside u_registers.*", share 0.83%). doc/lpm_dispatcher_spares.png shows the two
+clusters among the register block's cells.
 
 The first layouts (run 33) left the spare flip-flops' clock pins open, because the
 script tied only signal pins and CLK is a clock pin. ``make spares`` caught it at every
@@ -77,13 +91,15 @@ Sign-off reads the pipeline's port hold about 2 ps worse than the flow's own ext
 (run 36: -3.1 against -1.2 ps), while it reads the dispatcher's setup about 1 ps better.
 The flow's routed hold margin of 2 ps is therefore not enough for the pipeline's port
 registers. The top of run 36, on these partitions, ended at -0.0 ps of setup at SS in
-the flow (release 1.3: +67.5 ps) and was not judged.
+the flow (release 1.3: +67.5 ps). Run 37's top, with the fill-in at its pins, ended at
++71.1 ps of setup at SS and +8.5 ps of hold at FF in the flow, close to release 1.3's
++67.5 and +8.1 ps. Neither top was judged by sign-off.
 
 What is left
 ------------
 
 The pipeline's node write registers need a clock branch like the reference's, or a
-wider window from their port budget side, before release 1.4 can be run. The top's setup
-with spares has to be found and closed. Neither ``make checks`` nor a whole sign-off has
+wider window from their port budget side, before release 1.4 can be run. Neither ``make checks`` nor a whole sign-off has
 run on a layout with spares, so the scan, four-state, macro-clock, power, IR and flat
-timing targets are unchecked for release 1.4.
+timing targets are unchecked for release 1.4. The trial of release 1.4.1's net query on
+the routed dispatcher has not been made.

@@ -159,15 +159,16 @@ beside the units most likely to change, and in the top's channels and west margi
 `make base-digest` records and checks each level's base layers for the metal-only
 release 1.4.1 that will follow.
 
-Status at this commit (runs/release-1.4-spares.rst, development runs 33 to 36, no
+Status at this commit (runs/release-1.4-spares.rst, development runs 33 to 37, no
 release run):
 
 | Item | State |
 |---|---|
-| Spare clusters | placed by the flow at every level; `make spares` passes the pipeline (272 cells, 1.89%, farthest cell 24.2 um) and the dispatcher (192, 0.99%, 20.3 um) of run 36, and failed the top of run 36 on one port buffer at 30.2 um and on the west margin's clusters, which the script and the check now cover (not yet rerun) |
+| Spare clusters | placed by the flow at every level; `make spares` passes every level: pipeline 272 cells (1.89%, farthest logic cell 24.2 um), dispatcher 192 (0.99%, 20.3 um), top 736 (1.84%, 22.9 um) (runs 36 and 37); two clusters beside the dispatcher's register block: doc/lpm_dispatcher_spares.png |
 | Dispatcher timing | sign-off's slack check passes on run 36's layout |
 | Pipeline timing | **misses**: hold at FF -3.1 ps and setup at SS -0.1 ps at sign-off (run 36), at the node write registers' port paths |
-| Top timing | **unknown**: the flow ended at -0.0 ps of setup at SS on run 36's partitions, not judged |
+| Top timing | flow only: +71.1 ps setup at SS, +8.5 ps hold at FF (run 37), not judged by sign-off |
+| Trial of release 1.4.1's net query on the routed dispatcher | not made |
 | `make checks`, whole sign-off, release run | not run on any layout with spares |
 | Base-layer digest | the check and its failing case exist; no digest is committed until release 1.4's run |
 | Release 1.4.1 (COMMAND_STATUS[3] write-1-to-clear as a metal-only ECO) | not started |
