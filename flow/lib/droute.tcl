@@ -52,13 +52,14 @@ proc slow_port_buffers {slow fast guard reserve} {
 # A port register has only a few picoseconds between hold at the fast corner and
 # setup at the slow one, where its clock branch is wire-heavy and the reference
 # is not, and routing moves both by a few. Each register whose hold or setup is
-# short takes the threshold, and each single-load hold or port buffer ahead of
+# short takes the threshold, and each single-load cell on its input ahead of
 # it the threshold, that leave the smaller of the two the larger, timed on the
 # routed wires. A change of threshold keeps every wire, so the timing it is
 # chosen on is the timing it ends with. Paths launched by the register count too.
 proc slack_to {pin scene delay} {
-  return [sta::time_sta_ui [[lindex [sta::find_timing_paths -path_delay $delay -to $pin \
-    -group_path_count 1 -scenes [sta::find_scene $scene]] 0] slack]]
+  set paths [sta::find_timing_paths -path_delay $delay -to $pin -group_path_count 1 -scenes [sta::find_scene $scene]]
+  if {![llength $paths]} { return -1e6 }
+  return [sta::time_sta_ui [[lindex $paths 0] slack]]
 }
 
 proc slack_from {pin scene delay} {
@@ -84,17 +85,33 @@ proc balance_port_windows {slow fast short} {
     if {![regexp {^SDFHx([0-9])_ASAP7_75t_(.)$} [[$inst getMaster] getName] -> size vt]} { continue }
     set output [get_pins [regsub {/D$} [get_full_name $pin] /QN]]
 
-    # single-load buffers ahead of the register
+    # Single-load cells ahead of the register, back along the input's buffers:
+    # through a gate, the way goes on by the input that a hold or port buffer
+    # drives.
     set buffers {}
     set net [[$inst findITerm D] getNet]
-    for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
       set driver [driver_of $net]
       if {$driver eq "" || [llength [$net getITerms]] != 2} { break }
-      set buffer [$driver getInst]
-      if {![regexp {^BUFx[0-9a-z]+_ASAP7_75t_[LR]$} [[$buffer getMaster] getName]] || \
-          ![regexp {^(hold|input)} [$buffer getName]]} { break }
-      lappend buffers $buffer
-      set net [[$buffer findITerm A] getNet]
+      set cell [$driver getInst]
+      set name [[$cell getMaster] getName]
+      if {![regexp {_ASAP7_75t_[LR]$} $name] || [regexp {^(SDF|ICG|DFF|DLL|TIE)} $name]} { break }
+      lappend buffers $cell
+      set inputs {}
+      foreach input [$cell getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend inputs [$input getNet]
+        }
+      }
+      set next "NULL"
+      foreach input_net $inputs {
+        set source [driver_of $input_net]
+        if {[llength $inputs] == 1 || ($source ne "" && [regexp {^(hold|input)} [[$source getInst] getName]])} {
+          set next $input_net
+          break
+        }
+      }
+      set net $next
     }
 
     set original [concat [list [$inst getMaster]] [lmap buffer $buffers {$buffer getMaster}]]
@@ -103,7 +120,7 @@ proc balance_port_windows {slow fast short} {
     foreach register_vt {L R} {
       for {set code 0} {$code < (1 << [llength $buffers])} {incr code} {
         set choice [list [$db findMaster SDFHx${size}_ASAP7_75t_$register_vt]]
-        foreach buffer $buffers bit [lrange {0 1 2} 0 [expr {[llength $buffers] - 1}]] {
+        foreach buffer $buffers bit [lrange {0 1 2 3} 0 [expr {[llength $buffers] - 1}]] {
           set name [regsub {_[LR]$} [[$buffer getMaster] getName] [expr {($code >> $bit) & 1 ? "_R" : "_L"}]]
           lappend choice [$db findMaster $name]
         }

@@ -53,3 +53,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 place_pin_group $test_pins south M5 \
   [list [list $logic_left [expr {$middle - 2}]] [list [expr {$middle + 2}] $logic_right]]
+
+# The node write registers are fenced 10 um east of the west column. Beside it
+# they hung from wire-heavy clock branches and took their hold delay from
+# buffers, whose delay doubles from the fast corner to the slow one, which left
+# their port paths about a picosecond between hold and setup. Further in, a
+# longer D wire carries part of the hold delay at almost the same cost at both
+# corners.
+set fence_left [expr {$sram_width + 11}]
+set region [odb::dbRegion_create $block node_registers]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {int($fence_left * $unit)}] [expr {int(($band_top + 2) * $unit)}] \
+  [expr {int(($fence_left + 10) * $unit)}] [expr {int(($die_height - 1) * $unit)}]
+set group [odb::dbGroup_create $region node_registers]
+set fenced 0
+foreach inst [$block getInsts] {
+  if {[string match node_* [$inst getName]] && ![string match node_out_* [$inst getName]] && [regexp {^(S?DFF|SDFH)} [[$inst getMaster] getName]]} {
+    $group addInst $inst
+    incr fenced
+  }
+}
+puts "node registers fenced: $fenced"
