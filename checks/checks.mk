@@ -169,7 +169,7 @@ base-digest-fails:
 .PHONY: checks
 checks:
 	@failed=""; \
-	for check in scan-shift xprop flat-timing targets macro-clocks engine-power release-compare; do \
+	for check in scan-shift xprop flat-timing targets macro-clocks engine-power release-compare spares; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL checks of $(TOP_LEVEL):$$failed"; exit 1; fi; \
