@@ -230,3 +230,10 @@ doc/lpm_pipeline_gate.png: build/lpm_pipeline/final.def scripts/picture.tcl
 doc/lpm_dispatcher_spares.png: build/lpm_dispatcher/final.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=lpm_dispatcher DEF_FILE=$< IMAGE=$@ RESOLUTION=0.02 AREA="20 128 40 140" \
 	  HIGHLIGHT="spare_r* u_registers.*" $(OPENROAD) -gui -no_splash -exit scripts/picture.tcl
+
+# release 1.4.1's nets and spares on the routed dispatcher
+.PHONY: eco-query
+eco-query: build/lpm_dispatcher/final.odb flow/lpm_dispatcher/eco_query.tcl
+	LEVEL=lpm_dispatcher $(PNR) flow/lpm_dispatcher/eco_query.tcl > build/lpm_dispatcher/eco_query.log 2>&1 \
+	  || { tail -5 build/lpm_dispatcher/eco_query.log; exit 1; }
+	cat build/lpm_dispatcher/eco_query.txt
