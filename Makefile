@@ -170,8 +170,14 @@ SIGNOFF_INPUTS = build/$(1)/synth.v build/$(1)/final.def build/$(1)/final.gds \
 $(BACK_END:%=signoff-%): signoff-%: $$(call SIGNOFF_INPUTS,$$*)
 	$(call SIGNOFF,$*)
 
+# Release 1.4's levels, then release 1.4.1: the changed dispatcher, which starts
+# from release 1.4's routed dispatcher and its sign-off parasitics, and the engine
+# that takes it.
 signoff: $(foreach level,$(BACK_END),$(call SIGNOFF_INPUTS,$(level))) views
-	status=0; for level in $(BACK_END); do $(call SIGNOFF,$$level) || status=1; done; exit $$status
+	status=0; for level in $(BACK_END); do $(call SIGNOFF,$$level) || status=1; done; \
+	{ $(MAKE) --no-print-directory eco-layout && $(call SIGNOFF,lpm_dispatcher_eco); } || status=1; \
+	{ $(MAKE) --no-print-directory eco-engine && $(call SIGNOFF,lpm_engine_eco); } || status=1; \
+	exit $$status
 
 # constraints and taps before routing
 early_input = $(if $(filter $(1),$(PLACED)),build/$(1)/place.def,build/$(1)/synth.v)
@@ -237,3 +243,9 @@ eco-query: build/lpm_dispatcher/final.odb flow/lpm_dispatcher/eco_query.tcl
 	LEVEL=lpm_dispatcher $(PNR) flow/lpm_dispatcher/eco_query.tcl > build/lpm_dispatcher/eco_query.log 2>&1 \
 	  || { tail -5 build/lpm_dispatcher/eco_query.log; exit 1; }
 	cat build/lpm_dispatcher/eco_query.txt
+
+# release 1.4.1
+ifneq ($(wildcard eco/eco.mk),)
+include eco/eco.mk
+endif
+include eco/layout.mk

@@ -1,6 +1,11 @@
 source flow/lib/read.tcl
 set corner [lindex $corners 0]
 
+# a changed copy of the level in a folder of its own
+if {[info exists ::env(VIEWS_DIR)]} {
+  set build_dir $::env(VIEWS_DIR)
+}
+
 read_db $build_dir/final.odb
 source $::env(SET_RC_TCL)
 extract_for_timing
