@@ -49,8 +49,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     set stopped [$inst getName]
   }
 }
-report_checks -path_delay min -scenes func_fast -to [get_pins [string map {\\ {}} $stopped]/D] -digits 1 \
-  > $build_dir/stopped_hold.rpt
+set stopped_pin [get_pins [string map {\\ {}} $stopped]/D]
+report_checks -path_delay min -scenes func_fast -to $stopped_pin -digits 1 > $build_dir/stopped_hold.rpt
+
+# The new path keeps the dispatcher's routed hold margin, or a spare hold cell
+# must go in series.
+set new_hold [sta::time_sta_ui [[lindex [sta::find_timing_paths -path_delay min -to $stopped_pin \
+  -group_path_count 1 -scenes [sta::find_scene func_fast]] 0] slack]]
+puts [format "hold at the stopped register at the fast corner: %.1f ps" $new_hold]
+if {$new_hold < $routed_hold_margin} {
+  error "eco: the stopped register has [format %.1f $new_hold] ps of hold, under the margin of $routed_hold_margin ps"
+}
 report_checks -path_delay max -scenes func_slow -to [get_pins [string map {\\ {}} $stopped]/D] -digits 1 \
   > $build_dir/stopped_setup.rpt
 puts "eco final time: [expr {[clock seconds] - $start}] s"

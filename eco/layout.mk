@@ -34,7 +34,7 @@ $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.sources &: $(E
     $(ECO_LAYOUT)/untouched_SS.spef $(ECO_LAYOUT)/untouched_FF.spef eco/final.tcl $(FLOW_LIB)
 	$(ECO_RUN) CORNERS="slow fast" $(PNR) eco/final.tcl > $(ECO_LAYOUT)/final.log 2>&1 \
 	  || (tail -20 $(ECO_LAYOUT)/final.log; exit 1)
-	grep -E '^(router markers|wiring faults|antenna violations|slack eco)' $(ECO_LAYOUT)/final.log
+	grep -E '^(router markers|wiring faults|antenna violations|slack eco|hold at)' $(ECO_LAYOUT)/final.log
 
 $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.sources scripts/gds.py
 	$(PYTHON_EXE) scripts/gds.py --def $< --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
