@@ -71,3 +71,8 @@ $(ECO_ENGINE)/final.gds: $(ECO_ENGINE)/final.def build/lpm_engine/final.sources 
 $(ECO_ENGINE)/design.json: design.json eco/design.py $(ECO_DIR)/rtl.stamp $(ECO_DIR)/tb.stamp
 	mkdir -p $(ECO_ENGINE)
 	$(PYTHON_EXE) eco/design.py $< $(ECO_DIR) $@
+
+# the nets and layers that the change altered, against release 1.4's DEF
+.PHONY: eco-compare
+eco-compare: $(ECO_LAYOUT)/final.def eco/compare_def.py
+	$(PYTHON_EXE) eco/compare_def.py $(ECO_START) $< | tee $(ECO_LAYOUT)/compare.txt
