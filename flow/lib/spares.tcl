@@ -206,7 +206,7 @@ proc spare_cluster {name x y {copies 1}} {
   }
   for {set k 0} {$k < $ties} {incr k} {
     set tie [$block findInst spare_${name}_tie$k]
-    set net [odb::dbNet_create $block spare_${name}_tie$k]
+    set net [odb::dbNet_create $block spare_${name}_low$k]
     [$tie findITerm L] connect $net
     foreach iterm [lrange $loads [expr {$k * $spare_tie_fanout}] [expr {($k + 1) * $spare_tie_fanout - 1}]] {
       $iterm connect $net
