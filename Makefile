@@ -11,6 +11,9 @@ endif
 ifneq ($(wildcard checks/checks.mk),)
 include checks/checks.mk
 endif
+ifneq ($(wildcard eco/eco.mk),)
+include eco/eco.mk
+endif
 
 .PHONY: test
 test:
