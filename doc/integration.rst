@@ -259,6 +259,16 @@ each pipeline at the activity of that workload (``make engine-power``). The stat
 of the top's own grid is 1.08% on VDD and 1.46% on VSS, and 2.33% with the worst
 partition.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 changes one bit of the dispatcher's ``COMMAND_STATUS`` register and no
+port, pin or timing constraint. Bit 3, which shows a migration stopped on an
+uncorrectable word, is now cleared by a write of 1 as well as by the next migration
+start, in the way that bit 5 is cleared (see Programming). In release 1.4 a write left
+it unchanged. Only the dispatcher's RTL changes, in its migration engine and its
+register decode.
+
 Outline and pins
 ----------------
 
@@ -530,6 +540,14 @@ replica while it may be migrating checks bit 5 once the write is no longer pendi
 is set, the host writes 1 to it, waits until the migration is no longer active, reads
 the entry with a selector read, and writes the new entry built from it. Node writes to
 a subtrie under migration wait for the migration's end as before.
+
+A migration that reads an uncorrectable word stops without a flip and sets
+``COMMAND_STATUS[3]``. From release 1.4.1 the host can clear the bit by writing 1 to it
+once it has recorded the stop, so that the bit shows only stops that came later. A
+clearing write that takes effect at the same edge as a new stop leaves the bit set, so no
+stop is lost. The host clears bit 5 with 0x0020 alone, because a write with bit 3 set
+also clears a stop that has not been read. Software written for release 1.4 that clears
+bit 5 with other bits set, such as 0x003F, must change for release 1.4.1.
 
 Recovery after a core reset
 ---------------------------

@@ -327,10 +327,11 @@ Address Name            Reset  Bits
 0x1A    NODE_FLAGS      0      [0] corrected, [1] uncorrectable, of the last node read (read only)
 0x1B    COMMAND_STATUS  0      [0] selector command pending, [1] node command pending,
                                [2] migration active, [3] migration stopped on an
-                               uncorrectable word (sticky until the next start),
-                               [4] last migration flipped the selector, [5] a selector
-                               write was refused (sticky; writing 1 to bit 5 clears
-                               it). Bits [4:0] are read only
+                               uncorrectable word (sticky; writing 1 to bit 3 or the
+                               next start clears it), [4] last migration flipped the
+                               selector, [5] a selector write was refused (sticky;
+                               writing 1 to bit 5 clears it). Bits [2:0] and [4] are
+                               read only
 0x1C    SAMPLE          0x0016 [3:0] N, [4] sampling enabled; N below 3 acts as 3
 0x1D    HIT_ADDRESS     0      write: [7:0] subtrie; starts a read of its hit count
 0x1E    HIT_DATA0       0      hit count [15:0] of the last hit count read
@@ -447,6 +448,11 @@ once every read that it launched has returned. Their data and any writes not yet
 launched are discarded, and only then are held commands released and a new
 ``MIG_COMMAND`` accepted.
 
+``COMMAND_STATUS[3]`` stays set until the host writes 1 to it or starts the next
+migration, and a write of 0 leaves it. In release 1.4 only the next start cleared the
+bit. Release 1.4.1 adds the write of 1, which meets a stop as Requests that meet
+describes.
+
 The flip waits for the return of the read-back. With *E* the edge at which the target
 pipeline takes the last node write (its transfer edge, see Partition interfaces), *T* the
 edge at which it takes the read-back and *s* the last write's stage, the migration ends
@@ -458,6 +464,8 @@ Event                                               Edge
 the last write is stored in stage *s*               ``E + 2 + 3s`` (``E + 23`` in stage 7)
 the target takes the read-back                      *T*, ``E + 1`` at the earliest
 the read-back's return reaches the migration        ``T + 3 * STAGES + 4`` (``T + 28``)
+an uncorrectable read-back stops the migration and  ``T + 3 * STAGES + 5`` (``T + 29``)
+sets ``COMMAND_STATUS[3]``
 the flip reads the selector entry                   ``T + 3 * STAGES + 6`` at the earliest,
                                                     so ``E + 3 * STAGES + 7`` (``E + 31``)
 the flip writes the selector entry                  one edge after the flip's read
@@ -583,6 +591,14 @@ Host selector write and migration flip      Each waits until the keys older than
                                             active, for longer.
 Two ring accesses to core registers of      The second is dropped and sets overrun
 one station within one handshake            (STATUS[1]).
+Write of 1 to ``COMMAND_STATUS[3]`` and a   The stop wins and bit 3 stays set, so a
+migration's stop at the same ``clk`` edge   stop is never lost unread. A write's edge
+                                            is the one at which it takes effect in
+                                            the core (see Partition interfaces).
+Write of 1 to ``COMMAND_STATUS[5]`` and an  A write with bit 3 set clears the stop
+unread ``COMMAND_STATUS[3]``                as well (release 1.4.1). A host that keeps
+                                            an unread bit 3 while clearing bit 5
+                                            writes 1 to bit 5 alone (0x0020).
 Ring access and reset of either domain      The access is cancelled, busy clears, and
                                             the register keeps its old value unless the
                                             core had already taken the write. A core
