@@ -247,8 +247,5 @@ eco-query: build/lpm_dispatcher/final.odb flow/lpm_dispatcher/eco_query.tcl
 	  || { tail -5 build/lpm_dispatcher/eco_query.log; exit 1; }
 	cat build/lpm_dispatcher/eco_query.txt
 
-# release 1.4.1
-ifneq ($(wildcard eco/eco.mk),)
-include eco/eco.mk
-endif
+# release 1.4.1's layout, after the stage rules whose variables it reads
 include eco/layout.mk
