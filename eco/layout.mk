@@ -54,6 +54,7 @@ $(ECO_LAYOUT)/scan_chains.txt: build/lpm_dispatcher/scan_chains.txt
 $(ECO_LAYOUT)/synth.v: $(ECO_DIR)/build/lpm_dispatcher/synth.v
 	cp $< $@
 $(ECO_LAYOUT)/design.json: designs/lpm_dispatcher.json eco/design.py $(ECO_DIR)/rtl.stamp $(ECO_DIR)/tb.stamp
+	mkdir -p $(@D)
 	$(PYTHON_EXE) eco/design.py $< $(ECO_DIR) $@
 
 # the engine: release 1.4's top with the changed dispatcher merged into its GDS
