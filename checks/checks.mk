@@ -3,7 +3,13 @@ CHECKS_DIR = build/checks
 # the top under check
 TOP_LEVEL ?= lpm_engine
 TOP_DESIGN = $(if $(filter lpm_engine,$(TOP_LEVEL)),design.json,build/$(TOP_LEVEL)/design.json)
-CHECK_LEVELS = lpm_pipeline lpm_dispatcher $(TOP_LEVEL)
+
+# The dispatcher's build folder, which also names its sign-off configuration and
+# run. The scripts take it from the environment, the hand-off's included.
+DISPATCHER ?= lpm_dispatcher
+export DISPATCHER
+
+CHECK_LEVELS = lpm_pipeline $(DISPATCHER) $(TOP_LEVEL)
 CHECK_ENV = TOP_LEVEL=$(TOP_LEVEL) TOP_DESIGN=$(TOP_DESIGN)
 
 # the newest netlist of a level, routed when it exists
@@ -55,7 +61,7 @@ xprop-fails:
 	sed '/credit_out\$$_SDFF_PP0_ (/,/);/ s/\.D([^)]*)/.D(1'"'"'bx)/' build/lpm_pipeline/synth.v \
 	  > $(CHECKS_DIR)/xprop_fails/lpm_pipeline.v
 	! SIMULATOR="$(SIM)" checks/xprop.sh $(CHECKS_DIR)/xprop_fails netlist $(CHECKS_DIR)/xprop_fails/lpm_pipeline.v \
-	  build/lpm_dispatcher/synth.v build/$(TOP_LEVEL)/synth.v | tee $(CHECKS_DIR)/xprop_fails/check.log
+	  build/$(DISPATCHER)/synth.v build/$(TOP_LEVEL)/synth.v | tee $(CHECKS_DIR)/xprop_fails/check.log
 	for pipeline in 0 1 2 3; do \
 	  grep -q "^FAIL xprop: u_pipeline_$$pipeline.credit_out is unknown" $(CHECKS_DIR)/xprop_fails/check.log || exit 1; \
 	done
@@ -122,8 +128,8 @@ spares_fault_dir = $(CHECKS_DIR)/spares_fails
 spares-fails:
 	rm -rf $(spares_fault_dir)
 	mkdir -p $(spares_fault_dir)/lpm_dispatcher
-	cp $(CHECK_BUILD)/lpm_dispatcher/scan_chains.txt $(spares_fault_dir)/lpm_dispatcher/
-	SPARES_SOURCE=$(CHECK_BUILD)/lpm_dispatcher/final.odb SPARES_LETTER=r \
+	cp $(CHECK_BUILD)/$(DISPATCHER)/scan_chains.txt $(spares_fault_dir)/lpm_dispatcher/
+	SPARES_SOURCE=$(CHECK_BUILD)/$(DISPATCHER)/final.odb SPARES_LETTER=r \
 	  SPARES_COPY=$(spares_fault_dir)/lpm_dispatcher/final.odb $(PNR) checks/spares_remove.tcl \
 	  > $(spares_fault_dir)/remove.log 2>&1 || { tail -5 $(spares_fault_dir)/remove.log; exit 1; }
 	! LAYOUT_TOOL="$(PNR)" checks/spares.sh $(spares_fault_dir)/check $(spares_fault_dir)/lpm_dispatcher \
@@ -182,7 +188,7 @@ checks:
 # of its inputs has changed.
 CHECK_BUILD ?= build
 ACTIVITY_DIR = $(CHECKS_DIR)/activity
-activity_netlists = $(foreach level,lpm_pipeline lpm_dispatcher $(TOP_LEVEL),$(CHECK_BUILD)/$(level)/final.v)
+activity_netlists = $(foreach level,$(CHECK_LEVELS),$(CHECK_BUILD)/$(level)/final.v)
 
 .PHONY: macro-clocks macro-clocks-fails engine-power
 macro-clocks:
@@ -221,13 +227,13 @@ RELEASE_INPUTS = --netlist lpm_pipeline=build/lpm_pipeline/synth.v --netlist lpm
 
 release-compare:
 	$(PYTHON_EXE) checks/release_compare.py compare $(RELEASE_REFERENCE) $(RELEASE_INPUTS) \
-	  --lef lpm_dispatcher=build/lpm_dispatcher/lpm_dispatcher.lef
+	  --lef lpm_dispatcher=build/$(DISPATCHER)/lpm_dispatcher.lef
 
 # One dispatcher pin moved by one grid step in a copy of the LEF, which must fail that pin alone.
 release-compare-fails:
 	mkdir -p $(CHECKS_DIR)/release_fails
 	awk '/^ *PIN key_ready/ { pin = 1 } pin && /^ *RECT / && !done { $$3 = sprintf("%.3f", $$3 + 0.024); $$5 = sprintf("%.3f", $$5 + 0.024); done = 1 } { print }' \
-	  build/lpm_dispatcher/lpm_dispatcher.lef > $(CHECKS_DIR)/release_fails/lpm_dispatcher.lef
+	  build/$(DISPATCHER)/lpm_dispatcher.lef > $(CHECKS_DIR)/release_fails/lpm_dispatcher.lef
 	! $(PYTHON_EXE) checks/release_compare.py compare $(RELEASE_REFERENCE) $(RELEASE_INPUTS) \
 	  --lef lpm_dispatcher=$(CHECKS_DIR)/release_fails/lpm_dispatcher.lef | tee $(CHECKS_DIR)/release_fails/check.log
 	grep -q '^FAIL release_compare: only in this build: lef lpm_dispatcher pin key_ready ' $(CHECKS_DIR)/release_fails/check.log

@@ -52,6 +52,19 @@ def signoff_run(build, level):
     return os.path.dirname(path), report
 
 
+# The top's sign-off counts the dispatcher with the power of the dispatcher's own run,
+# which must be the run of the dispatcher under check. Its report says so in a note.
+def dispatcher_counted(top_report, top, dispatcher_dir, dispatcher_report):
+    notes = (top_report.get("checks", {}).get("power") or {}).get("notes", [])
+    counted = [match.group(1) for note in notes
+               if (match := re.fullmatch(r"each lpm_dispatcher counts with the (\S+) mW of its own run", note))]
+    if len(counted) != 1:
+        fail(f"the sign-off report of {top} does not say what it counts for lpm_dispatcher")
+    own = f"{dispatcher_report['figures']['power_mw']:.4g}"
+    if counted[0] != own:
+        fail(f"the sign-off of {top} counts lpm_dispatcher at {counted[0]} mW, and {dispatcher_dir} at {own} mW")
+
+
 def netlist_cells(netlist):
     cells = {}
     for cell in re.findall(r"^\s*(\w+)\s+\S+\s*\(", open(netlist).read(), re.M):
@@ -124,6 +137,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
     parser.add_argument("--top", required=True)
+    parser.add_argument("--dispatcher", default=os.environ.get("DISPATCHER"),
+                        help="the dispatcher's build folder and sign-off configuration, DISPATCHER unless given")
     parser.add_argument("--engine", required=True, help="folder of the engine run's SAIF files")
     parser.add_argument("--pipeline", required=True, help="folder of the pipeline bench's SAIF file")
     parser.add_argument("--out", required=True)
@@ -131,6 +146,8 @@ def main():
     parser.add_argument("--goals", default="signoff",
                         help="folder of the sign-off configurations whose power_mw goals are the budgets")
     arguments = parser.parse_args()
+    if not arguments.dispatcher:
+        fail("no DISPATCHER; checks/checks.mk names the dispatcher's build folder")
     # the timer runs in the output folder, so every path it is given is absolute
     arguments.out = os.path.abspath(arguments.out)
     os.makedirs(arguments.out, exist_ok=True)
@@ -140,6 +157,7 @@ def main():
         fail(f"{netlist} is missing")
     pipeline_dir, pipeline_report = signoff_run(arguments.build, PIPELINE)
     _, top_report = signoff_run(arguments.build, arguments.top)
+    dispatcher_counted(top_report, arguments.top, *signoff_run(arguments.build, arguments.dispatcher))
     spef = f"{pipeline_dir}/parasitics/TT.spef"
     if not os.path.isfile(spef):
         fail(f"{spef} is missing")

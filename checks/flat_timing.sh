@@ -11,6 +11,11 @@ if [ -z "${TOP_LEVEL:-}" ]; then
   exit 1
 fi
 top=$TOP_LEVEL
+if [ -z "${DISPATCHER:-}" ]; then
+  echo "FAIL flat_timing: no DISPATCHER; checks/checks.mk names the dispatcher's build folder"
+  exit 1
+fi
+dispatcher=$DISPATCHER
 rm -rf "$out/inputs" "$out/parasitics"
 mkdir -p "$out/inputs" "$out/parasitics"
 rm -f "$out"/{func,shift}_{slow,fast}{.log,_setup.rpt,_hold.rpt} "$out"/{port_budgets,clock_arrival,sources}.txt
@@ -50,7 +55,7 @@ declare -A level_spef
 netlists=()
 own=()
 estimates=()
-for level in lpm_pipeline lpm_dispatcher $top; do
+for level in lpm_pipeline $dispatcher $top; do
   copy="$out/inputs/$level"
   mkdir -p "$copy"
   if signoff_dir=$(signoff_run $level); then
@@ -97,8 +102,12 @@ for level in lpm_pipeline lpm_dispatcher $top; do
     echo "$level: build/$level/place.v with parasitics estimated from build/$level/place.def"
   fi
   own+=("$level")
-  # the top's flow setup serves every version of the top
-  flow_level=$([ $level = $top ] && echo lpm_engine || echo $level)
+  # the flow's setup of a level serves every version of it
+  case $level in
+    "$top") flow_level=lpm_engine ;;
+    "$dispatcher") flow_level=lpm_dispatcher ;;
+    *) flow_level=$level ;;
+  esac
   LEVEL=$flow_level DEF_FILE="$copy/$stage.def" SPEF_FILE="$spef" PNR_HOOKS="${PNR_HOOKS:-tools/hooks.tcl}" \
     openroad -no_splash -exit $script > "$out/parasitics/$level.log" 2>&1 &
   echo "$level $copy/$stage.v $kind $spef $spef" >> "$out/sources.txt"
@@ -117,7 +126,7 @@ done
 # one flat SPEF for each corner, the levels joined at every port
 for corner in slow fast; do
   python3 checks/merge_spef.py "$out/parasitics/flat_$corner.spef" "${level_spef[$top,$corner]}" \
-    "u_dispatcher=${level_spef[lpm_dispatcher,$corner]}" \
+    "u_dispatcher=${level_spef[$dispatcher,$corner]}" \
     $(for pipeline in 0 1 2 3; do echo "u_pipeline_$pipeline=${level_spef[lpm_pipeline,$corner]}"; done) \
     > "$out/parasitics/merge_$corner.log" 2>&1 &
 done

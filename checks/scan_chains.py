@@ -205,25 +205,28 @@ def main():
         fail("usage: scan_chains.py OUTPUT.svh PIPELINE DISPATCHER TOP (each as NETLIST:CHAIN_FILE)")
     top = os.environ.get("TOP_LEVEL")
     design = os.environ.get("TOP_DESIGN")
+    dispatcher = os.environ.get("DISPATCHER")
     if not top or not design:
         fail("no TOP_LEVEL or TOP_DESIGN; checks/checks.mk names the top to check")
+    if not dispatcher:
+        fail("no DISPATCHER; checks/checks.mk names the dispatcher's build folder")
     output = sys.argv[1]
-    level_names = ["lpm_pipeline", "lpm_dispatcher", top]
+    level_names = ["lpm_pipeline", dispatcher, top]
     levels = dict(zip(level_names, sys.argv[2:]))
 
     package_path, package = read_package(design)
     pipelines = package_constant(package, package_path, "PIPELINES")
     per_level = {
-        "lpm_dispatcher": package_constant(package, package_path, "DISPATCHER_CHAINS"),
+        dispatcher: package_constant(package, package_path, "DISPATCHER_CHAINS"),
         "lpm_pipeline": package_constant(package, package_path, "PIPELINE_CHAINS"),
         top: package_constant(package, package_path, "TOP_CHAINS"),
     }
-    top_base = per_level["lpm_dispatcher"] + pipelines * per_level["lpm_pipeline"]
-    copies = {"lpm_pipeline": pipelines, "lpm_dispatcher": 1, top: 1}
+    top_base = per_level[dispatcher] + pipelines * per_level["lpm_pipeline"]
+    copies = {"lpm_pipeline": pipelines, dispatcher: 1, top: 1}
 
     # chain numbers as each level's own scan ports name them
     expected_ports = {
-        "lpm_dispatcher": range(per_level["lpm_dispatcher"]),
+        dispatcher: range(per_level[dispatcher]),
         "lpm_pipeline": range(per_level["lpm_pipeline"]),
         top: range(top_base, top_base + per_level[top]),
     }
@@ -283,8 +286,8 @@ def main():
 
     # the top's scan bits: dispatcher, then each pipeline, then the top's own
     table = []
-    for chain in range(per_level["lpm_dispatcher"]):
-        table.append(("u_dispatcher", "lpm_dispatcher", chain))
+    for chain in range(per_level[dispatcher]):
+        table.append(("u_dispatcher", dispatcher, chain))
     for pipeline in range(pipelines):
         for chain in range(per_level["lpm_pipeline"]):
             table.append((f"u_pipeline_{pipeline}", "lpm_pipeline", chain))

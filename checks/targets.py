@@ -20,12 +20,16 @@ IR_PARTITION_LIMIT_PCT = 1.0
 IR_TOP_LIMIT_PCT = 2.0
 IR_TOTAL_PCT = 3.0
 
-# the top under check and the design description of its RTL, from checks/checks.mk
+# the top under check, the design description of its RTL and the dispatcher's
+# build folder, from checks/checks.mk
 TOP = os.environ.get("TOP_LEVEL", "")
 TOP_DESIGN = os.environ.get("TOP_DESIGN", "")
+DISPATCHER = os.environ.get("DISPATCHER", "")
 
-LEVELS = ["lpm_pipeline", "lpm_dispatcher", TOP]
-PARTITIONS = {"lpm_pipeline", "lpm_dispatcher"}
+LEVELS = ["lpm_pipeline", DISPATCHER, TOP]
+# each partition's build folder with its cell
+PARTITIONS = {"lpm_pipeline": "lpm_pipeline", DISPATCHER: "lpm_dispatcher"}
+PARTITION_CELLS = set(PARTITIONS.values())
 INSTANCES = ["u_dispatcher", "u_pipeline_0", "u_pipeline_1", "u_pipeline_2", "u_pipeline_3"]
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FILL = re.compile(r"^(FILLER|DECAP)")
@@ -79,7 +83,7 @@ def current_inputs(report, paths):
 def read_lef_sizes():
     sizes = {}
     paths = glob.glob(f"{FLOW_HOME}/platforms/asap7/lef/*.lef") + \
-        [f"build/{level}/{level}.lef" for level in PARTITIONS]
+        [f"build/{level}/{cell}.lef" for level, cell in PARTITIONS.items()]
     for path in paths:
         if not os.path.exists(path):
             continue
@@ -174,7 +178,7 @@ def utilization(sizes):
             members = groups["top_logic"]
 
             def keep(instance, master, location, box=box, members=members):
-                if master in PARTITIONS:
+                if master in PARTITION_CELLS:
                     return False
                 if instance in members:
                     return True
@@ -199,7 +203,7 @@ def channels(sizes):
     die, components, regions, groups = read_def(path)
     blocks = []
     for name, master, location in components:
-        if master in PARTITIONS:
+        if master in PARTITION_CELLS:
             if location is None or master not in sizes:
                 verdict(False, "channels", f"{name} is not placed or has no LEF", path)
                 return
@@ -254,10 +258,16 @@ def flat_inputs(label, path):
     for line in open(sources_path):
         fields = line.split()
         sources[fields[0]] = fields[2]
-    timed_top = [level for level in sources if level not in PARTITIONS]
+    # the pipeline, the dispatcher and the top in turn
+    timed = list(sources)
+    timed_top = timed[2:]
     if timed_top != [TOP]:
         verdict(False, label, f"the flat timing was run on {', '.join(timed_top) or 'no top'}, not {TOP}; "
                 f"run make flat-timing TOP_LEVEL={TOP}", sources_path)
+        return None
+    if timed[1] != DISPATCHER:
+        verdict(False, label, f"the flat timing was run with the dispatcher of build/{timed[1]}, not build/{DISPATCHER}; "
+                f"run make flat-timing DISPATCHER={DISPATCHER}", sources_path)
         return None
     for level in LEVELS:
         if level not in sources:
@@ -412,7 +422,10 @@ def main():
     if not TOP or not TOP_DESIGN:
         print("FAIL targets: no TOP_LEVEL or TOP_DESIGN; checks/checks.mk names the top to check")
         sys.exit(1)
-    print(f"targets of {TOP} with the partitions lpm_pipeline and lpm_dispatcher")
+    if not DISPATCHER:
+        print("FAIL targets: no DISPATCHER; checks/checks.mk names the dispatcher's build folder")
+        sys.exit(1)
+    print(f"targets of {TOP} with the partitions lpm_pipeline and {DISPATCHER}")
     sizes = read_lef_sizes()
     port_budgets()
     utilization(sizes)
