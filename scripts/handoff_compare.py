@@ -35,20 +35,23 @@ def git(*words):
     return subprocess.run(["git", *words], capture_output=True, text=True).stdout.strip()
 
 
-# The flat check must have timed the layouts whose parasitics the hand-off copied.
-def flat_inputs(handoff):
+# The flat check must have timed the layouts whose parasitics the hand-off copied. It
+# names each level by its build folder, and the hand-off by the level.
+def flat_inputs(handoff, builds):
     runs = dict(line.split() for line in open(os.path.join(handoff, "signoff_runs.txt")))
     sources = os.path.join(FLAT, "sources.txt")
     if not os.path.isfile(sources):
         fail(f"{sources} is missing: run make flat-timing")
+    levels = {build: level for level, build in builds.items()}
     netlists = []
     for line in open(sources):
-        level, netlist, kind, slow, fast = line.split()
+        name, netlist, kind, slow, fast = line.split()
         if kind != "signoff":
-            fail(f"flat timing read {level} on the {kind} parasitics, not on sign-off's")
+            fail(f"flat timing read {name} on the {kind} parasitics, not on sign-off's")
         folder = os.path.dirname(os.path.dirname(slow))
+        level = levels.get(name)
         if level not in runs or os.path.normpath(folder) != os.path.normpath(runs[level]):
-            fail(f"flat timing read {level} from {folder}, and the hand-off from {runs.get(level)}")
+            fail(f"flat timing read {name} from {folder}, and the hand-off from {runs.get(level)}")
         if sha256(netlist) != sha256(os.path.join(folder, "layout", "final.v")):
             fail(f"{netlist} is not the netlist of {folder}")
         netlists.append(netlist)
@@ -56,8 +59,9 @@ def flat_inputs(handoff):
         spef = os.path.join(FLAT, "parasitics", f"flat_{corner}.spef")
         if not os.path.isfile(spef) or os.path.getmtime(spef) < os.path.getmtime(sources):
             fail(f"{spef} is missing or older than {sources}")
-    if [os.path.basename(os.path.dirname(netlist)) for netlist in netlists] != LEVELS:
-        fail(f"{sources} does not list {', '.join(LEVELS)} in turn")
+    order = [builds[level] for level in LEVELS]
+    if [os.path.basename(os.path.dirname(netlist)) for netlist in netlists] != order:
+        fail(f"{sources} does not list {', '.join(order)} in turn")
     return netlists
 
 
@@ -65,7 +69,11 @@ def main():
     handoff, ports = sys.argv[1], sys.argv[2:]
     if not os.path.isfile(os.path.join(handoff, "MANIFEST")):
         fail(f"{handoff}/MANIFEST is missing: run make handoff")
-    netlists = flat_inputs(handoff)
+    if not os.environ.get("DISPATCHER") or not os.environ.get("HANDOFF_TOP"):
+        fail("no DISPATCHER or HANDOFF_TOP; the make includes name the builds that were handed off")
+    builds = {"lpm_pipeline": "lpm_pipeline", "lpm_dispatcher": os.environ["DISPATCHER"],
+              "lpm_engine": os.environ["HANDOFF_TOP"]}
+    netlists = flat_inputs(handoff, builds)
     folder = os.path.join(handoff, "compare")
     os.makedirs(folder, exist_ok=True)
 
@@ -110,7 +118,7 @@ def main():
 
     layouts = []
     for level in LEVELS:
-        definition = f"build/{level}/final.def"
+        definition = f"build/{builds[level]}/final.def"
         written = int(os.path.getmtime(definition))
         commit = git("log", "-1", f"--before={written}", "--format=%h")
         later = git("log", f"--since={written}", "--format=%h", "--", "rtl", "flow", "constraints", ":!flow/handoff")

@@ -80,8 +80,13 @@ def main():
     parser.add_argument("--def", dest="layouts", action="append", default=[], metavar="LEVEL=PATH",
                         help="another DEF to stand for the level's layout")
     parser.add_argument("--top", default="lpm_engine", help="the build of the top to hand off")
+    parser.add_argument("--dispatcher", default=os.environ.get("DISPATCHER"),
+                        help="the build of the dispatcher to hand off, DISPATCHER unless given")
     args = parser.parse_args()
+    if not args.dispatcher:
+        fail("no DISPATCHER; checks/checks.mk names the dispatcher's build folder")
     sources = {level: level for level in LEVELS}
+    sources["lpm_dispatcher"] = args.dispatcher
     sources["lpm_engine"] = args.top
     layouts = {level: f"build/{sources[level]}/final.def" for level in LEVELS}
     layouts.update(item.split("=", 1) for item in args.layouts)
@@ -106,29 +111,33 @@ def main():
         check_judged(report, folder, f"build/{sources[level]}/final.gds")
         if level == "lpm_engine":
             for partition in PARTITIONS:
-                check_judged(report, folder, f"build/{partition}/final.gds")
-                check_judged(report, folder, f"build/{partition}/{partition}.lef")
+                check_judged(report, folder, f"build/{sources[partition]}/final.gds")
+                check_judged(report, folder, f"build/{sources[partition]}/{partition}.lef")
                 for corner in CORNERS:
-                    check_judged(report, folder, f"build/{partition}/{partition}_{corner}.lib")
+                    check_judged(report, folder, f"build/{sources[partition]}/{partition}_{corner}.lib")
 
         target = os.path.join(args.out, level)
         os.makedirs(target, exist_ok=True)
-        stage = level
-        copies.append((f"build/{sources[level]}/final.gds", f"{target}/{level}.gds", f"make gds-{stage}"))
-        copies.append((layouts[level], f"{target}/{level}.def", f"make route-{stage}"))
+        if sources[level] == level:
+            made = {"gds": f"make gds-{level}", "def": f"make route-{level}", "views": f"make views-{level}"}
+        else:
+            made = dict.fromkeys(["gds", "def", "views"], "its own build, not the flow's stages")
+        copies.append((f"build/{sources[level]}/final.gds", f"{target}/{level}.gds", made["gds"]))
+        copies.append((layouts[level], f"{target}/{level}.def", made["def"]))
         for corner, name in CORNERS.items():
             copies.append((f"{folder}/parasitics/{name}.spef", f"{target}/{level}_{corner}.spef", run))
 
         # a partition's views are those that the top was signed off with, written from its final database
         if level in PARTITIONS:
-            database = f"build/{level}/final.odb"
-            views = [f"build/{level}/{level}.lef"] + [f"build/{level}/{level}_{corner}.lib" for corner in CORNERS]
+            database = f"build/{sources[level]}/final.odb"
+            views = [f"build/{sources[level]}/{level}.lef"] + \
+                [f"build/{sources[level]}/{level}_{corner}.lib" for corner in CORNERS]
             for view in views:
                 if not os.path.isfile(view):
                     fail(f"{view} is missing")
                 if os.path.getmtime(view) < os.path.getmtime(database):
                     fail(f"{view} is older than {database}")
-                copies.append((view, os.path.join(target, os.path.basename(view)), f"make views-{level}"))
+                copies.append((view, os.path.join(target, os.path.basename(view)), made["views"]))
 
     with open(os.path.join(args.out, "inputs.txt"), "w") as listing:
         for source, destination, run in copies:

@@ -47,6 +47,9 @@ def main():
     sources = {level: level for level in LEVELS}
     if len(sys.argv) > 2:
         sources["lpm_engine"] = sys.argv[2]
+    if not os.environ.get("DISPATCHER"):
+        fail("no DISPATCHER; checks/checks.mk names the dispatcher's build folder")
+    sources["lpm_dispatcher"] = os.environ["DISPATCHER"]
     run = open(os.path.join(folder, "run.txt")).read().strip()
     readback = open(os.path.join(folder, "readback.txt")).read().splitlines()
     if not readback or not readback[-1].startswith("PASS readback"):

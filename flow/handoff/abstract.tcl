@@ -1,8 +1,4 @@
-source flow/lib/read.tcl
-if {$level eq "lpm_engine" && [info exists ::env(HANDOFF_TOP)]} {
-  set build_dir build/$::env(HANDOFF_TOP)
-}
-set views $::env(HANDOFF_DIR)
+source flow/handoff/read.tcl
 
 read_db $build_dir/final.odb
 set block [ord::get_db_block]

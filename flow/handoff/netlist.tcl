@@ -1,7 +1,4 @@
-source flow/lib/read.tcl
-if {$level eq "lpm_engine" && [info exists ::env(HANDOFF_TOP)]} {
-  set build_dir build/$::env(HANDOFF_TOP)
-}
+source flow/handoff/read.tcl
 
 read_db $build_dir/final.odb
 

@@ -1,9 +1,5 @@
-source flow/lib/read.tcl
-if {$level eq "lpm_engine" && [info exists ::env(HANDOFF_TOP)]} {
-  set build_dir build/$::env(HANDOFF_TOP)
-}
+source flow/handoff/read.tcl
 set mode $::env(MODE)
-set views $::env(HANDOFF_DIR)
 
 read_db $build_dir/final.odb
 
