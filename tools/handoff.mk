@@ -1,5 +1,6 @@
 HANDOFF_DIR = build/handoff
-# the build of the top to hand off
+# The build of the top to hand off. The dispatcher's is DISPATCHER of
+# checks/checks.mk, which the scripts take from the environment as well.
 HANDOFF_TOP ?= lpm_engine
 export HANDOFF_TOP
 HANDOFF_CORNERS = slow typical fast
