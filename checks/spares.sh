@@ -17,6 +17,13 @@ figure() {
   awk -v name="spares_${level}_$1" '$1 == "FIGURE" && $2 == name { print $3 }' "$out/$level.txt" 2>/dev/null
 }
 
+# the first column of the table fits the longest level name
+width=16
+for folder in "$@"; do
+  name=$(basename "$folder")
+  [ ${#name} -gt $width ] && width=${#name}
+done
+
 failed=()
 rows=()
 for folder in "$@"; do
@@ -44,12 +51,12 @@ for folder in "$@"; do
   else
     outcome="FAIL ${verdict#*: }"
   fi
-  rows+=("$(printf '%-16s %7s %6s %9s %8s %12s  %s' "$level" "$(figure cells)" "$(figure ties)" "$(figure clusters)" \
+  rows+=("$(printf "%-${width}s %7s %6s %9s %8s %12s  %s" "$level" "$(figure cells)" "$(figure ties)" "$(figure clusters)" \
     "$(figure share_pct)" "$(figure farthest_um)" "$outcome")")
   echo
 done
 
-printf '%-16s %7s %6s %9s %8s %12s  %s\n' level spares ties clusters "share %" "farthest um" verdict
+printf "%-${width}s %7s %6s %9s %8s %12s  %s\n" level spares ties clusters "share %" "farthest um" verdict
 printf '%s\n' "${rows[@]}"
 if [ ${#failed[@]} -gt 0 ]; then
   echo "FAIL spares on ${#failed[@]} of $# levels: ${failed[*]}"
