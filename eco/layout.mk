@@ -8,8 +8,8 @@ ECO_RUN = LEVEL=lpm_dispatcher ECO_LAYOUT=$(ECO_LAYOUT) ECO_START=$(ECO_START)
 
 .PHONY: eco-layout eco-engine
 eco-layout: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/lpm_dispatcher.lef $(ECO_LAYOUT)/scan_chains.txt \
-  $(ECO_LAYOUT)/synth.v $(ECO_LAYOUT)/design.json
-eco-engine: $(ECO_ENGINE)/final.gds $(ECO_ENGINE)/design.json
+  $(ECO_LAYOUT)/floorplan.def $(ECO_LAYOUT)/synth.v $(ECO_LAYOUT)/design.json
+eco-engine: $(ECO_ENGINE)/final.gds $(ECO_ENGINE)/design.json $(ECO_ENGINE)/floorplan.def
 
 # the database the change starts from is release 1.4's, base layer for base layer
 $(ECO_LAYOUT)/base.txt: $(ECO_START) checks/base-layers.ref checks/base_digest.py
@@ -48,8 +48,11 @@ $(ECO_LAYOUT)/lpm_dispatcher.lef $(ECO_LAYOUT)/lpm_dispatcher_slow.lib $(ECO_LAY
 	    > $(ECO_LAYOUT)/views_$$corner.log 2>&1 || { tail -20 $(ECO_LAYOUT)/views_$$corner.log; exit 1; }; \
 	done
 
-# the chains are release 1.4's, and the netlist for the equivalence is the patched RTL's
+# the chains and floorplan are release 1.4's, and the netlist for the equivalence is the
+# patched RTL's
 $(ECO_LAYOUT)/scan_chains.txt: build/lpm_dispatcher/scan_chains.txt
+	cp $< $@
+$(ECO_LAYOUT)/floorplan.def: build/lpm_dispatcher/floorplan.def
 	cp $< $@
 $(ECO_LAYOUT)/synth.v: $(ECO_DIR)/build/lpm_dispatcher/synth.v
 	cp $< $@
@@ -59,11 +62,11 @@ $(ECO_LAYOUT)/design.json: designs/lpm_dispatcher.json eco/design.py $(ECO_DIR)/
 
 # the engine: release 1.4's top with the changed dispatcher merged into its GDS
 $(ECO_ENGINE)/final.def $(ECO_ENGINE)/final.v $(ECO_ENGINE)/final.odb $(ECO_ENGINE)/scan_chains.txt \
-    $(ECO_ENGINE)/synth.v &: build/lpm_engine/final.def build/lpm_engine/final.v build/lpm_engine/final.odb \
-    build/lpm_engine/scan_chains.txt build/lpm_engine/synth.v
+    $(ECO_ENGINE)/synth.v $(ECO_ENGINE)/floorplan.def &: build/lpm_engine/final.def build/lpm_engine/final.v \
+    build/lpm_engine/final.odb build/lpm_engine/scan_chains.txt build/lpm_engine/synth.v build/lpm_engine/floorplan.def
 	mkdir -p $(ECO_ENGINE)
 	cp build/lpm_engine/final.def build/lpm_engine/final.v build/lpm_engine/final.odb build/lpm_engine/scan_chains.txt \
-	  build/lpm_engine/synth.v $(ECO_ENGINE)/
+	  build/lpm_engine/synth.v build/lpm_engine/floorplan.def $(ECO_ENGINE)/
 $(ECO_ENGINE)/final.gds: $(ECO_ENGINE)/final.def build/lpm_engine/final.sources flow/lpm_engine/gds.py \
     build/lpm_pipeline/final.gds $(ECO_LAYOUT)/final.gds
 	$(PYTHON_EXE) flow/lpm_engine/gds.py --def $< --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
