@@ -126,6 +126,14 @@ def run_power(job, out, settings):
                             f"(log {out}/{name}.log)")
     pins = int(annotated.group(1)) if annotated else 0
     missing = int(unannotated.group(1))
+    # Spare cells have every input tied and their outputs open, so those outputs
+    # are constant and the workload's simulation gives them no activity.
+    listed = [line.strip() for line in open(f"{out}/{name}.unannotated.txt")
+              if line.startswith(" ")]
+    if len(listed) != missing:
+        raise PowerRunError(f"{out}/{name}.unannotated.txt lists {len(listed)} pins, the run counts {missing}")
+    spare_outputs = [pin for pin in listed if re.fullmatch(r"spare_[a-z]+\d+_[a-z]+\d*/(Y|QN)", pin)]
+    missing -= len(spare_outputs)
     if missing or not pins:
         raise PowerRunError(f"{missing} of {pins + missing} pins of {name} have no activity from {saif} "
                             f"(list in {out}/{name}.unannotated.txt)")
