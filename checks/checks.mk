@@ -175,8 +175,9 @@ base-digest-fails:
 .PHONY: checks
 checks:
 	@failed=""; \
-	for check in scan-shift xprop flat-timing targets macro-clocks engine-power release-compare spares; do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	for check in scan-shift xprop flat-timing targets macro-clocks engine-power release-compare spares base-digest; do \
+	  $(MAKE) --no-print-directory $$check BASE_DIGEST_FOLDER_lpm_dispatcher=build/$(DISPATCHER) \
+	    BASE_DIGEST_FOLDER_lpm_engine=build/$(TOP_LEVEL) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL checks of $(TOP_LEVEL):$$failed"; exit 1; fi; \
 	echo "PASS checks of $(TOP_LEVEL)"
