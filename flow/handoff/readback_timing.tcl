@@ -30,7 +30,27 @@ read_verilog $views/$level/$level.v
 link_design $level
 read_spef $views/$level/${level}_$corner.spef
 read_sdc $constraints
-check_setup -verbose -multiple_clock -no_clock -no_input_delay -loops -generated_clocks
+check_setup -verbose -multiple_clock -no_input_delay -loops -generated_clocks
+
+# Spare flip-flops have their clock tied low. Unclocked registers are shown as
+# the tool reports them unless every one is a spare's.
+with_output_to_variable unclocked { check_setup -verbose -no_clock }
+set spares 0
+set others {}
+foreach line [split $unclocked \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match -nocase *warning* $name]} { continue }
+  if {[regexp {^spare_[a-z]+[0-9]+_dff[0-9]+/CLK$} $name]} {
+    incr spares
+  } else {
+    lappend others $name
+  }
+}
+if {[llength $others]} {
+  puts $unclocked
+} elseif {$spares} {
+  puts "readback: $spares spare flip-flops with their clock tied low"
+}
 
 # A driver without parasitics counts where its net has a load; unused outputs
 # such as adder carries have no wire to extract.
@@ -42,6 +62,10 @@ foreach line [split $annotation \n] {
     continue
   }
   set pin [get_pins -quiet $name]
+  # an open output, such as a spare cell's, has no net and no load
+  if {$pin ne "" && [[lindex $pin 0] net] eq "NULL"} {
+    continue
+  }
   set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
   if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
       || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
