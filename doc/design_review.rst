@@ -18,8 +18,8 @@ and row 27's case was reproduced in simulation. The runs in the last column of r
 of release 1.3's plan, in which the migration flips only after a read-back of its last
 write has returned from the target, and the runs in their last column were made in run
 32. Rows 36 to 44 come from the review of release 1.4's plan, spare cells at every level
-and a metal-only change on them in release 1.4.1. Their last column says which runs have
-been made.
+and a metal-only change on them in release 1.4.1, and the runs in their last column
+were made in runs 39 and 40.
 
 The only runs made for the review are the two Murphi models of the ordering rules
 (``make model``, described in model/README.rst). Both pass at their reduced sizes, and
@@ -456,8 +456,11 @@ checks that must show each fix. None of them was run for this review.
      - In release 1.4.1 the clear takes effect only while the bit reads 1. A stop can
        only happen while it reads 0, so the stop wins, and RTL and netlist are written
        the same way.
-     - Not yet run: the engine bench case with a clearing write at the edge of a stop,
-       and the ECO's equivalence, belong to release 1.4.1.
+     - Engine bench ``+test=ecc`` of release 1.4.1: a clearing write taken on the stop's
+       own edge leaves bit 3 set, one taken an edge later clears it; it fails on release
+       1.4's RTL (``make eco-bench-fails``). Sign-off of ``lpm_dispatcher_eco`` (run 40):
+       equivalence of the routed netlist with the patched RTL's synthesized netlist, and
+       the RTL check, pass.
    * - 37
      - A metal-only change destroys and reroutes the nets it touches, and the router also
        moves neighbouring wires and clock trunks, so the dispatcher's port registers,
@@ -468,7 +471,10 @@ checks that must show each fix. None of them was run for this review.
        special wiring and splices their wiring into the patched DEF. A goal bounds
        ``nets_rerouted`` by the nets touched, and the changed nets are listed from a
        comparison of the two DEFs.
-     - Not yet run (release 1.4.1).
+     - Run 40: ``nets_rerouted`` 30, the nets touched, and 0 cells added, removed,
+       moved or resized; ``make eco-compare`` lists 13 new and 17 rewired nets and
+       unchanged components, special nets and pins; setup and hold at both corners
+       met (runs/release-1.4.1.rst).
    * - 38
      - The flat timing, scan shift, four-state, macro-clock and engine-power checks and
        the top's GDS merge read the dispatcher's folder by a fixed name, so they would
@@ -477,7 +483,9 @@ checks that must show each fix. None of them was run for this review.
      - The ECO writes a folder of its own with DEF, GDS, netlist, database and views. A
        second engine configuration and GDS merge name it, and the checks take the folder
        and configuration name as variables.
-     - Not yet run (release 1.4.1).
+     - Run 40: ``make checks DISPATCHER=lpm_dispatcher_eco TOP_LEVEL=lpm_engine_eco``
+       and ``make handoff`` with the same folders; ``make signoff`` judges release 1.4
+       and then release 1.4.1.
    * - 39
      - The ``COMMAND_STATUS`` write decode may not exist as a net after flat synthesis,
        and rebuilding the 8-bit address compare takes about ten gates, more than the
@@ -486,16 +494,18 @@ checks that must show each fix. None of them was run for this review.
      - The register block carries two clusters (24 spare gates and four flip-flops),
        and the ECO's net query and spare count are tried on release 1.4's routed
        dispatcher before release 1.4 is frozen.
-     - Placement of the clusters: ``make spares`` (runs 33 to 36). The trial query waits
-       for release 1.4's routed dispatcher.
+     - ``make eco-query`` on run 39's routed dispatcher: no decode net; 12 NAND-type,
+       12 NOR-type gates and 8 inverters within 25 um of the stopped register against
+       6, 6 and 1 needed. Run 40 used 13 of them.
    * - 40
      - The ``[frozen]`` start is the DEF rebuilt in the same checkout, so a rebuild that
        differs from the released base would pass while the metal no longer fits it.
      - minor
      - A committed digest of each level's base layers from release 1.4's run
        (``make base-digest``), checked before the ECO runs.
-     - ``make base-digest-fails`` moves one register by one site and fails. The digest
-       waits for release 1.4's run.
+     - checks/base-layers.ref from run 39; ``make base-digest`` passes on it before the
+       change and in ``make checks`` of both releases, and ``make base-digest-fails``
+       moves one register by one site and fails.
    * - 41
      - The kit's hold cells match the don't-use pattern, and plain spare flip-flops break
        the rule that every register but the reset synchronizers is a scan register.
@@ -504,8 +514,9 @@ checks that must show each fix. None of them was run for this review.
        specification and the integration notes state the spare flip-flops' exception. A
        fix that uses a spare flip-flop lists it under ``except`` with its reason.
      - ``make spares`` checks that no spare is on a chain and that every spare flop has
-       D and clock tied low. The scan checks on a layout with spares wait for release
-       1.4's run.
+       D and clock tied low; run 39's chain and shift checks pass with 32 chains, and the
+       hand-off's read-back names the spare flip-flops and fails on any other unclocked
+       register.
    * - 42
      - The register table says bits [4:0] are read only, and the bench's register sweep
        writes 0x001F to ``COMMAND_STATUS`` expecting no change, which is wrong once bit 3
@@ -513,7 +524,8 @@ checks that must show each fix. None of them was run for this review.
      - minor
      - The register table, Requests that meet and the integration notes change in
        release 1.4.1, and the register sweep runs after a stopped migration.
-     - Not yet run (release 1.4.1).
+     - Engine bench ``+test=ecc`` of release 1.4.1: the sweep after a stopped copy
+       expects its 0x001F write to clear bit 3 and nothing else.
    * - 43
      - The flow's own extraction reads the dispatcher's port paths 1.4 ps faster at the
        fast corner than sign-off, so a hold check before routing with it would pass a
@@ -521,11 +533,15 @@ checks that must show each fix. None of them was run for this review.
      - minor
      - The ECO checks hold with release 1.4's sign-off parasitics for the untouched nets,
        keeping the dispatcher's hold margin.
-     - Not yet run (release 1.4.1).
+     - Run 40: with release 1.4's parasitics the changed dispatcher read +0.8 ps of hold
+       at FF, release 1.4's figure, and the new path 93.0 ps; sign-off's own extraction
+       then read +0.21 ps, 0.6 ps less than release 1.4 on the same untouched port
+       paths.
    * - 44
      - At the top, standard-cell rows lie in the channels and the west margin, as far as
        376 um from the top's region, so clusters in the region alone cannot meet 25 um.
      - minor
      - Clusters lie in every channel and in the west margin, five along each (38.4 um
        apart), and the distance is taken over the top's own logic.
-     - ``make spares`` on the top (run 36).
+     - ``make spares`` on the top (runs 37 and 39): 46 clusters, 30 of them in the
+       channels and the west margin, farthest logic cell 23.2 um.

@@ -713,6 +713,24 @@ repeaters and port buffers there. Where a cell of the level's logic is still mor
 24 um from every cluster after the grid, a cluster is added at that cell, until none is.
 Spare logic comes to 1 to 2% of each level's cells.
 
+Metal-only changes
+------------------
+
+A change after release is made on the released routed database of the level, in a
+build folder of its own, so that the release stays the start of the change's frozen
+table and of its sign-off parasitics. The level's base layers are first checked against
+the record of the release run (checks/base-layers.ref). The script derives its gates from
+the patched RTL's synthesized cone, finds the nets by the names of the registers they
+leave (a scan register has QN alone, so every source is inverted), and takes for each
+gate the nearest unused spare of its kind; an OAI with its OR inputs joined serves as a
+NAND2 and an AOI with its AND inputs joined as a NOR2. Only the nets whose pins changed
+are routed, in a scratch session that holds every other routed net as special wiring,
+and their wiring is spliced into the patched DEF, because the router otherwise moves
+neighbouring wires and clock trunks. Hold at FF is taken with the release's sign-off
+parasitics for the untouched nets, and a spare hold cell goes in series where a new path
+falls under the level's routed hold margin. Release 1.4.1 (runs/release-1.4.1.rst) is
+the first such change.
+
 Test
 ----
 

@@ -79,6 +79,13 @@ Run  Level           Stage reached  WNS (ps) TNS (ps)  Hold     Overflow DRC   A
 36   lpm_dispatcher  sign-off       +0.9     0         +2.2     --       0     8,092       release-1.4-spares.rst
 36   lpm_engine      detailed route -0.0     -0.0      +8.6     --       0     92,649      release-1.4-spares.rst
 37   lpm_engine      detailed route +71.1    0         +8.5     --       0     92,649      release-1.4-spares.rst
+38   lpm_pipeline    sign-off       +0.6     0         +0.4     --       0     15,105      release-1.4.rst
+38   lpm_engine      detailed route +53.9    0         +10.6    --       0     92,649      release-1.4.rst
+39   lpm_pipeline    sign-off       +0.6     0         +0.4     0        0     15,105      release-1.4.rst
+39   lpm_dispatcher  sign-off       +0.9     0         +2.2     0        0     8,092       release-1.4.rst
+39   lpm_engine      sign-off       +53.9    0         +10.6    0        0     92,649      release-1.4.rst
+40   lpm_dispatcher  sign-off       +0.9     0         +2.2     --       0     8,092       release-1.4.1.rst
+40   lpm_engine      sign-off       +53.9    0         +10.6    --       0     92,649      release-1.4.1.rst
 ==== =============== ============== ======== ========= ======== ======== ===== =========== ==========================
 
 Run 16 judged the top after its first regridding. Its record was not kept, and its
@@ -113,3 +120,12 @@ Runs 33 to 37 belong to release 1.4, spare cells at every level, and were made i
 working build folder. Their sign-off rows ran only ``signoff run --only
 slack,clocks,electrical`` or ``--only slack``, whose results the record gives. None of
 them is a release run.
+
+Run 38 laid out release 1.4 in the working build folder with the pipeline's node write
+registers fenced, and its pipeline passed sign-off's slack check. Run 39 is one ``make
+signoff`` from a clean checkout of bbc007f with an empty build folder, followed by
+``make checks`` and ``make handoff``; the two project checks that failed there on the
+spares were mended and ran again on the same folder at 9c79445. It gives the figures of
+release 1.4. Run 40 is release 1.4.1 on run 39's folder at 84d2608: the change to the
+routed dispatcher, whose row gives the flow's timing after it (the only routing is that
+of its 30 nets), and the engine with it, whose own layout is release 1.4's.
