@@ -1,0 +1,120 @@
+Release 1.4.1: COMMAND_STATUS[3] write-1-to-clear, in metal only (run 40)
+=========================================================================
+
+Release 1.4.1 makes a write of 1 to ``COMMAND_STATUS[3]`` clear the stopped bit, as for
+bit 5, in metal alone on release 1.4's routed dispatcher. The RTL clears the bit only
+while it reads 1, so a stop at the clearing write's edge stands, and the register's next
+state is the old one AND NOT (write decode AND data bit 3 AND stopped). Release 1.4's
+RTL, bench and scripts are unchanged; ``eco/rtl.patch`` and ``eco/bench.patch`` are
+applied to a copy in ``build/eco``.
+
+Run 40 is release 1.4.1 on run 39's build folder, at 84d2608: ``make eco-layout``,
+``make eco-compare``, ``signoff run`` of ``lpm_dispatcher_eco`` and ``lpm_engine_eco``
+with ``--record``, ``make checks`` and ``make handoff`` with ``DISPATCHER=lpm_dispatcher_eco``
+and the top ``lpm_engine_eco``, and ``make eco-bench-fails``. Release 1.4's base layers
+were checked against checks/base-layers.ref before the change (``PASS base_digest:
+lpm_dispatcher equals the record``). The same ``make signoff`` target now builds and
+judges both releases in that order, but it was not run whole from a clean checkout.
+
+The change
+----------
+
+No net of release 1.4's routed dispatcher holds the ``COMMAND_STATUS`` write decode
+(``make eco-query``), so ``eco/dispatcher.tcl`` rebuilds it from the inverted outputs of
+the address, write and request registers and adds the clear: thirteen spare gates of the
+two register-block clusters, found by query, each the nearest unused one of its kind.
+An OAI with its OR inputs joined stands for a NAND2, an AOI with its AND inputs joined
+for a NOR2.
+
+============ ==== ================ ===================== ================
+Gate         Kind Spare            Cell                  Place (um)
+============ ==== ================ ===================== ================
+ones_low     NOR  spare_r0_nor0    NOR2x1                (27.05, 134.46)
+ones_high    NOR  spare_r0_aoi0    AOI21x1               (26.57, 134.46)
+strobe       NOR  spare_r1_nor0    NOR2x1                (33.05, 134.46)
+clear        NOR  spare_r1_aoi0    AOI21x1               (32.56, 134.46)
+zeros_low    NAND spare_r0_nand0   NAND2x1               (26.95, 133.92)
+zeros_high   NAND spare_r1_nand0   NAND2x1               (32.94, 133.92)
+ones_n       NAND spare_r0_oai0    OAI21x1               (26.89, 134.19)
+taken_n      NAND spare_r0_oai1    OAI22x1               (26.35, 133.92)
+term         NOR  spare_r0_aoi1    AOI22x1               (26.30, 134.19)
+zeros        NOR  spare_r1_aoi1    AOI22x1               (32.29, 134.19)
+hit_n        NAND spare_r1_oai0    OAI21x1               (32.89, 134.19)
+next_n       NAND spare_r1_oai1    OAI22x1               (32.35, 133.92)
+next         INV  spare_r0_inv0    INVx2                 (27.38, 134.19)
+============ ==== ================ ===================== ================
+
+The 30 nets whose pins changed are routed in a scratch session in which the other
+19,877 routed nets are held as special wiring with their own shapes, and their wiring is
+spliced into the patched DEF (4 s). ``make eco-compare`` against release 1.4's DEF:
+
+::
+
+    net                                          layers before          layers after
+    eco_stop_clear                               -                      M1 M2 M3 M4
+    eco_stop_hit_n                               -                      M1 M2 M3
+    eco_stop_next                                -                      M1 M2 M3 M4
+    eco_stop_next_n                              -                      M1 M2 M3 M4
+    eco_stop_ones_high                           -                      M1 M2 M3
+    eco_stop_ones_low                            -                      M1 M2 M3
+    eco_stop_ones_n                              -                      M1 M2 M3
+    eco_stop_strobe                              -                      M1 M2 M3 M4
+    eco_stop_taken_n                             -                      M1 M2 M3
+    eco_stop_term                                -                      M1 M2 M3 M4 M5
+    eco_stop_zeros                               -                      M1 M2
+    eco_stop_zeros_high                          -                      M1 M2 M3
+    eco_stop_zeros_low                           -                      M1 M2 M3 M4
+    _00586_                                      M1 M2 M3 M4            M1 M2 M3 M4 M5
+    _04982_                                      M1 M2 M3               M1 M2 M3 M4
+    _04983_                                      M1 M2 M3               M1 M2 M3
+    _04984_                                      M1 M2 M3               M1 M2 M3
+    _04985_                                      M1 M2 M3               M1 M2 M3
+    _04986_                                      M1 M2 M3               M1 M2 M3 M4 M5
+    _04987_                                      M1 M2 M3               M1 M2 M3 M4 M5
+    _04988_                                      M1 M2 M3 M4            M1 M2 M3 M4 M5 M6
+    _04989_                                      M1 M2 M3 M4            M1 M2 M3 M4 M5 M6
+    _05011_                                      M1 M2 M3               M1 M2 M3 M4 M5
+    _05012_                                      M1 M2 M3 M4            M1 M2 M3 M4 M5 M6
+    _05075_                                      M1 M2 M3               M1 M2 M3 M4 M5
+    _14820_                                      M1 M2 M3               M1 M2 M3 M4 M5
+    spare_r0_low0                                M1 M2 M3               M1 M2 M3
+    spare_r0_low1                                M1 M2 M3 M4            M1 M2 M3
+    spare_r1_low0                                M1 M2 M3               M1 M2 M3
+    spare_r1_low1                                M1 M2 M3               M1 M2 M3
+
+Components, special nets and pins are unchanged. The new path into the stopped register
+has 93.0 ps of hold at FF, so no spare hold cell is needed. With release 1.4's sign-off
+parasitics for the untouched nets the dispatcher read +1.2 ps of setup at SS and +0.8 ps
+of hold at FF, release 1.4's figures.
+
+Sign-off of the changed dispatcher
+----------------------------------
+
+::
+
+    SIGNOFF PASS lpm_dispatcher_eco: 29 passed
+
+frozen: base layers, pins, pin order, outline, ports and clock tree unchanged; goals
+``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` 0, and
+``nets_rerouted`` 30 against at most 30. The equivalence compares the routed netlist
+with the patched RTL's synthesized netlist, and the RTL check with the patched RTL.
+
+============================== ================ ================
+Figure                         Release 1.4      Release 1.4.1
+============================== ================ ================
+setup at SS                    +0.24 ps         +1.19 ps
+setup at FF                    +68.1 ps         +67.5 ps
+hold at SS                     +14.4 ps         +15.4 ps
+hold at FF                     +0.79 ps         +0.21 ps
+power                          17.09 mW         17.09 mW
+IR drop                        0.85%            0.85%
+mutants                        28/30, 19/20     28/30, 19/20
+coverage (lines, branches)                      100%, 99.7%
+============================== ================ ================
+
+Sign-off read the same port paths' hold at FF 0.6 ps lower after the change (the three
+worst, ``return_data[0][29]``, ``return_data[0][51]`` and ``u_ingress.port_dest_1[15]``,
+each by 0.6 ps), although none of their nets was touched and the flow's timing with
+release 1.4's parasitics read them unchanged. The margin is kept positive but not at
+release 1.4's figure. The mutants are drawn on the patched RTL; the survivors (15, 28
+and control 104) are outside the changed logic.

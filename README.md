@@ -12,57 +12,61 @@ is checked flat.
 
 The routed block, 483 x 191.82 um: the dispatcher at the west, the four pipelines with
 their SRAM columns, the reorder logic at the east and the top's buses in the band across
-the middle (release 1.3, run 32, drawn by `make doc/lpm_engine.png`).
+the middle (release 1.4, run 39, drawn by `make doc/lpm_engine.png`).
 
-**The design is not signed off.** The flow on main is release 1.4's work in progress
-(spare cells at every level, below), which does not meet timing yet, so `make signoff`
-on main builds that layout and not release 1.3. Release 1.3 is rebuilt from commit
-5499173: `git checkout 5499173`, then `make signoff` and `make checks` with an empty
-build folder. The figures in this README are release 1.3's. The current released block is release 1.3, in which a migration
-flips the selector only after its copy is stored: the dispatcher is implemented again
-with the change, and the pipelines and the top's own logic keep release 1.2's RTL.
-`lpm_dispatcher` gives SIGNOFF PASS. `lpm_pipeline` is open on its mutant score alone,
-and `lpm_engine` on its mutant score and on its levels check, which waits for the
-pipeline. The figures below come from run 32 (runs/release-1.3.rst): one `make signoff`
-from a clean checkout of 7318213 with an empty build folder, followed by `make checks`,
-`make macro-skew` and `make handoff` in the same checkout. `make release-compare-fails`
-and `make macro-clocks-fails` ran on the same build at a8fbb11, which mends the first
-one's report. `make model` and `make model-old-rule` ran at 9731b7a, which adds the
-command model's core reset and changes nothing that the layouts or sign-off read.
+**The design is not signed off.** The current block is release 1.4.1. Release 1.4 adds
+spare-cell clusters to every level and changes no function; release 1.4.1 makes a
+write of 1 to `COMMAND_STATUS[3]` clear it, made in metal alone on release 1.4's routed
+dispatcher, with the top's own layout unchanged. `lpm_dispatcher` and
+`lpm_dispatcher_eco` give SIGNOFF PASS. `lpm_pipeline` is open on its mutant score
+alone, and `lpm_engine` and `lpm_engine_eco` on their mutant scores and on their levels
+check, which waits for the pipeline. `make signoff` builds and judges release 1.4 and
+then release 1.4.1.
+
+The figures below come from run 39 (runs/release-1.4.rst): one `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of bbc007f with an empty build folder,
+followed by `make checks`, `make macro-skew` and `make handoff`; the engine power and
+hand-off checks, which failed there on the spare cells, were mended and `make checks`
+and `make handoff` ran again on the same build at 9c79445. Release 1.4.1's figures
+(run 40, at 84d2608 on the same build) are in its section below. Release 1.4 is rebuilt
+from bbc007f and release 1.3 from 5499173: `git checkout COMMIT`, then `make signoff`
+and `make checks` with an empty build folder (at bbc007f, take `make checks` and
+`make handoff` from 9c79445).
 
 ## Targets and results
 
-| Target (the specification's) | Limit | Measured | Source |
+| Target (the specification's) | Limit | Measured (release 1.4) | Source |
 |---|---|---|---|
-| Engine power on its workload, sign-off's figure | at most 200 mW | 152.0 mW (release 1.2: 151.9 mW) | sign-off power check, run 32 |
-| Engine power, each pipeline at the engine workload's activity | at most 200 mW | 132.4 mW (release 1.2: 132.2 mW) | `make engine-power`, run 32 |
-| Power by level (goals) | pipeline 42, dispatcher 18 mW | pipeline 30.7 mW (at the engine's activity up to 26.1 mW), dispatcher 16.5 mW, top's own logic 12.9 mW | sign-off goals check, run 32 |
-| Macro clock pulses without an access | none | 0 pulses without an access and 0 accesses lost at the 37 pins in 57,123 cycles | `make macro-clocks`, run 32 |
-| Core clock at SS, 0.63 V, 100 C | 0.943 ns | sign-off setup slack: pipeline +1.1 ps, dispatcher +3.3 (release 1.2: +2.8) ps, top +70.5 (release 1.2: +82.4) ps | run 32 |
-| Hold at FF | 0 ps | pipeline +1.8 ps, dispatcher +1.4 (release 1.2: +0.8) ps, top +8.2 ps | run 32 |
-| Flat setup, func | 0 ps | +29 ps at SS, +255 ps at FF (release 1.2: +29 and +242 ps) | `make flat-timing`, run 32 |
-| Flat hold, func | 0 ps | +26 ps at SS, +8 ps at FF | `make flat-timing`, run 32 |
-| Flat setup and hold, shift | 0 ps | setup +4,730 ps at SS, +4,781 ps at FF; hold +26 ps at SS, +6 ps at FF | `make flat-timing`, run 32 |
-| Ring clock | 4.0 ns | met at every level | sign-off slack check, run 32 |
-| Throughput, keys spread | 2000 per 1000 cycles | 2000 | bench +test=workload, run 32 |
-| Throughput, one hot subtrie | 1000 per 1000 cycles | 1000 | bench +test=hot, run 32 |
-| Uncontended latency | 12 + 3 x STAGES = 36 | 34 (STAGES = 8) | bench +test=latency, run 32 |
-| Die area (goal) | at most 92,700 um² | 92,649 um², 483 x 191.82 um | top's goals check, run 32 |
-| Starting utilization | 52% within 2 points | pipeline 51.5%, dispatcher 50.4%, top region 52.2% | `make targets`, run 32 |
-| Channels between partitions | at most 12 um | 10.03 um | `make targets`, run 32 |
-| Clock insertion across levels | spread at most 47 ps | 343.9 ps at the top, partitions within 8.6 ps of it | `make targets`, run 32 |
-| Partition port budgets | 150 ps | at most 146.6 ps (dispatcher), 139.6 ps (pipelines) | `make targets`, run 32 |
-| SLVT share at every level | at most 28% | 0% | `make targets`, run 32 |
-| Static IR drop, partition | 1% | pipeline 0.87%, dispatcher 0.70% | run 32 |
-| Static IR drop, top | 2% | VDD 1.08%, VSS 1.46% | run 32 |
-| Static IR drop, worst partition with the top | 3% | 2.33% | `make targets`, run 32 |
-| Router markers, DRC, LVS | none | 0, clean, clean at every level | run 32 |
-| Scan | 1,100 registers a chain | 32 chains, longest 853, 12 clock crossings each held by a lockup latch, every chain shifts 256 bits | `make scan-shift`, run 32 |
-| Four-state reset | control outputs known after reset | 37 of 37, on the RTL and the synthesized netlists | `make xprop`, run 32 |
-| Testbench | every run passes | engine 12 of 12 (with release 1.3's cases), dispatcher 12 of 12, pipeline 8 of 8 runs of its own bench, on the RTL and on the synthesized and routed netlists | sign-off bench and gatesim checks, run 32 |
-| Coverage | 90% lines and branches | lines 99.8 to 100%, branches 99.4 to 100% | sign-off coverage check, run 32 |
-| Mutants | 85% of 30, 70% of 20 in control | top 83% (missed) and 95%, dispatcher 93% and 95%, pipeline 73% (missed) and 90% | sign-off mutant check, run 32 |
-| Cells at synthesis | (estimates 21,000, 18,000, 13,000) | pipeline 11,736 at eight stages, dispatcher 15,347, top 17,641 of its own | sign-off size check, run 32 |
+| Engine power on its workload, sign-off's figure | at most 200 mW | 153.1 mW (release 1.3: 152.0 mW) | sign-off power check, run 39 |
+| Engine power, each pipeline at the engine workload's activity | at most 200 mW | 133.3 mW (release 1.3: 132.4 mW) | `make engine-power`, run 39 |
+| Power by level (goals) | pipeline 42, dispatcher 18 mW | pipeline 30.7 mW, dispatcher 17.1 mW (release 1.3: 16.5 mW) | sign-off goals check, run 39 |
+| Macro clock pulses without an access | none | every one of the 37 pins pulses in exactly the cycles of its accesses | `make macro-clocks`, run 39 |
+| Core clock at SS, 0.63 V, 100 C | 0.943 ns | sign-off setup slack: pipeline +1.84 ps (release 1.3: +1.1), dispatcher +0.24 ps (+3.3), top +59.8 ps (+70.5) | run 39 |
+| Hold at FF | 0 ps | pipeline +0.06 ps (release 1.3: +1.8), dispatcher +0.79 ps (+1.4), top +10.2 ps (+8.2) | run 39 |
+| Flat setup, func | 0 ps | +35 ps at SS, +252 ps at FF | `make flat-timing`, run 39 |
+| Flat hold, func | 0 ps | +26 ps at SS, +5 ps at FF | `make flat-timing`, run 39 |
+| Flat setup and hold, shift | 0 ps | setup +4,719 ps at SS, +4,780 ps at FF; hold +31 ps at SS, +5 ps at FF | `make flat-timing`, run 39 |
+| Ring clock | 4.0 ns | met at every level | sign-off slack check, run 39 |
+| Throughput, keys spread | 2000 per 1000 cycles | 2000 | bench +test=workload, run 39 |
+| Throughput, one hot subtrie | 1000 per 1000 cycles | 1000 | bench +test=hot, run 39 |
+| Uncontended latency | 12 + 3 x STAGES = 36 | 34 (STAGES = 8) | bench +test=latency, run 39 |
+| Die area (goal) | at most 92,700 um² | 92,649 um², 483 x 191.82 um | top's goals check, run 39 |
+| Starting utilization | 52% within 2 points | pipeline 51.5%, dispatcher 50.4%, top region 52.2% | `make targets`, run 39 |
+| Channels between partitions | at most 12 um | 10.03 um | `make targets`, run 39 |
+| Clock insertion across levels | spread at most 47 ps | 327.7 ps at the top, partitions within 8.0 ps of it | `make targets`, run 39 |
+| Partition port budgets | 150 ps | at most 146.2 ps | `make targets`, run 39 |
+| SLVT share at every level | at most 28% | 0% | `make targets`, run 39 |
+| Static IR drop, partition | 1% | pipeline 0.89%, dispatcher 0.85% | run 39 |
+| Static IR drop, top | 2% | 1.35% | run 39 |
+| Static IR drop, worst partition with the top | 3% | 2.24% | `make targets`, run 39 |
+| Router markers, DRC, LVS | none | 0, clean, clean at every level | run 39 |
+| Scan | 1,100 registers a chain | 32 chains, longest 853, 12 clock crossings each held by a lockup latch, every chain shifts 256 bits; the spare flip-flops are on no chain | `make scan-shift`, run 39 |
+| Four-state reset | control outputs known after reset | 37 of 37, on the RTL and the synthesized netlists | `make xprop`, run 39 |
+| Spare cells | about 1 to 2% of each level, every logic cell within about 25 um | pipeline 256 (1.73%, 24.5 um), dispatcher 192 (0.99%, 20.3 um), top 736 (1.86%, 23.2 um) | `make spares`, run 39 |
+| Testbench | every run passes | engine 12 of 12, dispatcher 12 of 12, pipeline 8 of 8 runs of its own bench, on the RTL and on the synthesized and routed netlists | sign-off bench and gatesim checks, run 39 |
+| Coverage | 90% lines and branches | lines 99.8 to 100%, branches 99.4 to 100% | sign-off coverage check, run 39 |
+| Mutants | 85% of 30, 70% of 20 in control | top 83% (missed) and 95%, dispatcher 93% and 95%, pipeline 73% (missed) and 90% | sign-off mutant check, run 39 |
+| Cells at synthesis | (estimates 21,000, 18,000, 13,000) | pipeline 11,736 at eight stages, dispatcher 15,347, top 17,641 of its own | sign-off size check, run 39 |
 
 ## Status
 
@@ -76,7 +80,9 @@ queue is occupied. Release 1.3 changes the dispatcher alone: the migration flips
 selector only after a read-back of its last write has returned from the target, and a
 host selector write to a subtrie under migration is refused (4997631, 0613d76; rows 27
 and 31 to 35). The engine bench gains the release's cases in its migration, ecc and
-core_reset runs.
+core_reset runs. Release 1.4 changes no RTL. Release 1.4.1's RTL and bench changes are
+`eco/rtl.patch` and `eco/bench.patch`, which make applies to a copy in `build/eco`, so
+`rtl/` and `tb/` stay release 1.4's (rows 36 and 42).
 
 Closed: the specification with the partition interfaces (doc/interface.rst), the plan
 (doc/plan.rst) and the review table (doc/design_review.rst); the ordering models (`make
@@ -84,7 +90,10 @@ model`, both pass); the RTL of every level, the engine's self-checking testbench
 pipeline's own bench; constraints for both modes; every level synthesized, placed, routed
 and streamed to GDS with scan, lockup latches, clock trees, macro clock gates and power
 grids, on the 483 um die; the partitions' LEF and timing views at three corners, each in
-a session of its own; whole sign-off runs of every level from a clean checkout (run 32);
+a session of its own; whole sign-off runs of every level from a clean checkout (run 39);
+spare-cell clusters at every level (`make spares`) and the base-layer record of release
+1.4 (`make base-digest`); release 1.4.1's metal-only change with its own sign-off runs
+(run 40);
 flat timing in both modes at both corners; every target of `make targets`; the power
 targets on both figures; the hand-off views (`make handoff`) and the integration notes
 (doc/integration.rst); the bus plan (doc/bus_plan.rst).
@@ -106,9 +115,8 @@ Open, each with its figure in signoff/pending:
   whose pins it counts as outputs. A trial without that entry caught 30 of 30 at the top
   and at the pipeline, but it redraws the mutants, so it was not adopted.
 - the top's levels check, which needs the pipeline's own run to pass.
-- release 1.4, spare cells: the pipeline's port hold at FF (-3.1 ps at sign-off in run
-  36), the top's timing with spares, a whole sign-off, `make checks` and the release
-  run; then release 1.4.1, the metal-only change of `COMMAND_STATUS[3]` (see Release 1.4).
+- release 1.4.1's engine (`lpm_engine_eco`): its levels check, which waits for the
+  pipeline as release 1.4's does, and its mutant score on the patched RTL (Release 1.4.1).
 
 Weaknesses found outside the checks:
 
@@ -121,9 +129,21 @@ Weaknesses found outside the checks:
 - The command model's host learns of a migration's end from the model itself, so the
   model cannot show that the host must read the entry again after a core reset, and a
   flip after an uncorrectable read-back is checked by the bench alone.
-- The thinnest margins are on partition ports: the dispatcher's hold at FF is
-  +1.4 ps and its setup at SS +3.3 ps, the pipeline's setup +1.1 ps,
-  all in sign-off with the port budget's outside delays. The same gating of the
+- The thinnest margins are on partition ports: with the spares the pipeline's hold at
+  FF is +0.06 ps and the dispatcher's setup at SS +0.24 ps (release 1.3: +1.8 and
+  +3.3 ps), and release 1.4.1's dispatcher holds +0.21 ps at FF, all in sign-off with
+  the port budget's outside delays. The flow reaches them through a window balancer
+  and a fence for the pipeline's node write registers (runs/release-1.4.rst); a change
+  of placement moves them by a few picoseconds.
+- Release 1.4.1's hold at FF was checked before sign-off with release 1.4's sign-off
+  parasitics for the untouched nets, which read +0.8 ps, release 1.4's figure; sign-off's
+  own extraction of the changed layout read the same untouched port paths 0.6 ps lower.
+- Release 1.4.1's engine keeps the top's netlist, ports and clock tree by sign-off's
+  frozen table from release 1.4's routed netlist; the check refuses the top's DEF as its
+  own start, since it is the same file, so the top's placement and base layers are held
+  by `make base-digest` in `make checks` instead.
+- The bench case of a clearing write on the stop's own edge stretches one clk low phase
+  to land the ring write on that edge, a stimulus the design did not see before. The same gating of the
   dispatcher's rarely loaded registers that the top got would save about 0.8 mW, but it
   spread the dispatcher's clock arrivals and missed these port paths by up to 1.9 ps
   (run 29), so it was withdrawn.
