@@ -168,30 +168,60 @@ Weaknesses found outside the checks:
   numbers, so a host can write to all of them but reads only the last
   (doc/integration.rst).
 
-## Release 1.4 (in progress)
+## Release 1.4.1
+
+Release 1.4.1 makes a write of 1 to `COMMAND_STATUS[3]` (the migration stopped on an
+uncorrectable word) clear it, as for bit 5, while a stop at the same edge leaves it set
+and the next start still clears it (doc/interface.rst, doc/integration.rst,
+runs/release-1.4.1.rst). The change is made in metal alone on release 1.4's routed
+dispatcher: `make eco-layout` checks the database against release 1.4's base-layer
+record, rebuilds the register's write decode (no net of the release holds it) from the
+address, write and request registers on thirteen spare gates of the register block's
+two clusters, routes the 30 touched nets while every other net is held as special
+wiring, and splices their wiring into the patched DEF. The RTL and bench changes are
+`eco/rtl.patch` and `eco/bench.patch`, applied to a copy in `build/eco`.
+
+Figures from run 40, at 84d2608 on run 39's build folder (`make eco-layout`,
+`make eco-compare`, `signoff run` of `lpm_dispatcher_eco` and `lpm_engine_eco` with
+`--record`, `make checks` and `make handoff` with `DISPATCHER=lpm_dispatcher_eco` and
+`TOP_LEVEL=lpm_engine_eco`, `make eco-bench-fails`). Release 1.4 is rebuilt from
+bbc007f as above; `make signoff` at any later commit builds release 1.4 and then
+release 1.4.1, and `make base-digest` shows whether the rebuilt release 1.4 is run 39's.
+
+| Target | Limit | Release 1.4.1 | Source |
+|---|---|---|---|
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0; base layers, pins, outline, ports and clock tree unchanged | frozen and goals checks of `lpm_dispatcher_eco` |
+| Nets rerouted | at most the nets touched (30) | 30: 13 new, 17 rewired (`make eco-compare`) | frozen check |
+| Dispatcher setup at SS, FF | 0 ps | +1.19 ps, +67.5 ps (release 1.4: +0.24, +68.1) | sign-off, run 40 |
+| Dispatcher hold at SS, FF | 0 ps | +15.4 ps, +0.21 ps (release 1.4: +14.4, +0.79) | sign-off, run 40 |
+| Engine setup at SS, FF; hold at SS, FF | 0 ps | +59.8, +256.8, +31.2, +10.2 ps, as release 1.4 | sign-off, run 40 |
+| Engine power, sign-off's figure | at most 200 mW | 153.1 mW; dispatcher 17.09 mW against 18 | sign-off, run 40 |
+| IR drop | 1% partition, 2% top | dispatcher 0.85%, top 1.35% | sign-off, run 40 |
+| Router markers, DRC, LVS | none | 0, clean, clean | run 40 |
+| Engine bench | every run passes | 12 of 12 on the patched RTL and on the routed netlists; the new case fails on release 1.4's RTL | sign-off bench and gatesim, `make eco-bench-fails` |
+| Mutants | 85% of 30, 70% of 20 | dispatcher 93% and 95%, engine 83% (missed, release 1.4's survivors) and 95% | sign-off, run 40 |
+| Verdicts | | `lpm_dispatcher_eco` PASS (29 passed); `lpm_engine_eco` OPEN on mutants and levels (28 passed) | run 40 |
+
+## Release 1.4
 
 Release 1.4 gives every level clusters of spare cells for later metal-only changes
-(doc/plan.rst, Spare cells): 14 RVT cells a cluster (inverters, NAND2, NOR2, AOI21,
-OAI21, AOI22, OAI22, XOR2, BUFx8, two hold cells and two plain flip-flops) with their
-tie cells, on a grid that keeps every cell of the logic within about 25 um of a spare,
-beside the units most likely to change, and in the top's channels and west margin.
-`make spares` checks each routed level's clusters, ties, distances and share, and
-`make base-digest` records and checks each level's base layers for the metal-only
-release 1.4.1 that will follow.
+(doc/plan.rst, Spare cells; runs/release-1.4.rst): 14 RVT cells a cluster (two
+inverters, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, XOR2, BUFx8, two hold cells and two
+plain flip-flops) with their tie cells, on a grid that keeps every cell of the logic
+within about 25 um of a spare, beside the units most likely to change, and in the top's
+channels and west margin. `make spares` checks each routed level's clusters, ties,
+distances and share, `make base-digest` records and checks each level's base layers,
+and `make eco-query` tries release 1.4.1's net query on the routed dispatcher. The two
+clusters beside the dispatcher's register block, among its registers, are drawn in
+doc/lpm_dispatcher_spares.png (`make doc/lpm_dispatcher_spares.png`).
 
-Status at this commit (runs/release-1.4-spares.rst, development runs 33 to 37, no
-release run):
-
-| Item | State |
-|---|---|
-| Spare clusters | placed by the flow at every level; `make spares` passes every level: pipeline 272 cells (1.89%, farthest logic cell 24.2 um), dispatcher 192 (0.99%, 20.3 um), top 736 (1.84%, 22.9 um) (runs 36 and 37); two clusters beside the dispatcher's register block: doc/lpm_dispatcher_spares.png |
-| Dispatcher timing | sign-off's slack check passes on run 36's layout |
-| Pipeline timing | **misses**: hold at FF -3.1 ps and setup at SS -0.1 ps at sign-off (run 36), at the node write registers' port paths |
-| Top timing | flow only: +71.1 ps setup at SS, +8.5 ps hold at FF (run 37), not judged by sign-off |
-| Trial of release 1.4.1's net query on the routed dispatcher | not made |
-| `make checks`, whole sign-off, release run | not run on any layout with spares |
-| Base-layer digest | the check and its failing case exist; no digest is committed until release 1.4's run |
-| Release 1.4.1 (COMMAND_STATUS[3] write-1-to-clear as a metal-only ECO) | not started |
+The spares moved every level's placement, and the partitions' port registers, which
+have only a few picoseconds between hold at FF and setup at SS, missed. The flow closes
+them again with a fence for the pipeline's node write registers away from the west SRAM
+column, a routed-stage step that sizes a port register still short of hold and balances
+each short window by the thresholds of the register and its input cells, and a second
+alignment of the pipeline's input registers at global routing (runs/release-1.4-spares.rst
+for the development runs 33 to 38).
 
 ## Release 1.3
 
@@ -305,6 +335,11 @@ command installed on the machine, which is the project's sign-off.
 | `make model-old-rule` | the command model with release 1.2's flip rule, which passes only if the model fails on a key that reads an old word through the replica |
 | `make spares` | each routed level's spare clusters: count by cell, ties, share, the farthest logic cell from a spare, the units' and channels' clusters (`make spares-fails` drops the register block's clusters and must fail) |
 | `make base-digest` | each level's base layers (every cell's master, place and orientation, fill included) against the committed record (`make base-digest-fails` moves one cell and must fail) |
+| `make eco-query` | release 1.4.1's nets and the spares within reach on release 1.4's routed dispatcher |
+| `make eco-layout`, `make eco-engine` | release 1.4.1: the metal-only change on release 1.4's routed dispatcher in `build/lpm_dispatcher_eco`, its GDS and views, and the engine's GDS with it in `build/lpm_engine_eco` |
+| `make eco-compare` | the nets and layers that release 1.4.1 changed, against release 1.4's DEF |
+| `make eco-bench`, `make eco-bench-fails` | the engine bench on release 1.4.1's patched sources, and its new case failing on release 1.4's RTL |
+| `make checks DISPATCHER=lpm_dispatcher_eco TOP_LEVEL=lpm_engine_eco` | the project's checks on release 1.4.1 (`make handoff` takes `DISPATCHER` and `HANDOFF_TOP`) |
 | `make release-compare` | the pipeline's and the top's synthesized netlists and the dispatcher's LEF pins against release 1.2's (also in `make checks`) |
 | `make mutant-proofs` | port-level proofs of the pipeline's surviving mutants under the specification's input rules (outside CI, about half an hour) |
 | `make pictures` | layout pictures of every level |
