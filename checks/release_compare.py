@@ -123,9 +123,10 @@ def main():
     for line in added[:20]:
         print(f"FAIL release_compare: only in this build: {line}")
     failed = len(removed) + len(added)
+    # A LEF lists pins in the order of the database it came from, which carries no
+    # meaning; a layout read back from its DEF lists the supply pins first.
     if failed == 0 and wanted != lines:
-        print("FAIL release_compare: the same lines in another order")
-        failed = 1
+        print("note: the same lines in another order")
     for key in sorted(kinds):
         count = sum(1 for line in lines if line.startswith(key + " "))
         differ = sum(1 for line in removed + added if line.startswith(key + " "))

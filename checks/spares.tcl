@@ -334,6 +334,27 @@ proc driver_of {net} {
   return $drivers
 }
 
+# A metal-only change lists the spares that it wired up (spares_used.txt in the
+# level's folder, the instance in the third column); those are counted as used
+# and no longer judged as idle spares.
+set used {}
+if {[file exists $folder/spares_used.txt]} {
+  set file [open $folder/spares_used.txt]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] >= 3} {
+      dict set used [lindex $line 2] 1
+    }
+  }
+  close $file
+  foreach name [dict keys $used] {
+    if {[lsearch -exact [lmap inst $spares {$inst getName}] $name] < 0} {
+      fault names "$folder/spares_used.txt names $name, which is no spare of the database"
+    }
+  }
+  say "spares used by a change: [dict size $used]"
+  say "FIGURE spares_${level}_used [dict size $used]"
+}
+
 set tie_names {}
 foreach inst $spares {
   if {[string match TIE* [[$inst getMaster] getName]]} {
@@ -343,6 +364,12 @@ foreach inst $spares {
 foreach inst $spares {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
+  if {[dict exists $used $name]} {
+    if {![$inst isDoNotTouch]} {
+      fault dont_touch "$name ($master), used by the change, is not dont_touch"
+    }
+    continue
+  }
   set kind gate
   if {[string match TIE* $master]} {
     set kind tie

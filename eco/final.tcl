@@ -7,6 +7,22 @@ set start [clock seconds]
 
 read_def $build_dir/final.def
 source $::env(SET_RC_TCL)
+
+# A DEF keeps no dont_touch, so the spare gates, their ties and tie nets get it
+# again, as the spare script gave it; spare flip-flops stay free of it.
+set spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match DFF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr spares
+  }
+}
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match spare_*_low* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+puts "spare gates kept from repair: $spares"
 estimate_by_rules
 check_placement -verbose
 check_supplies
