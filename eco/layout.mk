@@ -36,7 +36,10 @@ $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.sources &: $(E
 	  || (tail -20 $(ECO_LAYOUT)/final.log; exit 1)
 	grep -E '^(router markers|wiring faults|antenna violations|slack eco|hold at)' $(ECO_LAYOUT)/final.log
 
-$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.sources scripts/gds.py
+# The list of views is written again with the database, but names the same kit
+# files, so it orders the GDS without remaking it: a new GDS carries a new date,
+# which no longer matches the one that sign-off judged.
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def scripts/gds.py | $(ECO_LAYOUT)/final.sources
 	$(PYTHON_EXE) scripts/gds.py --def $< --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --sources $(ECO_LAYOUT)/final.sources --out $@
 

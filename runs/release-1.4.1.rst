@@ -118,3 +118,50 @@ each by 0.6 ps), although none of their nets was touched and the flow's timing w
 release 1.4's parasitics read them unchanged. The margin is kept positive but not at
 release 1.4's figure. The mutants are drawn on the patched RTL; the survivors (15, 28
 and control 104) are outside the changed logic.
+
+Sign-off of the engine with it
+------------------------------
+
+::
+
+    SIGNOFF OPEN lpm_engine_eco (not signed off): 28 passed; open: mutants, levels
+
+The top's own layout is release 1.4's (its DEF is the same file), its GDS is merged with
+the changed dispatcher's, and the dispatcher's macro takes the changed folder's LEF,
+Liberty and run report. Its timing is release 1.4's: setup +59.8 ps at SS and +256.8 ps
+at FF, hold +31.2 and +10.2 ps; power 153.13 mW; IR drop 1.35%. The frozen check keeps
+the top's netlist, ports and clock tree from release 1.4's routed netlist: it refuses the
+top's DEF as its own start, because it is the same file, so placement and base layers are
+held by ``make base-digest`` in ``make checks`` instead. Mutants 25 of 30 and 19 of 20,
+release 1.4's survivors (4, 7, 16, 21, 27 and control 92); levels waits for the
+pipeline's run, which is OPEN on its mutants. The engine bench took 42.2 s on the
+loaded machine, over the 40 s that its design file gives (release 1.4: 33.1 s in run
+39, also loaded); the new case adds about 7.8% to the ecc run's cycles.
+
+The bench case
+--------------
+
+The ecc run of the engine bench gains release 1.4.1's case after its read-back case: the
+copy stopped on an uncorrectable read-back reads 0x08; a write of 0xFFF7 leaves bit 3,
+a write of 0x0008 clears it; a write of 1 taken one edge after the stop clears it and one
+taken on the stop's own edge leaves it set; the next start clears it and the next stop
+sets it again. The register sweep runs after a stopped copy and expects its 0x001F write
+to clear bit 3 and nothing else. The stop's edge is found from ports alone: the stop lands
+one edge before the edge at which ``key_ready`` falls for the flip read of a copy that was
+not stopped, and one clk low phase is stretched, by less than a ring period, to land the
+ring write on that edge. On the patched RTL every run passes; on release 1.4's RTL the
+patched bench fails the ecc run alone (``make eco-bench-fails``, run 40):
+
+::
+
+    BENCH FAIL ecc: COMMAND_STATUS written with bit 3 set: station 0 register 1b reads 0008, expected 0000 (mask 003f)
+    BENCH FAIL ecc: COMMAND_STATUS 0008 after a write of 1 to bit 3 one edge after the copy stopped
+    BENCH FAIL ecc: COMMAND_STATUS is read only but for bit 3: station 0 register 1b reads 0008, expected 0000 (mask 001f)
+    BENCH FAIL ecc: 3 failures
+
+The patched RTL's synthesized dispatcher has 15,304 cells against 15,350 with the same
+5,114 registers; its only changed register input is ``u_migration.stopped``'s.
+``make eco-equivalence``, run during development and not in run 40, proved that netlist
+equal to the patched RTL, and found release 1.4's netlist unequal to it at that input
+alone. In run 40 sign-off's equivalence and RTL checks compared the changed routed
+netlist with them.
