@@ -165,3 +165,30 @@ The patched RTL's synthesized dispatcher has 15,304 cells against 15,350 with th
 equal to the patched RTL, and found release 1.4's netlist unequal to it at that input
 alone. In run 40 sign-off's equivalence and RTL checks compared the changed routed
 netlist with them.
+
+Project checks and hand-off
+---------------------------
+
+``make checks DISPATCHER=lpm_dispatcher_eco TOP_LEVEL=lpm_engine_eco`` failed first at
+84d2608 on two checks that the change itself trips: ``make spares`` judged the thirteen
+wired spares as idle ones (their inputs no longer tied, their outputs connected) and
+found every spare gate without dont_touch, which a DEF does not keep; and release-compare
+failed the changed dispatcher's LEF because its pins came in another order (a layout
+read back from its DEF lists the supply pins first), with every line equal. At 3dea09f
+the spare check counts the spares named in the change's ``spares_used.txt`` as used,
+the changed database gets its spare gates' dont_touch again, and release-compare notes
+a reordering instead of failing; its failing case, one moved pin, still fails. Then
+``make checks`` passed every check:
+
+* flat timing on sign-off's extraction: func setup +35 ps at SS and +252 ps at FF, hold
+  +26 and +5 ps; shift setup +4,719 and +4,780 ps, hold +31 and +6 ps
+* engine power at the engine's activity 133.32 mW (sign-off 153.13 mW); macro clocks,
+  scan (32 chains, 853 the longest), four-state (37 of 37 on the patched RTL) and every
+  target pass; the base layers of the changed dispatcher and of the top equal release
+  1.4's record; the dispatcher's LEF pins equal release 1.2's
+
+``make handoff`` with the changed folders wrote its 36 files, and 30 read-back sessions
+read them without a warning or an error (at 84d2608). The second ``make eco-layout`` at
+3dea09f wrote the GDS again with a new date, which the hand-off then refused against
+sign-off's record of the earlier file; the GDS now depends on the DEF alone, and both
+sign-offs and the hand-off were run again on it at db7d345.
