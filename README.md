@@ -181,10 +181,12 @@ two clusters, routes the 30 touched nets while every other net is held as specia
 wiring, and splices their wiring into the patched DEF. The RTL and bench changes are
 `eco/rtl.patch` and `eco/bench.patch`, applied to a copy in `build/eco`.
 
-Figures from run 40, at 84d2608 on run 39's build folder (`make eco-layout`,
-`make eco-compare`, `signoff run` of `lpm_dispatcher_eco` and `lpm_engine_eco` with
-`--record`, `make checks` and `make handoff` with `DISPATCHER=lpm_dispatcher_eco` and
-`TOP_LEVEL=lpm_engine_eco`, `make eco-bench-fails`). Release 1.4 is rebuilt from
+Figures from run 40 on run 39's build folder (runs/release-1.4.1.rst): `make
+eco-layout`, `make eco-compare`, `signoff run` of `lpm_dispatcher_eco` and
+`lpm_engine_eco` with `--record` and `make eco-bench-fails` at 84d2608; `make checks`
+with `DISPATCHER=lpm_dispatcher_eco` and `TOP_LEVEL=lpm_engine_eco`, both sign-offs again
+and `make handoff` at 3dea09f, after the spare, dont_touch and LEF-order mends that the
+first `make checks` called for. Release 1.4 is rebuilt from
 bbc007f as above; `make signoff` at any later commit builds release 1.4 and then
 release 1.4.1, and `make base-digest` shows whether the rebuilt release 1.4 is run 39's.
 
