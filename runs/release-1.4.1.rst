@@ -134,9 +134,10 @@ the top's netlist, ports and clock tree from release 1.4's routed netlist: it re
 top's DEF as its own start, because it is the same file, so placement and base layers are
 held by ``make base-digest`` in ``make checks`` instead. Mutants 25 of 30 and 19 of 20,
 release 1.4's survivors (4, 7, 16, 21, 27 and control 92); levels waits for the
-pipeline's run, which is OPEN on its mutants. The engine bench took 42.2 s on the
-loaded machine, over the 40 s that its design file gives (release 1.4: 33.1 s in run
-39, also loaded); the new case adds about 7.8% to the ecc run's cycles.
+pipeline's run, which is OPEN on its mutants. The engine bench took 42.2 s in the
+first pass on the loaded machine, over the 40 s that its design file gives, and 34.4 s
+in the second (release 1.4: 33.1 s in run 39, also loaded); the new case adds about
+7.8% to the ecc run's cycles.
 
 The bench case
 --------------
@@ -191,4 +192,6 @@ a reordering instead of failing; its failing case, one moved pin, still fails. T
 read them without a warning or an error (at 84d2608). The second ``make eco-layout`` at
 3dea09f wrote the GDS again with a new date, which the hand-off then refused against
 sign-off's record of the earlier file; the GDS now depends on the DEF alone, and both
-sign-offs and the hand-off were run again on it at db7d345.
+sign-offs and the hand-off were run again on it, at 3dea09f: ``lpm_dispatcher_eco`` PASS
+(29 passed) and ``lpm_engine_eco`` OPEN on mutants and levels (28 passed) with the same
+figures, and the hand-off's 36 files read back clean, its manifest naming 3dea09f.
