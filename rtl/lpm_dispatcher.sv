@@ -199,6 +199,7 @@ module lpm_dispatcher
   logic                 migration_active;
   logic                 migration_flipped;
   logic                 migration_stopped;
+  logic                 migration_stop_clear;
   logic [7:0]           migration_subtrie;
   logic [1:0]           migration_source;
   logic [1:0]           migration_target;
@@ -325,6 +326,7 @@ module lpm_dispatcher
     .migration_active          (migration_active),
     .migration_flipped         (migration_flipped),
     .migration_stopped         (migration_stopped),
+    .migration_stop_clear      (migration_stop_clear),
     .migration_current_subtrie (migration_subtrie),
     .migration_source          (migration_source),
     .migration_current_target  (migration_target)
@@ -528,6 +530,7 @@ module lpm_dispatcher
     .active                (migration_active),
     .flipped               (migration_flipped),
     .stopped               (migration_stopped),
+    .stop_clear            (migration_stop_clear),
     .subtrie               (migration_subtrie),
     .source                (migration_source),
     .target                (migration_target)

@@ -43,6 +43,7 @@ module lpm_dispatcher_registers
   input  logic            migration_active,
   input  logic            migration_flipped,
   input  logic            migration_stopped,
+  output logic            migration_stop_clear,
   input  logic [7:0]      migration_current_subtrie,
   input  logic [1:0]      migration_source,
   input  logic [1:0]      migration_current_target
@@ -256,6 +257,7 @@ module lpm_dispatcher_registers
   assign migration_subtrie = target[7:0];
   assign migration_target = target[9:8];
   assign migration_start = write && core_address == MIG_COMMAND && !migration_active;
+  assign migration_stop_clear = write && core_address == COMMAND_STATUS && core_write_data[3];
 
   always_ff @(posedge clk) begin
     if (!rst_n)

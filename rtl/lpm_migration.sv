@@ -32,6 +32,7 @@ module lpm_migration
   output logic            active,
   output logic            flipped,
   output logic            stopped,
+  input  logic            stop_clear,
   output logic [7:0]      subtrie,
   output logic [1:0]      source,
   output logic [1:0]      target
@@ -302,6 +303,11 @@ module lpm_migration
           if (issue_pointer == fill_pointer)
             state <= IDLE;
       endcase
+
+      // A stop comes only while stopped is 0, since the start clears it, so gating the clear
+      // with stopped lets a stop at the clearing write's edge stand.
+      if (stop_clear && stopped)
+        stopped <= 1'b0;
     end
   end
 
