@@ -32,6 +32,7 @@ module lpm_ingress (
 
   logic [1:0]  offer;
   logic        taken;
+  logic        ready;
   logic [31:0] port_dest_0;
   logic [31:0] port_dest_1;
   logic [23:0] port_handle_0;
@@ -132,10 +133,14 @@ module lpm_ingress (
   // cycle later, so ready counts it as arriving whether or not key_valid was set.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      key_ready <= 1'b0;
+      ready <= 1'b0;
     else
-      key_ready <= !hold && ({1'b0, buffer_count_next} + {2'b00, key_ready} <= 3'd1);
+      ready <= !hold && ({1'b0, buffer_count_next} + {2'b00, ready} <= 3'd1);
   end
+
+  // The registered ready was computed before the reset register fell, and a pair taken on
+  // the next edge would be cleared with offer and taken, so the reset register gates it.
+  assign key_ready = ready && rst_n;
 
   // accepted keys for sampling
   assign accepted_lanes = port_pair.lanes;

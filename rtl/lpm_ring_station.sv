@@ -170,13 +170,11 @@ module lpm_ring_station (
     end
   end
 
-  // held for the core until busy clears
+  // Held for the core until busy clears. These have no reset, because the core side may
+  // still take them up to its second edge after either reset falls, after the ring side's
+  // reset has acted. start is 0 while either reset holds the ring side.
   always_ff @(posedge ring_clk) begin
-    if (!ring_handshake_rst_n) begin
-      core_write <= 1'b0;
-      core_address <= 8'd0;
-      core_write_data <= 16'd0;
-    end else if (start) begin
+    if (start) begin
       core_write <= pending_write;
       core_address <= pending_address;
       core_write_data <= ring_in_data;
@@ -217,6 +215,12 @@ module lpm_ring_station (
         acknowledge <= 1'b0;
     end
   end
+
+  // The core acts on the access at the edge after core_request rises. The first
+  // synchronizer stage took the request three edges earlier, when the access was already
+  // held, and nothing but a new start may change it from then on.
+  held_access: assert property (@(posedge clk) core_request |->
+    {core_write, core_address, core_write_data} == $past({core_write, core_address, core_write_data}, 3));
 
   // the read value is cleared only once the ring has dropped its request, because the
   // ring side may still load it into RDATA while it sees the acknowledge

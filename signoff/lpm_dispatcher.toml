@@ -83,4 +83,4 @@ reason = "four-phase request and acknowledge of a core-register access, each thr
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_station.core_address", "u_ring_station.core_write", "u_ring_station.core_write_data", "u_ring_station.read_value"]
-reason = "held by the sending side from before the request rises until the acknowledge falls, and used only in the cycle that the synchronized request or acknowledge selects"
+reason = "held by the sending side from before the request rises until the acknowledge falls, across either reset: the held access has no reset and is loaded only when an access starts, and read_value is cleared only while the synchronized request is low; each is used only in the cycle that the synchronized request or acknowledge selects"
