@@ -67,7 +67,7 @@ xprop-fails:
 	done
 
 # flat setup and hold across the levels, and the port budgets that targets reads
-.PHONY: flat-timing flat-timing-fails
+.PHONY: flat-timing flat-timing-fails flat-timing-shift-fails
 flat-timing:
 	$(CHECK_ENV) checks/flat_timing.sh $(CHECKS_DIR)/flat
 
@@ -79,6 +79,18 @@ flat-timing-fails:
 	  checks/flat_timing.sh $(CHECKS_DIR)/flat_fails | tee $(CHECKS_DIR)/flat_fails/check.log
 	grep -q '^note: $(TOP_LEVEL) is read with the edit ' $(CHECKS_DIR)/flat_fails/check.log
 	grep -q '^FAIL flat_timing: setup slack .* in func at the slow corner' $(CHECKS_DIR)/flat_fails/check.log
+
+# With scan_en held at the port in shift, every register behind a clock gate goes untimed,
+# so the check must fail on unconstrained endpoints in shift and in shift alone.
+flat-timing-shift-fails:
+	mkdir -p $(CHECKS_DIR)/flat_shift_fails
+	! FLAT_SHIFT_AT_PORT=1 $(CHECK_ENV) checks/flat_timing.sh $(CHECKS_DIR)/flat_shift_fails \
+	  | tee $(CHECKS_DIR)/flat_shift_fails/check.log
+	for corner in slow fast; do \
+	  grep -q "^FAIL flat_timing: [0-9]* endpoints of the shift $$corner session are unconstrained" \
+	    $(CHECKS_DIR)/flat_shift_fails/check.log || exit 1; \
+	done
+	! grep -q '^FAIL flat_timing: .* of the func ' $(CHECKS_DIR)/flat_shift_fails/check.log
 
 # The bus plan's tables from the routed top and the flat timing. The bus report is not a
 # prerequisite, because its rule would rebuild the top's layout whenever a flow script

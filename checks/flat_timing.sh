@@ -181,6 +181,12 @@ for mode in func shift; do
       echo "FAIL flat_timing: ${loaded:-an unknown number of} loaded drivers of the $mode $corner session have no parasitics (log $log)"
       failed=1
     fi
+    unconstrained=$(sed -nE 's/^unconstrained endpoints: (.*)$/\1/p' "$log")
+    if [ "$unconstrained" != 0 ]; then
+      echo "FAIL flat_timing: ${unconstrained:-an unknown number of} endpoints of the $mode $corner session are" \
+        "unconstrained (log $log)"
+      failed=1
+    fi
     mismatches=$(grep -c 'spef line .* not found' "$log")
     if [ "$mismatches" -ne 0 ]; then
       example=$(grep -m1 'spef line .* not found' "$log" | sed -E 's/.*(net|pin|instance) (.*) not found.*/\2/')
@@ -212,4 +218,4 @@ if [ $failed -ne 0 ]; then
   exit 1
 fi
 echo "PASS flat_timing: setup and hold met on $top with its partitions in func and shift at both corners" \
-  "on sign-off's extraction"
+  "on sign-off's extraction, with every endpoint constrained"

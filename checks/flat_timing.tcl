@@ -31,6 +31,20 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# The timer passes no rising edge through the kit's clock gate while its SE is held at
+# 1, which leaves every register behind a gate untimed. In shift, scan_en is held at the
+# scan registers' SE pins instead, as in the hand-off's constraints, and the gates' SE
+# checks are disabled, because scan_en does not change while the chains shift.
+# FLAT_SHIFT_AT_PORT=1 keeps the port held, to show that the check fails on it.
+if {$mode eq "shift" && ![info exists ::env(FLAT_SHIFT_AT_PORT)]} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
+  set_case_analysis 1 $scan_enables
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  set_disable_timing -from CLK -to SE [get_lib_cells -of_objects $gates]
+  puts "scan_en held at [llength $scan_enables] register pins, SE checks disabled on [llength $gates] clock gates"
+}
+
 # The partitions' own constraints derate their SRAMs, which have a typical view only.
 # The top's cannot name those cells, so the derate is given here.
 set partition_srams [get_lib_cells {*/fakeram_256x64 */fakeram7_256x34 */fakeram7_256x32}]
@@ -72,6 +86,16 @@ foreach line [split $annotation "\n"] {
   }
 }
 puts "annotation: $unannotated drivers without parasitics, $loaded of them with loads"
+with_output_to_variable unconstrained_report { check_setup -unconstrained_endpoints }
+if {[string trim $unconstrained_report] eq ""} {
+  set unconstrained 0
+} elseif {![regexp {There are (\d+) unconstrained endpoints} $unconstrained_report -> unconstrained]} {
+  set unconstrained unknown
+}
+puts "unconstrained endpoints: $unconstrained"
+if {$unconstrained ne "0"} {
+  puts [string range $unconstrained_report 0 2000]
+}
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/${tag}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out/${tag}_hold.rpt
 
