@@ -18,7 +18,8 @@ fi
 dispatcher=$DISPATCHER
 rm -rf "$out/inputs" "$out/parasitics"
 mkdir -p "$out/inputs" "$out/parasitics"
-rm -f "$out"/{func,shift}_{slow,fast}{.log,_setup.rpt,_hold.rpt} "$out"/{port_budgets,clock_arrival,sources}.txt
+rm -f "$out"/{func,shift}_{slow,fast}{.log,_setup.rpt,_hold.rpt,_margins.txt} "$out"/clock_arrival_{slow,fast}.txt \
+  "$out"/{port_budgets,sources}.txt
 
 # Sign-off's extraction stands for the current layout when its report lists the DEF's
 # checksum. The whole run's folder is taken first, then the newest run of the level
@@ -179,6 +180,10 @@ for mode in func shift; do
     loaded=$(sed -nE 's/^annotation: [0-9]+ drivers without parasitics, ([0-9]+) of them with loads$/\1/p' "$log")
     if [ -z "$loaded" ] || [ "$loaded" -ne 0 ]; then
       echo "FAIL flat_timing: ${loaded:-an unknown number of} loaded drivers of the $mode $corner session have no parasitics (log $log)"
+      failed=1
+    fi
+    if ! grep -q '^margins written' "$log"; then
+      echo "FAIL flat_timing: the port and clock margins of the $mode $corner session were not written (log $log)"
       failed=1
     fi
     unconstrained=$(sed -nE 's/^unconstrained endpoints: (.*)$/\1/p' "$log")

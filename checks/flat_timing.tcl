@@ -132,7 +132,54 @@ foreach {kind delay} {setup max hold min} {
     $end [get_full_name [get_property $path endpoint_clock]] $where]
 }
 
-if {$tag ne "func_slow"} {
+# The least setup and hold margin at each group of the block's ports, and in shift the
+# least hold between the two clocks, which bounds their phase at the pins.
+proc worst_path {args} {
+  set worst ""
+  foreach path [find_timing_paths {*}$args -sort_by_slack -group_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
+set margin_file [open $out/${tag}_margins.txt w]
+if {$mode eq "func"} {
+  set groups {
+    core_inputs from {key_valid* key_dest_* key_handle_* res_ready}
+    core_outputs to {key_ready res_*}
+    scan_in from {scan_in*}
+    scan_out to {scan_out*}
+    ring_inputs from {ring_in_*}
+    ring_outputs to {ring_out_*}
+  }
+  foreach {group side names} $groups {
+    foreach {kind delay} {setup max hold min} {
+      set path [worst_path -$side [get_ports $names] -path_delay $delay]
+      if {$path eq ""} {
+        puts $margin_file "$group $kind no_path"
+        continue
+      }
+      set port [get_full_name [get_property $path [expr {$side eq "from" ? "startpoint" : "endpoint"}]]]
+      puts $margin_file [format "%s %s %.1f %s" $group $kind [get_property $path slack] $port]
+    }
+  }
+} else {
+  foreach {from to} {clk ring_clk ring_clk clk} {
+    set path [worst_path -from [get_clocks $from] -to [get_clocks $to] -path_delay min]
+    if {$path eq ""} {
+      puts $margin_file "$from $to hold no_path"
+      continue
+    }
+    puts $margin_file [format "%s %s hold %.1f %s" $from $to [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
+close $margin_file
+puts "margins written to $out/${tag}_margins.txt"
+
+if {$mode ne "func"} {
   exit
 }
 
@@ -173,7 +220,7 @@ proc mean_of {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-set clock_file [open $out/clock_arrival.txt w]
+set clock_file [open $out/clock_arrival_$corner.txt w]
 foreach clock {clk ring_clk} {
   foreach level [concat top $instances] {
     if {[dict exists $arrivals "$clock $level"]} {
@@ -192,6 +239,9 @@ foreach clock {clk ring_clk} {
   }
 }
 close $clock_file
+if {$corner ne "slow"} {
+  exit
+}
 
 # Port budgets are counted as each partition's own constraints count them: from the late
 # mean arrival at its registers, against the early arrival at the capturing register. The

@@ -327,7 +327,7 @@ def port_budgets():
 
 
 def clock_levels():
-    path = "build/checks/flat/clock_arrival.txt"
+    path = "build/checks/flat/clock_arrival_slow.txt"
     sources = flat_inputs("clock levels", path)
     if sources is None:
         return
