@@ -11,9 +11,6 @@ endif
 ifneq ($(wildcard checks/checks.mk),)
 include checks/checks.mk
 endif
-ifneq ($(wildcard eco/eco.mk),)
-include eco/eco.mk
-endif
 
 .PHONY: test
 test:
@@ -173,14 +170,8 @@ SIGNOFF_INPUTS = build/$(1)/synth.v build/$(1)/final.def build/$(1)/final.gds \
 $(BACK_END:%=signoff-%): signoff-%: $$(call SIGNOFF_INPUTS,$$*)
 	$(call SIGNOFF,$*)
 
-# Release 1.4's levels, then release 1.4.1: the changed dispatcher, which starts
-# from release 1.4's routed dispatcher and its sign-off parasitics, and the engine
-# that takes it.
 signoff: $(foreach level,$(BACK_END),$(call SIGNOFF_INPUTS,$(level))) views
-	status=0; for level in $(BACK_END); do $(call SIGNOFF,$$level) || status=1; done; \
-	{ $(MAKE) --no-print-directory eco-layout && $(call SIGNOFF,lpm_dispatcher_eco); } || status=1; \
-	{ $(MAKE) --no-print-directory eco-engine && $(call SIGNOFF,lpm_engine_eco); } || status=1; \
-	exit $$status
+	status=0; for level in $(BACK_END); do $(call SIGNOFF,$$level) || status=1; done; exit $$status
 
 # constraints and taps before routing
 early_input = $(if $(filter $(1),$(PLACED)),build/$(1)/place.def,build/$(1)/synth.v)
@@ -239,13 +230,3 @@ doc/lpm_pipeline_gate.png: build/lpm_pipeline/final.def scripts/picture.tcl
 doc/lpm_dispatcher_spares.png: build/lpm_dispatcher/final.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=lpm_dispatcher DEF_FILE=$< IMAGE=$@ RESOLUTION=0.02 AREA="20 128 40 140" \
 	  HIGHLIGHT="spare_r* u_registers.*" $(OPENROAD) -gui -no_splash -exit scripts/picture.tcl
-
-# release 1.4.1's nets and spares on the routed dispatcher
-.PHONY: eco-query
-eco-query: build/lpm_dispatcher/final.odb flow/lpm_dispatcher/eco_query.tcl
-	LEVEL=lpm_dispatcher $(PNR) flow/lpm_dispatcher/eco_query.tcl > build/lpm_dispatcher/eco_query.log 2>&1 \
-	  || { tail -5 build/lpm_dispatcher/eco_query.log; exit 1; }
-	cat build/lpm_dispatcher/eco_query.txt
-
-# release 1.4.1's layout, after the stage rules whose variables it reads
-include eco/layout.mk

@@ -232,11 +232,11 @@ engine-power:
 	$(CHECK_ENV) checks/engine_power.py --build $(CHECK_BUILD) --top $(TOP_LEVEL) --engine $(ACTIVITY_DIR)/engine \
 	  --pipeline $(ACTIVITY_DIR)/pipeline --out $(CHECKS_DIR)/engine_power --jobs $(THREADS)
 
-# The pipeline's and the top's RTL are release 1.2's, and the dispatcher keeps its outline
-# and pins, so their netlists and the dispatcher's LEF pins are compared with release 1.2's.
+# Every level's RTL changed from release 1.4, but no port, pin or outline, so both
+# partitions' LEF outline and pins are compared with release 1.4's.
 .PHONY: release-compare release-compare-fails
-RELEASE_REFERENCE = checks/release-1.2.ref
-RELEASE_INPUTS = --netlist lpm_pipeline=build/lpm_pipeline/synth.v --netlist lpm_engine=build/lpm_engine/synth.v
+RELEASE_REFERENCE = checks/release-1.4.ref
+RELEASE_INPUTS = --lef lpm_pipeline=build/lpm_pipeline/lpm_pipeline.lef
 
 release-compare:
 	$(PYTHON_EXE) checks/release_compare.py compare $(RELEASE_REFERENCE) $(RELEASE_INPUTS) \
@@ -250,4 +250,4 @@ release-compare-fails:
 	! $(PYTHON_EXE) checks/release_compare.py compare $(RELEASE_REFERENCE) $(RELEASE_INPUTS) \
 	  --lef lpm_dispatcher=$(CHECKS_DIR)/release_fails/lpm_dispatcher.lef | tee $(CHECKS_DIR)/release_fails/check.log
 	grep -q '^FAIL release_compare: only in this build: lef lpm_dispatcher pin key_ready ' $(CHECKS_DIR)/release_fails/check.log
-	grep -q '^PASS netlist lpm_pipeline' $(CHECKS_DIR)/release_fails/check.log
+	grep -q '^PASS lef lpm_pipeline' $(CHECKS_DIR)/release_fails/check.log

@@ -16,23 +16,6 @@ lpm_dispatcher,setup_slack_ns,0.000237
 lpm_dispatcher,synth_cells,15347
 lpm_dispatcher,timed_endpoints,22006
 lpm_dispatcher,wire_length_um,140105
-lpm_dispatcher_eco,bench_hot_lookups_per_kcycle,1000
-lpm_dispatcher_eco,bench_latency_cycles,34
-lpm_dispatcher_eco,bench_lookups_per_kcycle,2000
-lpm_dispatcher_eco,bench_stages,8
-lpm_dispatcher_eco,cell_area_um2,3391.73
-lpm_dispatcher_eco,core_area_um2,8088.66
-lpm_dispatcher_eco,die_area_um2,8091.9
-lpm_dispatcher_eco,excepted_endpoints,960
-lpm_dispatcher_eco,exceptions,6
-lpm_dispatcher_eco,hold_slack_ns,0.000205
-lpm_dispatcher_eco,max_delays_ns,0.943
-lpm_dispatcher_eco,period_ns,0.943
-lpm_dispatcher_eco,power_mw,17.0872
-lpm_dispatcher_eco,setup_slack_ns,0.001192
-lpm_dispatcher_eco,synth_cells,15301
-lpm_dispatcher_eco,timed_endpoints,22006
-lpm_dispatcher_eco,wire_length_um,140377
 lpm_engine,bench_hot_lookups_per_kcycle,1000
 lpm_engine,bench_latency_cycles,34
 lpm_engine,bench_lookups_per_kcycle,2000
@@ -51,24 +34,6 @@ lpm_engine,setup_slack_ns,0.059791
 lpm_engine,synth_cells,17641
 lpm_engine,timed_endpoints,21220
 lpm_engine,wire_length_um,506791
-lpm_engine_eco,bench_hot_lookups_per_kcycle,1000
-lpm_engine_eco,bench_latency_cycles,34
-lpm_engine_eco,bench_lookups_per_kcycle,2000
-lpm_engine_eco,bench_stages,8
-lpm_engine_eco,cell_area_um2,5894.26
-lpm_engine_eco,core_area_um2,92586.5
-lpm_engine_eco,die_area_um2,92649.1
-lpm_engine_eco,excepted_endpoints,102
-lpm_engine_eco,exceptions,11
-lpm_engine_eco,hold_slack_ns,0.010242
-lpm_engine_eco,latency_base_cycles,10
-lpm_engine_eco,max_delays_ns,0.943
-lpm_engine_eco,period_ns,0.943
-lpm_engine_eco,power_mw,153.128
-lpm_engine_eco,setup_slack_ns,0.059791
-lpm_engine_eco,synth_cells,17641
-lpm_engine_eco,timed_endpoints,21220
-lpm_engine_eco,wire_length_um,506791
 lpm_pipeline,bench_cycles,13569
 lpm_pipeline,cell_area_um2,2475.98
 lpm_pipeline,core_area_um2,15099.5

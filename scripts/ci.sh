@@ -35,11 +35,6 @@ for level in lpm_engine lpm_pipeline lpm_dispatcher; do
     --only "${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}" --out "build/signoff/$level.ci"
 done
 
-# release 1.4.1's dispatcher: the patched sources, its bench, coverage and mutants
-step eco-sources make build/lpm_dispatcher_eco/design.json
-step function-lpm_dispatcher_eco signoff run signoff/lpm_dispatcher_eco.toml -j "$threads" \
-  --only "${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}" --out build/signoff/lpm_dispatcher_eco.ci
-
 # the main partition through global placement, and its netlist against the RTL
 step place-lpm_pipeline make place-lpm_pipeline THREADS="$threads"
 step eqcheck-lpm_pipeline make eqcheck-lpm_pipeline THREADS="$threads"
