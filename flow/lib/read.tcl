@@ -45,20 +45,4 @@ proc read_modes {modes parasitics} {
   foreach mode $modes {
     read_checked_sdc constraints/${level}_$mode.sdc $mode
   }
-
-  # The timer passes no rising edge through the kit's clock gate while its SE is
-  # held at 1, which would leave every register behind a gate untimed in shift.
-  # There scan_en is held at the scan registers' SE pins instead of the port, and
-  # the gates' SE checks are disabled, because scan_en is steady while the chains
-  # shift.
-  if {"shift" in $modes} {
-    set_mode shift
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
-    set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-    if {[llength $gates]} {
-      set_disable_timing -from CLK -to SE [get_lib_cells -of_objects $gates]
-    }
-    set_mode [lindex $modes 0]
-  }
 }
