@@ -451,8 +451,10 @@ no timing from the chip.
 ========================= ===========================================================
 Event                     Block
 ========================= ===========================================================
-``rst_n`` falls           ``key_ready`` and ``res_valid`` fall within 3 cycles, and
-                          every lookup and node operation in flight is lost
+``rst_n`` falls           ``key_ready`` falls at the first ``clk`` edge, where a key
+                          transfer is still a lookup in flight, ``res_valid`` falls
+                          within 3 cycles, and every lookup and node operation in flight
+                          is lost
 ``rst_n`` rises           ``key_ready`` returns within 8 cycles, and ring accesses to
                           core-domain registers are refused, with busy and overrun set,
                           until the third ring edge after the third ``clk`` edge that
@@ -502,8 +504,12 @@ engine. Reading one engine's registers (its ``STATUS``, hit counts or error coun
 giving one engine a migration of its own needs a ring for each engine from the host, or a
 switch of the chip that passes each frame to one engine only. ``STATUS`` on a shared chain
 shows only the last engine's busy bit, so after a write to a core-domain register the host
-lets 8 ring cycles pass once the data word has come back from the chain, the bound on a
-handshake with both clocks running, before the next core-domain access to those stations.
+lets 8 ring cycles pass once the data word has come back from the chain, before the next
+core-domain access to those stations. That bound holds only with ``clk`` at its stated
+period. With a slower ``clk``, such as the reference clock before the core PLL locks, the
+host polls ``STATUS`` of each engine on a ring of its own, and on a shared chain waits the
+bound that *Strengite-LPM interface*, section Configuration ring, gives for the slower
+``clk`` (7 ``clk`` cycles and 6 ring cycles).
 
 The block keeps 2.28 ns inside each ring port, and those shares do not add up for a
 direct hop, since two of them exceed the 3.88 ns of a ring period less its uncertainty.
@@ -571,15 +577,20 @@ it takes these steps before it trusts the tables:
    An entry that names the target as replica shows a completed copy, and any other
    entry shows that the target's slots are free again.
 3. Send again every node and selector write whose completion had not reached the host
-   before ``rst_n`` fell, child nodes before the entries that point at them. A node
+   before ``rst_n`` fell, and with a slower ``clk`` also each node write whose completion
+   reached it less than ``3 * STAGES`` ``clk`` cycles before ``rst_n`` fell, child nodes
+   before the entries that point at them. A node
    write to the migrated subtrie goes to the replica too if the entry read in step 2
    names one, and a selector write is built from that entry.
 4. If the replica is wanted and the migration did not flip, write ``MIG_MAP`` and
    ``MIG_TARGET`` again and start the migration anew.
 
-A completion that reached the host before ``rst_n`` fell needs no check, since a ring
-read takes longer to return than a write takes to reach its stage (*Strengite-LPM
-interface*, section After a core reset). Releases 1.0 to 1.2 flipped the selector once
+A completion that reached the host before ``rst_n`` fell needs no check with ``clk`` at
+its stated period, since a ring read then takes longer to return than a write takes to
+reach its stage (*Strengite-LPM interface*, section After a core reset). With a slower
+``clk`` a write can reach its last stage after the completion has been read, so the host
+also repeats each node write whose completion it received less than ``3 * STAGES``
+``clk`` cycles before ``rst_n`` fell. Releases 1.0 to 1.2 flipped the selector once
 the last write had been launched, and there a reset in the following ``3 * STAGES``
 cycles could keep the flip and lose the write. Software written for those releases also
 cleared a replica that the migration had left, which is harmless here but no longer

@@ -203,9 +203,10 @@ least two cycles of its own clock, with the other clock running or stopped.
 
 Core reset alone (``rst_n``):
 
-* ``key_ready`` falls within 3 cycles of ``rst_n`` falling and stays at 0 until at most
-  8 cycles after ``rst_n`` rises. Keys accepted after ``rst_n`` falls are dropped without
-  a result.
+* ``key_ready`` falls at the first rising edge of ``clk`` after ``rst_n`` falls and stays
+  at 0 until at most 8 cycles after ``rst_n`` rises. A key transfer at that first edge is
+  a lookup in flight, dropped without a result, and no key is taken at any later edge that
+  the reset holds.
 * ``res_valid`` falls within 3 cycles of ``rst_n`` falling and stays at 0 until a key
   accepted after the reset completes. Results not yet transferred are lost.
 * Every lookup, node operation, credit, launch queue and reorder entry is flushed. The
@@ -244,7 +245,8 @@ Ring reset alone (``ring_rst_n``):
   ring input is taken again.
 * Every ring-domain register returns to its reset value. A word or a partial frame held
   in a station is dropped. A ring access to a core-domain register that is in flight is
-  cancelled. A core register write that has already been taken by the core stands.
+  cancelled. A core register write that has already been taken by the core stands. The
+  core takes an access whole or not at all.
 * Lookups, node operations, migration and the core-domain registers are not affected.
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed, so that ``rst_n`` and
@@ -265,8 +267,8 @@ to 3 (stations 1 to 4) and top (station 5), and leaves at ``ring_out``. Each sta
 delays the ring by one ring cycle, so a word leaves the block six ring cycles after it
 enters. Words with ``valid`` at 0 pass unchanged and carry no meaning. The station's framing
 and read replacement sit between ``ring_in`` and the station's register, so the ring
-input ports are the one exception to the rule that a partition port goes straight into
-a register. ``ring_out`` comes straight from the register.
+input ports are an exception to the rule that a partition port goes straight into a
+register. ``ring_out`` comes straight from the register.
 
 Header word:
 
@@ -296,9 +298,15 @@ Addresses 0x00 to 0x0F of every station are ring-domain registers. Addresses 0x1
 are core-domain registers, reached by a request and acknowledge handshake between the
 two clock domains. While a handshake is in progress the station's ``busy`` bit is set.
 A core-domain access that arrives while ``busy`` is set is dropped and sets the sticky
-``overrun`` bit. With both clocks running, ``busy`` clears at most 8 ring cycles after
-the ring cycle in which the access's data word enters the station. Reads
-of an address that holds no register return 0 and writes to it are ignored.
+``overrun`` bit. With ``clk`` at its stated period, ``busy`` clears at most 8 ring cycles
+after the ring cycle in which the access's data word enters the station. With a slower
+``clk`` it clears at most 7 ``clk`` cycles and 6 ring cycles after that edge (*D*). The
+request passes two ``clk`` flip-flops and the core answers at the next edge, the
+acknowledge passes two ring flip-flops and drops the request, and the release takes the
+same way back. A ``STATUS`` read whose data word enters at *D* + 7 + ⌊4 T\ :sub:`clk` /
+T\ :sub:`ring`\ ⌋ + ⌊3 T\ :sub:`clk` / T\ :sub:`ring`\ ⌋ or later reads ``busy`` at 0, so at
+*D* + 24 with ``clk`` at 10 ns and at *D* + 42 with ``clk`` at 20 ns. Reads of an address
+that holds no register return 0 and writes to it are ignored.
 
 Common ring-domain registers (every station):
 
@@ -306,7 +314,8 @@ Common ring-domain registers (every station):
 Address Name      Reset Bits
 ======= ========= ===== ========================================================
 0x00    STATUS    0     [0] busy (read only), [1] overrun (sticky; write 1 to clear)
-0x01    RDATA     0     value of the last core-domain read (a write also loads it)
+0x01    RDATA     0     value of the last core-domain read; a ring write of ``RDATA``
+                        also loads it
 0x02    STATION   \-    [2:0] the station's number (read only)
 ======= ========= ===== ========================================================
 
@@ -330,10 +339,12 @@ Address Name            Reset  Bits
                                [2] migration active, [3] migration stopped on an
                                uncorrectable word (sticky; writing 1 to bit 3 or the
                                next start clears it), [4] last migration flipped the
-                               selector, [5] a selector write was refused (sticky;
+                               selector (clears at a migration's start and is set at
+                               its flip), [5] a selector write was refused (sticky;
                                writing 1 to bit 5 clears it). Bits [2:0] and [4] are
                                read only
-0x1C    SAMPLE          0x0016 [3:0] N, [4] sampling enabled; N below 3 acts as 3
+0x1C    SAMPLE          0x0016 [3:0] N, [4] sampling enabled; N below 3 acts as 3 and
+                               reads back as written
 0x1D    HIT_ADDRESS     0      write: [7:0] subtrie; starts a read of its hit count
 0x1E    HIT_DATA0       0      hit count [15:0] of the last hit count read
 0x1F    HIT_DATA1       0      hit count [31:16]
@@ -347,8 +358,10 @@ Pipeline core-domain registers (station 1 + p):
 ======= ==================== ===== =================================================
 Address Name                 Reset Bits
 ======= ==================== ===== =================================================
-0x10    CORRECTED_COUNT      0     words read with a single error (saturates; write clears)
-0x11    UNCORRECTABLE_COUNT  0     words read with a double error (saturates; write clears)
+0x10    CORRECTED_COUNT      0     [15:0] words read with a single error, saturates at
+                                   0xFFFF (write clears)
+0x11    UNCORRECTABLE_COUNT  0     [15:0] words read with a double error, saturates at
+                                   0xFFFF (write clears)
 0x12    INJECT               0     [5:0] bit A, [6] flip A, [13:8] bit B, [14] flip B
 ======= ==================== ===== =================================================
 
@@ -408,7 +421,8 @@ A node write sends ``NODE_DATA`` to word ``NODE_ADDRESS[7:0]`` of the named stag
 pipeline set in the mask. The write is encoded and performed in that stage. A node read
 reads the word from the lowest pipeline in the mask, and on completion loads the
 corrected data into ``NODE_DATA`` and the code flags into ``NODE_FLAGS``. The command is
-pending until every write has been launched, or until the read's data is loaded.
+pending until every write has been launched, or until the read's data is loaded. A node
+command with an empty mask completes at once and changes nothing.
 
 A node operation whose stage is STAGES or more is taken by the pipeline and returns its
 credit, but a write changes nothing and a read returns zero data with both flags clear.
@@ -440,7 +454,8 @@ selector before the flip has been launched, so a replica that the flip replaces 
 reused once the migration is no longer active.
 
 Stage s has one ``MIG_MAP`` word for every 16 of its nodes, and at least one (one at a
-stride of 4 or 5, two at 3 and four at 2). Addresses past a stage's last word hold no register.
+stride of 4 or 5, two at 3 and four at 2). Bits that mark no node of the stage read 0.
+Addresses past a stage's last word hold no register.
 
 A read from the source or a read-back from the target that returns an uncorrectable
 word stops the migration. No further node is copied, the selector is not changed, and
@@ -481,6 +496,14 @@ the flip. The read-back is launched later while keys or host operations take the
 target's node bus slots, and the flip comes later while keys wait in the ingress or the
 selector's read stage, or while keys of the old epoch are still ahead of the key bus.
 
+The copy keeps at most four reads and returned words in flight. With no other load,
+each of those four places launches its next read 32 cycles after its last, so the copy
+takes at most 8 cycles for each copied entry and one for each node that the walk passes
+unmarked. A node operation waits for at most four key launches, so with a full key load
+on the source or on the target the copy takes at most 9 cycles an entry, and with a full
+load on both at most 10. Host node operations take turns with the copy on each node bus
+and add to these figures.
+
 Every write of the migration is stored before the read-back leaves the last stage. A
 core reset that holds the core at any edge therefore leaves either the selector entry as
 it was, with a partial copy in the target that no key reads, or the flipped entry with
@@ -505,13 +528,16 @@ Hit counts
 
 When sampling is enabled, one key in 2^N is sampled, counting every accepted key, lane 0
 before lane 1. The first key accepted after reset is sampled, and then every 2^N-th. A
-new N takes effect from the next sample on, and while sampling is disabled the count
-stands still. ``HIT_DATA`` is read only, and it holds the count within four cycles of the
+new N takes effect after the next sample, which still comes 2^N keys of the old N after
+the last, and while sampling is disabled the count stands still. ``HIT_DATA`` is read only, and it holds the count within four cycles of the
 ``HIT_ADDRESS`` write, so any later ring access reads the new count. The
 sampled key's subtrie count is incremented in the count SRAM by a read and a write two
 cycles later. The count SRAM's port alternates between sample cycles and host cycles.
 Because N is at least 3, sampled keys are at least four cycles apart, so a sample always
-finds its read and write cycles free and no sample is lost. A host read of a count in
+finds its read and write cycles free and no sample is lost. A sampled key's count is
+written four or five edges after the key's transfer, so the sample of a key accepted in
+the last four cycles before ``rst_n`` falls may be lost, and a key accepted after
+``rst_n`` falls is not counted. A host read of a count in
 the cycle between a sample's read and write of that entry returns the count before the
 increment. Counts wrap at 2^32
 and are never cleared by the engine, so the host works with the difference between two
@@ -540,7 +566,9 @@ relies on the tables again, and before it starts any other command, the host mus
    its whole copy was stored. Any other entry means that it did not flip, and the
    target's slots that it wrote are free again; the host may start the migration anew,
 3. repeat every node write whose completion it had not received before ``rst_n`` fell,
-   to the pipelines that the subtrie's entry names (for the migrated subtrie, the entry
+   and with a slower ``clk`` also each node write whose completion it received less than
+   ``3 * STAGES`` ``clk`` cycles before ``rst_n`` fell, to the pipelines that the
+   subtrie's entry names (for the migrated subtrie, the entry
    read in step 2), since a write that was held for the migration loses its copy to the
    target with the reset,
 4. then repeat every selector write whose completion it had not received, as its own
@@ -557,7 +585,9 @@ the write is stored. The station samples a core register at the fourth
 ``clk`` edge after the ring edge *D* that takes the read's data word, and loads
 ``RDATA`` at ``D + 3``. A read of ``RDATA`` therefore leaves the block at ``D + 9`` at
 the earliest, at least 32 ns (34 cycles) after the sample with both clocks at their
-stated periods.
+stated periods. This holds with ``clk`` at its stated period. With a slower ``clk``, the
+host also repeats each node write whose completion it received less than ``3 * STAGES``
+``clk`` cycles before ``rst_n`` fell.
 
 Requests that meet
 ------------------
@@ -613,7 +643,9 @@ Partition interfaces
 
 Both partitions run on the block's two clocks, ``clk`` and ``ring_clk``. Every partition
 port goes straight into a register inside the partition or comes straight from one. The
-ring inputs are the one exception, as the configuration ring section says. The buses
+ring inputs are one exception, as the configuration ring section says, and ``key_ready``
+the other: it leaves through one gate with the dispatcher's reset register, so that it
+falls at the edge at which that register takes the reset. The buses
 below are named per pipeline *P* on the dispatcher and the reorder logic.
 
 Each partition has four reset inputs, which the top drives from its reset synchronizers.
@@ -827,12 +859,13 @@ is 1 again.
 
 ``rst_sync_n`` resets the core domain.
 
-* Outputs at *F* + 1 still come from normal operation. From *F* + 2 to *R* + 1,
-  ``key_ready``, ``key_out_P_valid``, ``key_out_P_root_valid``, ``node_out_P_valid``,
-  ``node_out_P_write``, ``node_out_P_tag``, ``alloc_out_valid``, ``alloc_out_lanes`` and
-  ``alloc_out_default_hit`` are 0.
+* ``key_ready`` is 0 from *F* + 1 to *R* + 1. The other outputs at *F* + 1 still come from
+  normal operation, and from *F* + 2 to *R* + 1 ``key_out_P_valid``,
+  ``key_out_P_root_valid``, ``node_out_P_valid``, ``node_out_P_write``, ``node_out_P_tag``,
+  ``alloc_out_valid``, ``alloc_out_lanes`` and ``alloc_out_default_hit`` are 0.
 * A key that has not reached the allocation bus by *F* + 1 is dropped without an
-  allocation. This includes a key transfer at *F* + 1, where ``key_ready`` can still be 1.
+  allocation. This includes a key transfer at *F*, the last edge at which ``key_ready``
+  can be 1.
 * Every launch queue, node command and migration is cleared, and the counts restart at 8
   credits for each pipeline and 64 reorder entries. ``credit_in_P``, ``release_in`` and
   ``node_in_P_valid`` have no effect at any edge from *F* to *R*, and are taken from
@@ -866,7 +899,8 @@ is 1 again.
   is at *R* + 6, and it leaves at *R* + 7.
 * ``STATUS`` and ``RDATA`` return to 0. A core-domain access in flight is cancelled on
   the ring side and ``busy`` clears without ``overrun``. A write that reaches the core
-  stands.
+  stands. The access that the station holds for the core has no reset, so the core takes
+  it whole or not at all.
 * The key, node and allocation buses are not affected.
 
 ``ring_rst_core_sync_n`` gives the ring reset to station 0's core side.
@@ -1002,8 +1036,9 @@ Timing
 Edges are rising edges of ``clk`` for the core buses and of ``ring_clk`` for the ring.
 *E* is an entry's transfer edge and *D* the ring edge that takes the data word of a
 core-register access that the station starts. The figures that cross between the clocks
-hold with both clocks at their stated periods. A ``clk`` edge at the same instant as *D*
-counts as before it.
+hold with both clocks at their stated periods. At any other ratio the core takes the
+access at the fourth ``clk`` edge after *D*, and ``RDATA`` holds a read's value before
+busy clears. A ``clk`` edge at the same instant as *D* counts as before it.
 
 =================================================== ===================================
 Event                                               Edge
@@ -1077,7 +1112,8 @@ Ring reset (``ring_rst_sync_n`` with ``ring_rst_core_sync_n``):
   ``ring_out_data`` repeat the ring input again from the second edge at which
   ``ring_rst_sync_n`` is high.
 * A core-register access in flight is cancelled and ``busy`` clears. A write that the core
-  took before ``ring_rst_core_sync_n`` held its side stands. A read whose core side
+  took before ``ring_rst_core_sync_n`` held its side stands. The access that the station
+  holds for the core has no reset, so the core takes it whole or not at all. A read whose core side
   ``ring_rst_core_sync_n`` holds at two ``clk`` edges before ``D + 3`` never loads its value
   into ``RDATA``, which holds its old value or 0 until ``ring_rst_sync_n`` holds the ring
   side.
