@@ -284,7 +284,7 @@ proc align_registers {insts clock slow fast tolerance} {
   # Registers off the mean are grouped by the good leaf nearest each under the
   # same gate, since a register can only move within its own gated branch, and
   # within reach, since a copy far from its leaf gets a wire that the leaf has not.
-  set reach [expr {15 * [$block getDbUnitsPerMicron]}]
+  set reach [expr {([info exists ::align_reach] ? $::align_reach : 15) * [$block getDbUnitsPerMicron]}]
   set groups {}
   foreach inst $insts {
     set key [string map {\\ {}} [$inst getName]]

@@ -182,6 +182,116 @@ proc hold_register_sizes {slow fast guard reserve} {
   return $sized
 }
 
+# A port register's window can end up split the wrong way once routed, with
+# setup at the slow corner short and hold to spare at the fast one, since the
+# hold buffers were sized on estimated wires. At such light loads a larger
+# buffer is the slower one and scales more between corners, so each hold or
+# port buffer on the register's single-load input chain may take another size
+# and threshold, wider only where the row is free, so that it keeps its place
+# and wires. Single changes are taken one at a time while they raise the
+# lesser of setup and hold, hold counted 1 ps short because the final
+# extraction and sign-off read it lower than setup. The threshold balancer has
+# run by then, and runs again on the new sizes.
+proc window_score {pin slow fast} {
+  return [expr {min([slack_to $pin $slow max], [slack_to $pin $fast min] - 1.0)}]
+}
+
+# whether a wider master would fit where the cell stands, from its own lower-left
+# corner, without touching another cell of its row
+proc room_for {cell master rows} {
+  set box [$cell getBBox]
+  set left [$box xMin]
+  set right [expr {$left + [$master getWidth]}]
+  foreach span [dict get $rows [$box yMin]] {
+    lassign $span other start end
+    if {$other ne $cell && $start < $right && $end > $left} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc size_port_buffers {slow fast short} {
+  set db [ord::get_db]
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list $inst [$box xMin] [$box xMax]]
+  }
+  set endpoints {}
+  foreach {scene delay} [list $fast min $slow max] {
+    foreach path [sta::find_timing_paths -path_delay $delay -group_path_count 100 -endpoint_path_count 1 \
+        -slack_max $short -scenes [sta::find_scene $scene]] {
+      set endpoint [sta::sta_to_db_pin [$path pin]]
+      if {$endpoint eq "NULL" || [$endpoint getMTerm] eq "NULL" || [[$endpoint getMTerm] getName] ne "D"} { continue }
+      dict set endpoints [$endpoint getInst] [$path pin]
+    }
+  }
+
+  set resized {}
+  dict for {inst pin} $endpoints {
+    set chain {}
+    set net [[$inst findITerm D] getNet]
+    # through a gate, such as a reset's AND, the way goes on by the input that a
+    # hold or port buffer drives
+    for {set depth 0} {$depth < 6 && $net ne "NULL"} {incr depth} {
+      set driver [driver_of $net]
+      if {$driver eq "" || [llength [$net getITerms]] != 2} { break }
+      set cell [$driver getInst]
+      set name [[$cell getMaster] getName]
+      if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_[LR]$} $name] && [regexp {^(hold|input)} [$cell getName]]} {
+        lappend chain $cell
+        set net [[$cell findITerm A] getNet]
+        continue
+      }
+      if {![regexp {_ASAP7_75t_[LR]$} $name] || [regexp {^(SDF|ICG|DFF|DLL|TIE|BUF)} $name]} { break }
+      set next "NULL"
+      foreach input [$cell getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} { continue }
+        set source [driver_of [$input getNet]]
+        if {$source ne "" && [regexp {^(hold|input)} [[$source getInst] getName]]} {
+          set next [$input getNet]
+          break
+        }
+      }
+      set net $next
+    }
+
+    set score [window_score $pin $slow $fast]
+    for {set round 0} {$round < 3} {incr round} {
+      set best_score $score
+      set best_cell ""
+      foreach cell $chain {
+        set original [$cell getMaster]
+        foreach choice {2_L 3_L 4_L 4f_L 6f_L 2_R 3_R 4_R 4f_R 6f_R} {
+          set master [$db findMaster BUFx[regsub _ $choice _ASAP7_75t_]]
+          if {$master eq "NULL" || $master eq $original} { continue }
+          if {[$master getWidth] > [$original getWidth] && ![room_for $cell $master $rows]} { continue }
+          $cell swapMaster $master
+          set candidate [window_score $pin $slow $fast]
+          if {$candidate > $best_score + 0.05} {
+            set best_score $candidate
+            set best_cell $cell
+            set best_master $master
+          }
+          $cell swapMaster $original
+        }
+      }
+      if {$best_cell eq ""} { break }
+      $best_cell swapMaster $best_master
+      set box [$best_cell getBBox]
+      dict set rows [$box yMin] [lmap span [dict get $rows [$box yMin]] {
+        expr {[lindex $span 0] eq $best_cell ? [list $best_cell [$box xMin] [$box xMax]] : $span}
+      }]
+      puts [format "buffer %s: %s, window score %.1f to %.1f ps" [$best_cell getName] [$best_master getName] \
+        $score $best_score]
+      set score $best_score
+      lappend resized $best_cell
+    }
+  }
+  return [lsort -unique $resized]
+}
+
 # the sized registers are legalized with nothing else moving, and their nets
 # lose their wires for the router
 proc release_sized {insts} {
@@ -240,6 +350,23 @@ if {[llength $sized]} {
   global_route -end_incremental
 }
 puts "port registers balanced: [balance_port_windows func_slow func_fast 1.0]"
+
+# Routing the resized cells again moves other port paths by a picosecond or
+# two, so the sizing runs a second round on the new wires.
+for {set round 1} {$round <= 2} {incr round} {
+  global_route -start_incremental
+  set buffers [size_port_buffers func_slow func_fast 4.0]
+  puts "port buffers sized for their windows, round $round: [llength $buffers]"
+  if {![llength $buffers]} {
+    global_route -end_incremental
+    break
+  }
+  release_sized $buffers
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+  extract_for_timing
+  puts "port registers balanced again: [balance_port_windows func_slow func_fast 1.0]"
+}
 report_stage droute
 puts "droute time: [expr {[clock seconds] - $start}] s"
 

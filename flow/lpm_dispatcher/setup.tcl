@@ -51,6 +51,13 @@ set hold_margin 10
 set routed_setup_margin 0
 set routed_hold_margin 2
 
+# The key input registers fill the north-west corner, whose one leaf came out
+# 12 ps late at FF and 8 ps at SS, with no leaf on the mean within 15 um. They
+# may move to a copy of a leaf on the mean up to 30 um away, and are aligned
+# again at global routing.
+set align_reach 30
+set realign_inputs 1
+
 # scan
 set scan_chains 6
 set scan_chain_limit 1100
