@@ -19,7 +19,9 @@ of release 1.3's plan, in which the migration flips only after a read-back of it
 write has returned from the target, and the runs in their last column were made in run
 32. Rows 36 to 44 come from the review of release 1.4's plan, spare cells at every level
 and a metal-only change on them in release 1.4.1, and the runs in their last column
-were made in runs 39 and 40.
+were made in runs 39 and 40. Rows 45 to 50 are faults of release 1.4.1 found after it
+was released, each worked through the RTL, the constraints or the specification, and
+mended in release 1.5; the runs in their last column were made in run 45.
 
 The only runs made for the review are the two Murphi models of the ordering rules
 (``make model``, described in model/README.rst). Both pass at their reduced sizes, and
@@ -545,3 +547,67 @@ checks that must show each fix. None of them was run for this review.
        apart), and the distance is taken over the top's own logic.
      - ``make spares`` on the top (runs 37 and 39): 46 clusters, 30 of them in the
        channels and the west margin, farthest logic cell 23.2 um.
+   * - 45
+     - ``rst_n`` falls between two ``clk`` edges while keys are offered on both lanes. At
+       E1 the dispatcher's reset register takes 0, but ``key_ready`` was computed at E1
+       before the reset was seen, so it is 1 at E2, and the pair transferred there is
+       cleared with ``offer`` and ``taken``: two keys lost without a result, against the
+       rule that no port accepts a transfer while the logic behind it is in reset.
+     - major
+     - ``key_ready`` is gated with the dispatcher's reset register, with no path from
+       ``key_valid``. The interface's Reset section and the dispatcher's partition reset
+       rules give ``key_ready`` at 0 from the first edge. Every other port was checked
+       for the same edge: the pipelines refuse a transfer at an edge at which their
+       reset input is low, and the ring takes no handshake.
+     - Engine bench ``+test=core_reset``: eight resets under lookups at full rate, at
+       eight phases, fail any key transfer from E2; ``make bench-reset-fails`` shows it
+       failing on the registered ``key_ready``.
+   * - 46
+     - With ``clk`` at 10 ns and ``ring_clk`` at 4 ns, ``ring_rst_n`` falls just before
+       the core's take edge c4 of a ``NODE_COMMAND`` write. Its second ring edge clears
+       the station's held write bit, address and data, while the core side is held only
+       from its own second edge, so the register block takes a mix of old and cleared
+       bits (0x19 as 0x18, 0x00D1 as 0x00C1), a node word written without a fault.
+     - major
+     - The held access has no reset: it is loaded only when an access starts and used
+       only under the request. ``read_value`` was already cleared only while the
+       synchronized request is low. The crossing entries give the reason across resets.
+     - The station's ``held_access`` assertion (the access at the core's take equals the
+       one held when the request was first sampled) with engine bench
+       ``+test=reset_access``: ring and core resets at every gap around c1 to c4 at
+       ``clk`` 10 and 20 ns; ``make bench-reset-fails`` shows it failing on the old
+       reset.
+   * - 47
+     - Flat timing in shift read ``scan_en`` held at 1 at the port, which closes every
+       clock gate in the timer, so 3,798, 4,909 and 3,602 registers of the pipeline,
+       dispatcher and top were untimed, and the check counted no unconstrained endpoint.
+     - major
+     - The flat check holds ``scan_en`` at the scan registers' SE pins in shift, as the
+       hand-off's constraints do, and fails on any unconstrained endpoint in either mode.
+     - ``make flat-timing`` in run 45; ``make flat-timing-shift-fails`` keeps the port
+       held and must fail on unconstrained endpoints in shift alone.
+   * - 48
+     - The integration notes gave the clock insertion (369.5 ps at SS) and the clocks'
+       phase allowance of release 1.0. A chip that balances its tree to 369.5 ps clocks
+       the block about 40 ps early, more than the hold margin at ``res_ready``.
+     - minor
+     - The notes' clock, phase and port tables come from the released layout's flat
+       timing (``make flat-timing`` writes the margins and the clock arrival).
+     - Run 45's flat timing files.
+   * - 49
+     - With ``clk`` at 20 ns a node write completes in ``COMMAND_STATUS`` before it
+       reaches stage 7 (23 cycles, 460 ns), and a ring read returns sooner than that, so
+       a core reset right after the completion loses a write that the host need not
+       repeat by the stated rule.
+     - minor
+     - The rule holds at the stated period, and with a slower ``clk`` the host also
+       repeats each node write completed less than ``3 * STAGES`` cycles before
+       ``rst_n`` fell.
+     - None: a document change.
+   * - 50
+     - With ``clk`` at 10 or 20 ns busy stays 1 for far more than 8 ring cycles, so a host
+       on a shared chain that waits 8 ring cycles starts an access that is refused.
+     - minor
+     - The bound of 8 ring cycles holds at the stated period, and a slower ``clk`` gets
+       its own bound, 7 ``clk`` cycles and 6 ring cycles, from the handshake.
+     - None: a document change.

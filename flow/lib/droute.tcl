@@ -186,14 +186,19 @@ proc hold_register_sizes {slow fast guard reserve} {
 # setup at the slow corner short and hold to spare at the fast one, since the
 # hold buffers were sized on estimated wires. At such light loads a larger
 # buffer is the slower one and scales more between corners, so each hold or
-# port buffer on the register's single-load input chain may take another size
+# port buffer on the register's single-load input chain, and the register
+# itself, whose larger sizes have a shorter hold time, may take another size
 # and threshold, wider only where the row is free, so that it keeps its place
 # and wires. Single changes are taken one at a time while they raise the
 # lesser of setup and hold, hold counted 1 ps short because the final
 # extraction and sign-off read it lower than setup. The threshold balancer has
 # run by then, and runs again on the new sizes.
-proc window_score {pin slow fast} {
-  return [expr {min([slack_to $pin $slow max], [slack_to $pin $fast min] - 1.0)}]
+proc window_score {ends output slow fast} {
+  set score [expr {min([slack_from $output $slow max], [slack_from $output $fast min] - 1.0)}]
+  foreach end $ends {
+    set score [expr {min($score, [slack_to $end $slow max], [slack_to $end $fast min] - 1.0)}]
+  }
+  return $score
 }
 
 # whether a wider master would fit where the cell stands, from its own lower-left
@@ -257,18 +262,30 @@ proc size_port_buffers {slow fast short} {
       set net $next
     }
 
-    set score [window_score $pin $slow $fast]
-    for {set round 0} {$round < 3} {incr round} {
+    if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+    set output [get_pins [regsub {/D$} [get_full_name $pin] /QN]]
+    set ends [list $pin]
+    set scan_in [get_pins -quiet [regsub {/D$} [get_full_name $pin] /SI]]
+    if {$scan_in ne "" && [slack_to $scan_in $fast min] > -1e5} {
+      lappend ends $scan_in
+    }
+    set score [window_score $ends $output $slow $fast]
+    for {set round 0} {$round < 4} {incr round} {
       set best_score $score
       set best_cell ""
-      foreach cell $chain {
+      foreach cell [concat [list $inst] $chain] {
         set original [$cell getMaster]
-        foreach choice {2_L 3_L 4_L 4f_L 6f_L 2_R 3_R 4_R 4f_R 6f_R} {
-          set master [$db findMaster BUFx[regsub _ $choice _ASAP7_75t_]]
+        if {$cell eq $inst} {
+          set choices [lmap choice {1_L 2_L 3_L 4_L 1_R 2_R 3_R 4_R} { regsub _ SDFHx$choice _ASAP7_75t_ }]
+        } else {
+          set choices [lmap choice {2_L 3_L 4_L 4f_L 6f_L 2_R 3_R 4_R 4f_R 6f_R} { regsub _ BUFx$choice _ASAP7_75t_ }]
+        }
+        foreach choice $choices {
+          set master [$db findMaster $choice]
           if {$master eq "NULL" || $master eq $original} { continue }
           if {[$master getWidth] > [$original getWidth] && ![room_for $cell $master $rows]} { continue }
           $cell swapMaster $master
-          set candidate [window_score $pin $slow $fast]
+          set candidate [window_score $ends $output $slow $fast]
           if {$candidate > $best_score + 0.05} {
             set best_score $candidate
             set best_cell $cell
