@@ -854,6 +854,17 @@ module lpm_engine_tb;
 
     // key transfer
     accepted = key_ready === 1'b1 && key_valid != 2'b00;
+
+    // E1, the first edge with rst_n low, may still take a pair, which then gives no result.
+    // From E2 until the partitions have taken the release (C, the third edge with rst_n high)
+    // and one edge more, key_ready must be 0.
+    if (accepted && core_in_reset && cycle > core_fall_edge)
+      fail($sformatf("key transfer (key_valid %b) at E%0d, rising edge %0d of clk after rst_n fell; key_ready must be 0 from E2",
+                     key_valid, cycle - core_fall_edge + 1, cycle - core_fall_edge + 1));
+    if (accepted && !core_in_reset && cycle <= core_rise_edge + TAKE_EDGES)
+      fail($sformatf("key transfer (key_valid %b) at the rising edge %0d of clk after rst_n rose, before C + 2 (edge %0d)",
+                     key_valid, cycle - core_rise_edge + 1, TAKE_EDGES + 2));
+
     if (accepted) begin
       last_accept_cycle = cycle;
       keys_before_accept = keys_accepted;
@@ -901,8 +912,8 @@ module lpm_engine_tb;
     if (!core_in_reset)
       check_hold();
 
-    // results not yet transferred are lost
-    if (core_in_reset && cycle == core_fall_edge + RESET_GRACE - 1)
+    // results not yet transferred are lost, also where rst_n has risen again after two edges
+    if (cycle == core_fall_edge + RESET_GRACE - 1)
       expect_head = expect_tail;
 
     res_ready <= next_ready();
@@ -4240,6 +4251,38 @@ module lpm_engine_tb;
     end
   endtask
 
+  // Core resets under lookups at full rate, with rst_n falling at phases spread over the clk
+  // cycle. E1 takes the pair offered, which the reset loses, and the key port checks that no
+  // later edge takes one.
+  localparam int KEY_RESET_PHASES = 8;
+
+  task automatic key_port_resets();
+    longint dropped;
+    traffic_mode = TRAFFIC_DISTINCT;
+    ready_mode = READY_ALWAYS;
+    for (int phase = 0; phase < KEY_RESET_PHASES; phase++) begin
+      wait_ready_after_reset();
+      wait_cycles(40);
+      @(posedge clk);
+      #(clk_period_ns * (phase + 0.5) / KEY_RESET_PHASES);
+      if (key_ready !== 1'b1 || key_valid !== 2'b11)
+        fail($sformatf("bench: key_ready %b and key_valid %b before rst_n falls, not a pair that E1 takes", key_ready,
+                       key_valid));
+      run_context = $sformatf("key port: rst_n fell %0d/%0d of a clk period after a rising edge", 2 * phase + 1,
+                              2 * KEY_RESET_PHASES);
+      dropped = keys_dropped;
+      rst_n = 1'b0;
+      #(clk_period_ns * (2 + phase % 3));
+      rst_n = 1'b1;
+      core_reset_taken();
+      if (keys_dropped < dropped + 2)
+        fail("bench: E1 took no key pair");
+    end
+    wait_ready_after_reset();
+    wait_cycles(200);
+    run_context = "";
+  endtask
+
   task automatic test_core_reset();
     int moved;
     int mid;
@@ -4399,6 +4442,8 @@ module lpm_engine_tb;
       expect_core(station, address, mask, 16'h0000,
                   $sformatf("a write cancelled by a core reset that rose %0d ps after its data word", 50 + 90 * i));
     end
+
+    key_port_resets();
 
     drain_results(3000);
     hit_read(quiet, count_after);
