@@ -1257,10 +1257,13 @@ module lpm_engine_tb;
     wait_ring_cycles(RING_LATENCY + 2);
   endtask
 
-  // STATUS is read in the first ring cycle after the handshake limit, where busy must be clear
+  // STATUS is read in the first ring cycle after the handshake limit, where busy must be clear.
+  // A slow clk lengthens the limit, in the station model as well.
+  int handshake_wait = HANDSHAKE_LIMIT;
+
   task automatic ring_push_status(input int station);
     int id;
-    ring_push_idle(HANDSHAKE_LIMIT - 1);
+    ring_push_idle(handshake_wait - 1);
     ring_push_frame(station, 1'b0, REG_STATUS, 16'(random_word()), id);
     status_station[id] = station;
   endtask
@@ -5010,6 +5013,239 @@ module lpm_engine_tb;
     $display("%0d release cases, %0d accesses", release_cases, release_accesses);
   endtask
 
+  // Held access across resets, with clk at 10 ns and 20 ns. The data word of a NODE_COMMAND write
+  // (stage 5, pipeline 0) is taken at ring edge D, the core side samples the request at c1, the
+  // first clk edge after D, and the core takes the write at c4. A ring or core reset falls once in
+  // every gap between ring and clk edges from the ring edge before D to c4, so that its second
+  // ring edge comes before, between and after c1 to c4. A ring reset that falls after c2 holds
+  // the core side from c4 on, too late to stop the write, which must then stand whole. An earlier
+  // ring reset cancels it, and a core reset loses it with the core registers and sets overrun.
+  localparam int HELD_STAGE = 5;
+  localparam int HELD_SHAPE = 98;
+
+  int          held_address = 0;
+  logic [56:0] held_word = '0;
+  int          held_cases = 0;
+  int          held_taken = 0;
+
+  function automatic logic [15:0] held_command(input bit write);
+    return {8'd0, write, 3'(HELD_STAGE), 4'b0001};
+  endfunction
+
+  // the word at the held address of pipeline 0, through a node read
+  task automatic held_read(output logic [56:0] data, output logic [1:0] flags);
+    longint waited;
+    logic [15:0] word [4];
+    logic [15:0] flag_word;
+    wait_command(STATUS_NODE, 2000, waited);
+    set_register(REG_NODE_ADDRESS, {8'd0, 8'(held_address)});
+    command_write(REG_NODE_COMMAND, held_command(1'b0));
+    wait_command(STATUS_NODE, 2000, waited);
+    for (int i = 0; i < 4; i++) begin
+      core_read(STATION_DISPATCHER, 8'(REG_NODE_DATA0 + i), word[i]);
+      register_cache[REG_NODE_DATA0 + i] = word[i];
+    end
+    core_read(STATION_DISPATCHER, REG_NODE_FLAGS, flag_word);
+    data = {word[3][8:0], word[2], word[1], word[0]};
+    flags = flag_word[1:0];
+  endtask
+
+  // time from a ring edge to the next rising edge of clk, at the present period
+  function automatic real held_phase(input longint ring_edge);
+    realtime at;
+    at = ring_edge_at(ring_edge);
+    return clk_last_rise + clk_period_ns * ($floor((at - clk_last_rise) / clk_period_ns + 1.0e-6) + 1.0) - at;
+  endfunction
+
+  // clk restarted at a period, rising 1 ns after a ring edge, so that with an even number of ns
+  // no clk edge comes within 1 ns of a ring edge
+  task automatic held_clock(input real period);
+    realtime low;
+    realtime rise;
+    clk_stop = 1'b1;
+    wait (clk_idle);
+    clk_period_ns = period;
+    low = period - clk_high_ns(period);
+    rise = ring_edge_at(ring_edge_from($realtime + low)) + 1.0;
+    #(rise - low - $realtime);
+    clk_stop = 1'b0;
+    @(posedge clk);
+    handshake_wait = HANDSHAKE_LIMIT + ring_cycles_for_clk(8);
+    station_model.handshake_limit = handshake_wait;
+  endtask
+
+  // one reset, falling offset ns after D, where c1 comes phase ns after D
+  task automatic held_case(input bit ring, input real phase, input real offset);
+    logic [56:0] word;
+    logic [56:0] data;
+    logic [1:0] flags;
+    logic [15:0] value;
+    longint push;
+    longint d_edges;
+    longint late;
+    realtime fall;
+    bit taken;
+    int id;
+    string what;
+
+    // a new word in each of the four data registers
+    word = {random_word(), random_word()};
+    for (int i = 0; i < 4; i++)
+      if (word[16 * i +: 9] == held_word[16 * i +: 9])
+        word[16 * i] = !word[16 * i];
+    node_data(word, 0, held_address);
+
+    push = ring_cycle + 2;
+    while (held_phase(push + 3) < phase - 0.01 || held_phase(push + 3) > phase + 0.01) begin
+      push++;
+      if (push > ring_cycle + 40) begin
+        fail("bench: no ring edge gives c1 its phase");
+        break;
+      end
+    end
+    ring_wait_edge(push);
+    ring_push_frame(STATION_DISPATCHER, 1'b1, REG_NODE_COMMAND, held_command(1'b1), id);
+    fall = ring_edge_at(push + 3) + offset;
+    d_edges = clk_edges_by(ring_edge_at(push + 3));
+    #(fall - $realtime);
+    late = cycle - d_edges;
+    what = $sformatf("%s reset at clk %.0f ns, falling at D%s%.1f ns, ", ring ? "ring" : "core", clk_period_ns,
+                     offset < 0.0 ? "-" : "+", offset < 0.0 ? -offset : offset);
+    what = {what, late == 0 ? "before c1" : $sformatf("after c%0d", late)};
+    run_context = {"held access: ", what};
+
+    // from c2 on the core side takes the request up to c4, its second edge after the fall
+    if (ring) begin
+      ring_rst_n = 1'b0;
+      #(3 * RING_PERIOD_NS);
+      ring_rst_n = 1'b1;
+      @(posedge ring_clk);
+      @(negedge ring_clk);
+      while (ring_cycle <= ring_rise_edge + RING_IGNORE || ring_core_edges < TAKE_EDGES)
+        @(negedge ring_clk);
+    end else begin
+      rst_n = 1'b0;
+      #(3 * clk_period_ns);
+      rst_n = 1'b1;
+      core_reset_taken();
+      wait (core_taken);
+      wait_ring_cycles(6);
+    end
+    taken = ring && late >= 2;
+    if (offset > 0.0 && ring_entry_edge[id] != push + 3)
+      fail($sformatf("bench: the data word of NODE_COMMAND entered at ring edge %0d, not %0d", ring_entry_edge[id],
+                     push + 3));
+
+    // the ring side ends the handshake, with overrun after a core reset
+    ring_read(STATION_DISPATCHER, REG_STATUS, value);
+    if (value[1:0] !== {!ring, 1'b0})
+      fail($sformatf("%s: station 0 STATUS reads %h", what, value));
+    if (value[1])
+      ring_write(STATION_DISPATCHER, REG_STATUS, 16'h0002);
+
+    held_read(data, flags);
+    if (flags !== 2'b00 || (data !== held_word && data !== word))
+      fail($sformatf("%s: the word reads %h with NODE_FLAGS %b, neither the old %h nor the written %h", what, data,
+                     flags, held_word, word));
+    else if (taken && data !== word)
+      fail($sformatf("%s: the core took NODE_COMMAND at c4, before its side was held, but the word reads the old %h, not %h",
+                     what, data, word));
+    else if (!taken && data !== held_word)
+      fail($sformatf("%s: the word reads the written %h, not the old %h, after a write that the reset cancelled",
+                     what, data, held_word));
+    if (flags === 2'b00 && (data === held_word || data === word))
+      held_word = data;
+    held_cases++;
+    held_taken += taken;
+    run_context = "";
+  endtask
+
+  // every gap between the ring edges and c1 to c4, for one reset and clk period
+  task automatic held_group(input bit ring, input real period);
+    realtime events [$];
+    real phase;
+    real best;
+    longint ring_edge;
+    int clk_edge;
+    int cases;
+    int taken;
+    held_clock(period);
+
+    // c1 at about 0.3 of a period after D for a ring reset and 0.7 for a core reset
+    phase = 0.0;
+    best = period;
+    for (longint n = ring_cycle + 5; n < ring_cycle + 25; n++) begin
+      real distance;
+      distance = held_phase(n) - period * (ring ? 0.3 : 0.7);
+      if (distance < 0.0)
+        distance = -distance;
+      if (distance < best) begin
+        best = distance;
+        phase = held_phase(n);
+      end
+    end
+
+    ring_edge = -1;
+    clk_edge = 0;
+    while (clk_edge < 4) begin
+      realtime ring_time;
+      realtime clk_time;
+      ring_time = RING_PERIOD_NS * ring_edge;
+      clk_time = phase + period * clk_edge;
+      if (ring_time < clk_time) begin
+        events.push_back(ring_time);
+        ring_edge++;
+      end else begin
+        events.push_back(clk_time);
+        clk_edge++;
+      end
+    end
+    cases = held_cases;
+    taken = held_taken;
+    for (int i = 0; i + 1 < events.size(); i++)
+      held_case(ring, phase, (events[i] + events[i + 1]) / 2.0);
+    $display("held access, %s reset, clk at %.0f ns: c1 at D+%.1f ns, %0d falls, the write stood after %0d",
+             ring ? "ring" : "core", period, phase, held_cases - cases, held_taken - taken);
+  endtask
+
+  task automatic test_held_access();
+    real period;
+    real periods [2];
+    int node;
+    longint waited;
+    logic [56:0] data;
+    logic [1:0] flags;
+
+    // a word of a stage-5 node that no trie of pipeline 0 uses
+    node = 0;
+    while (node + 1 < stage_nodes(HELD_STAGE) && model.slot_shape[HELD_STAGE][node] >= 0)
+      node++;
+    if (model.slot_shape[HELD_STAGE][node] >= 0)
+      fail("bench: every node of stage 5 is taken");
+    model.slot_shape[HELD_STAGE][node] = HELD_SHAPE;
+    held_address = (node << stride(HELD_STAGE)) + random_range(0, (1 << stride(HELD_STAGE)) - 1);
+    held_word = {random_word(), random_word()};
+    node_data(held_word, 0, held_address);
+    command_write(REG_NODE_COMMAND, held_command(1'b1));
+    wait_command(STATUS_NODE, 2000, waited);
+    held_read(data, flags);
+    if (data !== held_word || flags !== 2'b00)
+      fail($sformatf("held access: the first word reads %h with NODE_FLAGS %b, not %h", data, flags, held_word));
+
+    period = clk_period_ns;
+    periods[0] = 10.0;
+    periods[1] = 20.0;
+    for (int ring = 1; ring >= 0; ring--)
+      for (int p = 0; p < 2; p++)
+        held_group(ring, periods[p]);
+    clk_period_ns = period;
+    handshake_wait = HANDSHAKE_LIMIT;
+    station_model.handshake_limit = HANDSHAKE_LIMIT;
+    forget_registers();
+    wait_cycles(4);
+    $display("held access: %0d resets, the write stood after %0d", held_cases, held_taken);
+  endtask
+
   task automatic test_reset_access();
     string kind [3];
     kind[WINDOW_READ] = "read refused";
@@ -5051,6 +5287,7 @@ module lpm_engine_tb;
       end
 
     test_release_cases();
+    test_held_access();
   endtask
 
   // a migration cancelled by reset leaves its target's copy unknown and the selector unchanged
