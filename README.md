@@ -340,6 +340,7 @@ command installed on the machine, which is the project's sign-off.
 | `make eco-query` | release 1.4.1's nets and the spares within reach on release 1.4's routed dispatcher |
 | `make eco-layout`, `make eco-engine` | release 1.4.1: the metal-only change on release 1.4's routed dispatcher in `build/lpm_dispatcher_eco`, its GDS and views, and the engine's GDS with it in `build/lpm_engine_eco` |
 | `make eco-compare` | the nets and layers that release 1.4.1 changed, against release 1.4's DEF |
+| `make bench-reset-fails` | the engine bench on the RTL before the reset mends of the key port and of the stations' held access, which must fail in the `core_reset` and `reset_access` runs alone |
 | `make eco-bench`, `make eco-bench-fails` | the engine bench on release 1.4.1's patched sources, and its new case failing on release 1.4's RTL |
 | `make checks DISPATCHER=lpm_dispatcher_eco TOP_LEVEL=lpm_engine_eco` | the project's checks on release 1.4.1 (`make handoff` takes `DISPATCHER` and `HANDOFF_TOP`) |
 | `make release-compare` | the pipeline's and the top's synthesized netlists and the dispatcher's LEF pins against release 1.2's (also in `make checks`) |
