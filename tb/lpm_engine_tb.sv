@@ -5015,11 +5015,12 @@ module lpm_engine_tb;
 
   // Held access across resets, with clk at 10 ns and 20 ns. The data word of a NODE_COMMAND write
   // (stage 5, pipeline 0) is taken at ring edge D, the core side samples the request at c1, the
-  // first clk edge after D, and the core takes the write at c4. A ring or core reset falls once in
-  // every gap between ring and clk edges from the ring edge before D to c4, so that its second
-  // ring edge comes before, between and after c1 to c4. A ring reset that falls after c2 holds
-  // the core side from c4 on, too late to stop the write, which must then stand whole. An earlier
-  // ring reset cancels it, and a core reset loses it with the core registers and sets overrun.
+  // first clk edge after D, and the core takes the write at c4. A ring or core reset falls between
+  // the ring edge before D and c4, once for each place of its first clk edge and its second ring
+  // edge among c1 to c4, so that the second ring edge comes before, between and after them. A ring
+  // reset that falls after c2 holds the core side from c4 on, too late to stop the write, which
+  // must then stand whole. An earlier ring reset cancels it, and a core reset loses it with the
+  // core registers and sets overrun.
   localparam int HELD_STAGE = 5;
   localparam int HELD_SHAPE = 98;
 
@@ -5160,7 +5161,9 @@ module lpm_engine_tb;
     run_context = "";
   endtask
 
-  // every gap between the ring edges and c1 to c4, for one reset and clk period
+  // The fall is placed in the middle of a gap between ring and clk edges. Gaps with the same
+  // count of c edges before the fall and before its second ring edge give the same case, so only
+  // the first of them is taken.
   task automatic held_group(input bit ring, input real period);
     realtime events [$];
     real phase;
@@ -5169,6 +5172,8 @@ module lpm_engine_tb;
     int clk_edge;
     int cases;
     int taken;
+    int place;
+    int last_place;
     held_clock(period);
 
     // c1 at about 0.3 of a period after D for a ring reset and 0.7 for a core reset
@@ -5202,8 +5207,19 @@ module lpm_engine_tb;
     end
     cases = held_cases;
     taken = held_taken;
-    for (int i = 0; i + 1 < events.size(); i++)
-      held_case(ring, phase, (events[i] + events[i + 1]) / 2.0);
+    last_place = -1;
+    for (int i = 0; i + 1 < events.size(); i++) begin
+      realtime fall;
+      realtime second;
+      fall = (events[i] + events[i + 1]) / 2.0;
+      second = RING_PERIOD_NS * ($ceil(fall / RING_PERIOD_NS) + 1.0);
+      place = fall < 0.0 ? 0 : 1;
+      for (int c = 0; c < 4; c++)
+        place += 10 * (phase + period * c < fall) + 100 * (phase + period * c < second);
+      if (place != last_place)
+        held_case(ring, phase, fall);
+      last_place = place;
+    end
     $display("held access, %s reset, clk at %.0f ns: c1 at D+%.1f ns, %0d falls, the write stood after %0d",
              ring ? "ring" : "core", period, phase, held_cases - cases, held_taken - taken);
   endtask
