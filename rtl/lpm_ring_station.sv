@@ -216,11 +216,11 @@ module lpm_ring_station (
     end
   end
 
-  // The core acts on the access at the edge after core_request rises. The first
-  // synchronizer stage took the request three edges earlier, when the access was already
-  // held, and nothing but a new start may change it from then on.
-  held_access: assert property (@(posedge clk) core_request |->
-    {core_write, core_address, core_write_data} == $past({core_write, core_address, core_write_data}, 3));
+  // From the edge at which the first synchronizer stage can take the request to the core's
+  // take, the held access must not change at any clk edge, so that the core takes the
+  // access that was started. Each check looks one edge back only, so a random start passes.
+  held_access: assert property (@(posedge clk) request || u_request_sync.first_stage || request_core |=>
+    $stable({core_write, core_address, core_write_data}));
 
   // the read value is cleared only once the ring has dropped its request, because the
   // ring side may still load it into RDATA while it sees the acknowledge
