@@ -572,8 +572,8 @@ checks that must show each fix. None of them was run for this review.
      - The held access has no reset: it is loaded only when an access starts and used
        only under the request. ``read_value`` was already cleared only while the
        synchronized request is low. The crossing entries give the reason across resets.
-     - The station's ``held_access`` assertion (the access at the core's take equals the
-       one held when the request was first sampled) with engine bench
+     - The station's ``held_access`` assertion (the held access does not change at any
+       ``clk`` edge from the request's first sampling to the core's take) with engine bench
        ``+test=reset_access``: ring and core resets at every gap around c1 to c4 at
        ``clk`` 10 and 20 ns; ``make bench-reset-fails`` shows it failing on the old
        reset.
