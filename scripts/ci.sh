@@ -35,6 +35,9 @@ for level in lpm_engine lpm_pipeline lpm_dispatcher; do
     --only "${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}" --out "build/signoff/$level.ci"
 done
 
+# the engine bench on the RTL before the reset mends, which must fail in its reset runs alone
+step bench-reset-fails make bench-reset-fails THREADS="$threads"
+
 # the main partition through global placement, and its netlist against the RTL
 step place-lpm_pipeline make place-lpm_pipeline THREADS="$threads"
 step eqcheck-lpm_pipeline make eqcheck-lpm_pipeline THREADS="$threads"
