@@ -384,6 +384,36 @@ for {set round 1} {$round <= 2} {incr round} {
   extract_for_timing
   puts "port registers balanced again: [balance_port_windows func_slow func_fast 1.0]"
 }
+# A level may name pins whose access via stood so close to the pin's inner end that
+# the top's flat routing check failed the top's wire against it. The M3 tracks in
+# front of each such pin are closed while its net is routed again, so that the net
+# drops to M3 further in, and opened again afterwards.
+if {[info exists pin_access_pins] && [llength $pin_access_pins]} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set m3 [[ord::get_db_tech] findLayer M3]
+  set closed {}
+  global_route -start_incremental
+  foreach name $pin_access_pins {
+    set bterm [$block findBTerm $name]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    set reach [expr {int($pin_access_keepout * $unit)}]
+    lappend closed [odb::dbObstruction_create $block $m3 [expr {[$box xMin] - $reach}] \
+      [expr {$middle - $unit / 10}] [$box xMax] [expr {$middle + $unit / 10}]]
+    set net [$bterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+  foreach obstruction $closed {
+    odb::dbObstruction_destroy $obstruction
+  }
+  extract_for_timing
+  puts "pins routed again with their access further in: [llength $pin_access_pins]"
+}
 report_stage droute
 puts "droute time: [expr {[clock seconds] - $start}] s"
 

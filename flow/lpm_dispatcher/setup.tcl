@@ -58,6 +58,12 @@ set routed_hold_margin 2
 set align_reach 30
 set realign_inputs 1
 
+# The access vias of these east pins stood at the pin's inner end, and the top's
+# flat routing check in sign-off found an end-of-line keepout against the top's wire
+# at each (run 45). They drop to M3 at least 0.3 um further in.
+set pin_access_pins {node_out_0_data[19] node_out_0_data[40] node_out_0_data[56]}
+set pin_access_keepout 0.3
+
 # scan
 set scan_chains 6
 set scan_chain_limit 1100
