@@ -385,13 +385,12 @@ for {set round 1} {$round <= 2} {incr round} {
   puts "port registers balanced again: [balance_port_windows func_slow func_fast 1.0]"
 }
 # A level may name pins whose access via stood so close to the pin's inner end that
-# the top's flat routing check failed the top's wire against it. The M3 tracks in
-# front of each such pin are closed while its net is routed again, so that the net
-# drops to M3 further in, and opened again afterwards.
+# the top's flat routing check failed the top's wire against it. The M3 and M5 tracks
+# in front of each such pin are closed while its net is routed again, so that the net
+# leaves the pin on M4 and changes layer further in, and opened again afterwards.
 if {[info exists pin_access_pins] && [llength $pin_access_pins]} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
-  set m3 [[ord::get_db_tech] findLayer M3]
   set closed {}
   global_route -start_incremental
   foreach name $pin_access_pins {
@@ -399,8 +398,10 @@ if {[info exists pin_access_pins] && [llength $pin_access_pins]} {
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     set middle [expr {([$box yMin] + [$box yMax]) / 2}]
     set reach [expr {int($pin_access_keepout * $unit)}]
-    lappend closed [odb::dbObstruction_create $block $m3 [expr {[$box xMin] - $reach}] \
-      [expr {$middle - $unit / 10}] [$box xMax] [expr {$middle + $unit / 10}]]
+    foreach layer {M3 M5} {
+      lappend closed [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [expr {[$box xMin] - $reach}] [expr {$middle - $unit / 10}] [$box xMax] [expr {$middle + $unit / 10}]]
+    }
     set net [$bterm getNet]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

@@ -60,7 +60,7 @@ set realign_inputs 1
 
 # The access vias of these east pins stood at the pin's inner end, and the top's
 # flat routing check in sign-off found an end-of-line keepout against the top's wire
-# at each (run 45). They drop to M3 at least 0.3 um further in.
+# at each (run 45). They leave the pin on M4 for at least 0.3 um.
 set pin_access_pins {node_out_0_data[19] node_out_0_data[40] node_out_0_data[56]}
 set pin_access_keepout 0.3
 
