@@ -21,7 +21,7 @@ write has returned from the target, and the runs in their last column were made 
 and a metal-only change on them in release 1.4.1, and the runs in their last column
 were made in runs 39 and 40. Rows 45 to 50 are faults of release 1.4.1 found after it
 was released, each worked through the RTL, the constraints or the specification, and
-mended in release 1.5; the runs in their last column were made in run 45.
+mended in release 1.5; the runs in their last column were made in run 46.
 
 The only runs made for the review are the two Murphi models of the ordering rules
 (``make model``, described in model/README.rst). Both pass at their reduced sizes, and
@@ -584,7 +584,7 @@ checks that must show each fix. None of them was run for this review.
      - major
      - The flat check holds ``scan_en`` at the scan registers' SE pins in shift, as the
        hand-off's constraints do, and fails on any unconstrained endpoint in either mode.
-     - ``make flat-timing`` in run 45; ``make flat-timing-shift-fails`` keeps the port
+     - ``make flat-timing`` in run 46; ``make flat-timing-shift-fails`` keeps the port
        held and must fail on unconstrained endpoints in shift alone.
    * - 48
      - The integration notes gave the clock insertion (369.5 ps at SS) and the clocks'
@@ -593,7 +593,7 @@ checks that must show each fix. None of them was run for this review.
      - minor
      - The notes' clock, phase and port tables come from the released layout's flat
        timing (``make flat-timing`` writes the margins and the clock arrival).
-     - Run 45's flat timing files.
+     - Run 46's flat timing files.
    * - 49
      - With ``clk`` at 20 ns a node write completes in ``COMMAND_STATUS`` before it
        reaches stage 7 (23 cycles, 460 ns), and a ring read returns sooner than that, so

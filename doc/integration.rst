@@ -259,6 +259,19 @@ each pipeline at the activity of that workload (``make engine-power``). The stat
 of the top's own grid is 1.08% on VDD and 1.46% on VSS, and 2.33% with the worst
 partition.
 
+Release 1.5
+-----------
+
+Release 1.5 changes the reset behaviour at two ports and no port, pin or timing
+constraint. ``key_ready`` now falls at the first ``clk`` edge after ``rst_n`` falls, so
+no key is taken at a later edge that the reset holds, and the ring stations' held
+access has no reset, so a ring or core reset never lets the core take part of an access
+(*Strengite-LPM interface*, section Reset). Release 1.4.1's change to
+``COMMAND_STATUS[3]`` is in the RTL. Every level is laid out anew from that RTL (run 46),
+so every view of every level is new. The block's LEF keeps its size, its 330 pins and
+their shapes, and both partitions keep their outlines and pin shapes
+(``make release-compare``).
+
 Release 1.4.1
 -------------
 
@@ -359,18 +372,19 @@ Clocks
 other in function. The block builds a tree for each from its pin and balances every
 partition against the top's own registers. The chip must treat each clock pin as a sink
 whose registers see the clock later by the block's insertion delay, which sign-off
-measures as the mean arrival at the top's registers:
+measures as the mean arrival at the top's registers (release 1.5, run 46):
 
 ============ ============ ============ ============
 Clock        SS           TT           FF
 ============ ============ ============ ============
-``clk``      369.5 ps     273.7 ps     219.8 ps
-``ring_clk`` 368.5 ps     268.9 ps     212.4 ps
+``clk``      347.5 ps     264.1 ps     218.0 ps
+``ring_clk`` 363.2 ps     266.9 ps     211.5 ps
 ============ ============ ============ ============
 
 In flat timing at the slow corner, the mean ``clk`` arrival at each partition's registers
-lies at most 21.7 ps before the top's (the dispatcher, and 6.0 to 9.1 ps for the
-pipelines), and the mean ``ring_clk`` arrival within 13.3 ps of the top's. Each ring hop
+lies within 4.4 ps of the top's (4.4 ps before it at the dispatcher, 4.0 ps before to
+3.7 ps after it at the pipelines), and the mean ``ring_clk`` arrival within 28.4 ps of
+the top's. Each ring hop
 between two engines is timed on ``ring_clk`` alone, so the chip delivers ``ring_clk`` to
 all eight engines as one clock from one source.
 
@@ -379,21 +393,22 @@ between ``clk`` and ``ring_clk`` registers as synchronous, with both edges at th
 at once and 8 ps of hold uncertainty. Where a scan chain changes clock, a lockup latch on
 the launching clock holds the bit for half a shift cycle, so skew between the two clocks
 does not reach the chains (see Test). The capture paths between the clocks still see it.
-Flat timing in shift, reported between the two clocks on the same netlists and
-parasitics, gives these least hold margins:
+Flat timing in shift (``make flat-timing``, run 46), reported between the two clocks
+on the same netlists and parasitics with every register timed, gives these least hold
+margins with both clocks in phase at the pins:
 
 ============================ ============ ============ ======================================
 Path                         SS           FF           Worst at
 ============================ ============ ============ ======================================
-``clk`` to ``ring_clk``      +30.4 ps     +30.8 ps     the acknowledge into its synchronizer
-                                                       (pipeline 0 at SS, dispatcher at FF)
-``ring_clk`` to ``clk``      +107.8 ps    +15.8 ps     pipeline 3's ``INJECT`` register
+``clk`` to ``ring_clk``      +31.0 ps     +21.6 ps     the top's acknowledge into its
+                                                       synchronizer
+``ring_clk`` to ``clk``      +64.7 ps     -6.0 ps      pipeline 0's ``INJECT`` register,
+                                                       from the station's held access
 ============================ ============ ============ ======================================
 
-The chip must bring the two clocks to the two pins in phase. A lag of ``ring_clk`` behind
-``clk`` at the block comes out of the first row and a lead out of the second, so
-``ring_clk`` may lag ``clk`` at the pins by less than 30 ps and lead it by less than
-15 ps.
+A lag of ``ring_clk`` behind ``clk`` at the block comes out of the first row and adds to
+the second, so the chip must bring ``ring_clk`` to its pin at least 6 ps and less than
+21.6 ps after ``clk`` in scan test. In phase the second row misses hold at FF by 6.0 ps.
 
 Port timing
 -----------
@@ -423,19 +438,19 @@ clock arrival, and that the block's outputs change no earlier than it. These sha
 when the chip's clock at its registers that face the block matches that arrival. A chip
 clock that leads it shortens the chip's own time at the outputs and the block's hold
 margin at the inputs, and one that lags shortens the chip's own time at the inputs and
-its hold margin at the outputs. In sign-off's timing of the block the margins at its
-ports in function are:
+its hold margin at the outputs. In flat timing of the released layout (``make
+flat-timing``, run 46) the margins at its ports in function are:
 
-========================== ============================= =============================
-Ports                      Setup at SS                   Hold at FF
-========================== ============================= =============================
-core inputs                87.1 ps (``res_ready``)       16.4 ps (``res_ready``)
-core outputs               186.5 ps (``res_next_hop_1``) 51.8 ps (``res_handle_0``)
-``scan_in``                100.5 ps                      17.7 ps
-``scan_out``               120.6 ps                      68.7 ps
-``ring_in_*``              1.77 ns                       40.0 ps
-``ring_out_*``             2.10 ns                       42.8 ps
-========================== ============================= =============================
+========================== ================================ ================================
+Ports                      Setup at SS                      Hold at FF
+========================== ================================ ================================
+core inputs                98.7 ps (``res_ready``)          19.7 ps (``key_dest_1[1]``)
+core outputs               164.4 ps (``res_next_hop_0[5]``) 55.7 ps (``res_next_hop_1[8]``)
+``scan_in``                110.4 ps                         18.6 ps
+``scan_out``               129.6 ps                         79.2 ps
+``ring_in_*``              1.79 ns                          24.2 ps
+``ring_out_*``             2.09 ns                          68.3 ps
+========================== ================================ ================================
 
 Resets
 ------
@@ -518,7 +533,7 @@ register behind ``ring_in`` at the slow corner, which leaves about 3.2 ns for th
 between two engines and their ``ring_clk`` skew. A direct hop must therefore be timed by
 the chip with the block's port paths, or registered on ``ring_clk`` between the engines,
 which gives each side its 1.6 ns. The hold margin of a direct hop is about the sum of the
-two ports' margins above, some 80 ps at the fast corner, less the ``ring_clk`` skew
+two ports' margins above, some 90 ps at the fast corner, less the ``ring_clk`` skew
 between the two engines.
 
 Programming
@@ -637,8 +652,8 @@ Signal                     Function                      Scan shift
 ``test_mode``              0                             1
 ``scan_en``                0                             1
 ``rst_n``, ``ring_rst_n``  as under Resets               1
-``clk``, ``ring_clk``      0.943 and 4.0 ns,             10 ns each, in phase at the pins
-                           asynchronous
+``clk``, ``ring_clk``      0.943 and 4.0 ns,             10 ns each, ``ring_clk`` 6 to
+                           asynchronous                  21.6 ps after ``clk`` at the pins
 ========================== ============================= =================================
 
 ``test_mode`` stays at 1 throughout scan test, where it bypasses the reset synchronizers

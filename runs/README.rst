@@ -86,6 +86,18 @@ Run  Level           Stage reached  WNS (ps) TNS (ps)  Hold     Overflow DRC   A
 39   lpm_engine      sign-off       +53.9    0         +10.6    0        0     92,649      release-1.4.rst
 40   lpm_dispatcher  sign-off       +0.9     0         +2.2     --       0     8,092       release-1.4.1.rst
 40   lpm_engine      sign-off       +53.9    0         +10.6    --       0     92,649      release-1.4.1.rst
+41   lpm_pipeline    detailed route -7.5     -78.5     -4.0     --       0     15,105      release-1.5-closure.rst
+41   lpm_dispatcher  detailed route -3.9     -3.9      +0.5     --       0     8,092       release-1.5-closure.rst
+42   lpm_pipeline    detailed route +1.5     0         +0.3     --       0     15,105      release-1.5-closure.rst
+42   lpm_dispatcher  detailed route -6.2     -46.2     -0.2     --       0     8,092       release-1.5-closure.rst
+43   lpm_dispatcher  detailed route -1.0     -5.9      +2.0     --       0     8,092       release-1.5-closure.rst
+44   lpm_pipeline    sign-off       +2.2     0         +0.6     --       0     15,105      release-1.5-closure.rst
+44   lpm_dispatcher  sign-off       +1.1     0         +2.0     --       0     8,092       release-1.5-closure.rst
+45   lpm_pipeline    sign-off       +2.2     0         +0.6     0        0     15,105      release-1.5.rst
+45   lpm_dispatcher  sign-off       +1.1     0         +2.0     0        0     8,092       release-1.5.rst
+45   lpm_engine      sign-off       +51.7    0         +10.3    0        0     92,649      release-1.5.rst
+46   lpm_dispatcher  sign-off       +1.1     0         +2.0     0        0     8,092       release-1.5.rst
+46   lpm_engine      sign-off       +81.7    0         +8.7     0        0     92,649      release-1.5.rst
 ==== =============== ============== ======== ========= ======== ======== ===== =========== ==========================
 
 Run 16 judged the top after its first regridding. Its record was not kept, and its
@@ -129,3 +141,13 @@ spares were mended and ran again on the same folder at 9c79445. It gives the fig
 release 1.4. Run 40 is release 1.4.1 on run 39's folder at 84d2608: the change to the
 routed dispatcher, whose row gives the flow's timing after it (the only routing is that
 of its 30 nets), and the engine with it, whose own layout is release 1.4's.
+
+Runs 41 to 44 belong to release 1.5, whose RTL mends the key port and the ring stations'
+held access at a reset, and were made in working build folders; their sign-off rows ran
+only ``signoff run --only slack``. Run 45 is the first release run, from a clean
+checkout: its pipeline and dispatcher pass sign-off's timing, and the top failed the
+routing check on six markers where the top's wires meet three dispatcher pins. Run 46
+routes those three pins again in the same checkout, lays out the dispatcher and the top
+again, judges both with sign-off and runs ``make checks`` and ``make handoff``; its
+pipeline is run 45's, rebuilt bit for bit. It gives the figures of release 1.5.
+

@@ -92,5 +92,5 @@ lpm_pipeline   +1.80 ps      +1.02 ps       +2.2, +0.6 ps
 lpm_dispatcher +1.17 ps      +1.39 ps       +1.1, +2.0 ps
 ============== ============= ============== =============
 
-These are the layouts of the release run (run 45), which the flow rebuilt bit for bit
-from a clean checkout.
+The flow rebuilt these layouts bit for bit from a clean checkout in run 45, the first
+release run (runs/release-1.5.rst).

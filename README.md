@@ -12,61 +12,61 @@ is checked flat.
 
 The routed block, 483 x 191.82 um: the dispatcher at the west, the four pipelines with
 their SRAM columns, the reorder logic at the east and the top's buses in the band across
-the middle (release 1.4, run 39, drawn by `make doc/lpm_engine.png`).
+the middle (release 1.5, run 46, drawn by `make doc/lpm_engine.png`).
 
-**The design is not signed off.** The current block is release 1.4.1. Release 1.4 adds
-spare-cell clusters to every level and changes no function; release 1.4.1 makes a
-write of 1 to `COMMAND_STATUS[3]` clear it, made in metal alone on release 1.4's routed
-dispatcher, with the top's own layout unchanged. `lpm_dispatcher` and
-`lpm_dispatcher_eco` give SIGNOFF PASS. `lpm_pipeline` is open on its mutant score
-alone, and `lpm_engine` and `lpm_engine_eco` on their mutant scores and on their levels
-check, which waits for the pipeline. `make signoff` builds and judges release 1.4 and
-then release 1.4.1.
+**The design is not signed off.** The current block is release 1.5. It mends two reset
+faults at the ports: `key_ready` now falls at the first `clk` edge after `rst_n` falls,
+so no key is taken at a later edge that the reset holds, and the ring stations' held
+access has no reset, so the core takes an access whole or not at all across either
+reset. It carries release 1.4.1's `COMMAND_STATUS[3]` change in its RTL, and flat timing
+now times every register in shift. Every level was laid out anew. `lpm_dispatcher` gives SIGNOFF PASS (28 passed). `lpm_pipeline` is open on
+its mutant score alone, and `lpm_engine` on its mutant score and on its levels check,
+which waits for the pipeline. Flat timing misses hold in shift at FF by 6.0 ps on one
+capture path between the clocks, which the integration notes answer with a phase
+allowance (Open, below).
 
-The figures below come from run 39 (runs/release-1.4.rst): one `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of bbc007f with an empty build folder,
-followed by `make checks`, `make macro-skew` and `make handoff`; the engine power and
-hand-off checks, which failed there on the spare cells, were mended and `make checks`
-and `make handoff` ran again on the same build at 9c79445. Release 1.4.1's figures
-(run 40, at 84d2608 on the same build) are in its section below. Release 1.4 is rebuilt
-from bbc007f and release 1.3 from 5499173: `git checkout COMMIT`, then `make signoff`
-and `make checks` with an empty build folder (at bbc007f, take `make checks` and
-`make handoff` from 9c79445).
+The figures below come from runs 45 and 46 (runs/release-1.5.rst): the layouts of a clean
+checkout of f9cbf5d with an empty build folder (`make -j2 gds views THREADS=4`), the
+pipeline's sign-off in the same checkout at d20f2ac (run 45), and at 7c4e732 the
+dispatcher and the top laid out again, both signed off with `--record`, `make checks`,
+`make macro-skew`, `make handoff` and the failing cases (run 46). Release 1.4.1 is built at
+456b157 and release 1.4 at bbc007f: `git checkout COMMIT`, then `make signoff` and `make
+checks` with an empty build folder.
 
 ## Targets and results
 
-| Target (the specification's) | Limit | Measured (release 1.4) | Source |
+| Target (the specification's) | Limit | Measured (release 1.5) | Source |
 |---|---|---|---|
-| Engine power on its workload, sign-off's figure | at most 200 mW | 153.1 mW (release 1.3: 152.0 mW) | sign-off power check, run 39 |
-| Engine power, each pipeline at the engine workload's activity | at most 200 mW | 133.3 mW (release 1.3: 132.4 mW) | `make engine-power`, run 39 |
-| Power by level (goals) | pipeline 42, dispatcher 18 mW | pipeline 30.7 mW, dispatcher 17.1 mW (release 1.3: 16.5 mW) | sign-off goals check, run 39 |
-| Macro clock pulses without an access | none | every one of the 37 pins pulses in exactly the cycles of its accesses | `make macro-clocks`, run 39 |
-| Core clock at SS, 0.63 V, 100 C | 0.943 ns | sign-off setup slack: pipeline +1.84 ps (release 1.3: +1.1), dispatcher +0.24 ps (+3.3), top +59.8 ps (+70.5) | run 39 |
-| Hold at FF | 0 ps | pipeline +0.06 ps (release 1.3: +1.8), dispatcher +0.79 ps (+1.4), top +10.2 ps (+8.2) | run 39 |
-| Flat setup, func | 0 ps | +35 ps at SS, +252 ps at FF | `make flat-timing`, run 39 |
-| Flat hold, func | 0 ps | +26 ps at SS, +5 ps at FF | `make flat-timing`, run 39 |
-| Flat setup and hold, shift | 0 ps | setup +4,719 ps at SS, +4,780 ps at FF; hold +31 ps at SS, +5 ps at FF | `make flat-timing`, run 39 |
-| Ring clock | 4.0 ns | met at every level | sign-off slack check, run 39 |
-| Throughput, keys spread | 2000 per 1000 cycles | 2000 | bench +test=workload, run 39 |
-| Throughput, one hot subtrie | 1000 per 1000 cycles | 1000 | bench +test=hot, run 39 |
-| Uncontended latency | 12 + 3 x STAGES = 36 | 34 (STAGES = 8) | bench +test=latency, run 39 |
-| Die area (goal) | at most 92,700 um² | 92,649 um², 483 x 191.82 um | top's goals check, run 39 |
-| Starting utilization | 52% within 2 points | pipeline 51.5%, dispatcher 50.4%, top region 52.2% | `make targets`, run 39 |
-| Channels between partitions | at most 12 um | 10.03 um | `make targets`, run 39 |
-| Clock insertion across levels | spread at most 47 ps | 327.7 ps at the top, partitions within 8.0 ps of it | `make targets`, run 39 |
-| Partition port budgets | 150 ps | at most 146.2 ps | `make targets`, run 39 |
-| SLVT share at every level | at most 28% | 0% | `make targets`, run 39 |
-| Static IR drop, partition | 1% | pipeline 0.89%, dispatcher 0.85% | run 39 |
-| Static IR drop, top | 2% | 1.35% | run 39 |
-| Static IR drop, worst partition with the top | 3% | 2.24% | `make targets`, run 39 |
-| Router markers, DRC, LVS | none | 0, clean, clean at every level | run 39 |
-| Scan | 1,100 registers a chain | 32 chains, longest 853, 12 clock crossings each held by a lockup latch, every chain shifts 256 bits; the spare flip-flops are on no chain | `make scan-shift`, run 39 |
-| Four-state reset | control outputs known after reset | 37 of 37, on the RTL and the synthesized netlists | `make xprop`, run 39 |
-| Spare cells | about 1 to 2% of each level, every logic cell within about 25 um | pipeline 256 (1.73%, 24.5 um), dispatcher 192 (0.99%, 20.3 um), top 736 (1.86%, 23.2 um) | `make spares`, run 39 |
-| Testbench | every run passes | engine 12 of 12, dispatcher 12 of 12, pipeline 8 of 8 runs of its own bench, on the RTL and on the synthesized and routed netlists | sign-off bench and gatesim checks, run 39 |
-| Coverage | 90% lines and branches | lines 99.8 to 100%, branches 99.4 to 100% | sign-off coverage check, run 39 |
-| Mutants | 85% of 30, 70% of 20 in control | top 83% (missed) and 95%, dispatcher 93% and 95%, pipeline 73% (missed) and 90% | sign-off mutant check, run 39 |
-| Cells at synthesis | (estimates 21,000, 18,000, 13,000) | pipeline 11,736 at eight stages, dispatcher 15,347, top 17,641 of its own | sign-off size check, run 39 |
+| Engine power on its workload, sign-off's figure | at most 200 mW | 152.6 mW (release 1.4: 153.1 mW) | sign-off power check, run 46 |
+| Engine power, each pipeline at the engine workload's activity | at most 200 mW | 132.8 mW (release 1.4: 133.3 mW) | `make engine-power`, run 46 |
+| Power by level (goals) | pipeline 42, dispatcher 18 mW | pipeline 30.7 mW, dispatcher 16.6 mW (release 1.4: 17.1 mW) | sign-off goals check, runs 45 and 46 |
+| Macro clock pulses without an access | none | every one of the 37 pins pulses in exactly the cycles of its accesses | `make macro-clocks`, run 46 |
+| Core clock at SS, 0.63 V, 100 C | 0.943 ns | sign-off setup slack: pipeline +1.80 ps (release 1.4: +1.84), dispatcher +1.17 ps (+0.24), top +100.0 ps (+59.8) | runs 45 and 46 |
+| Hold at FF | 0 ps | pipeline +1.02 ps (release 1.4: +0.06), dispatcher +1.39 ps (+0.79), top +8.3 ps (+10.2) | runs 45 and 46 |
+| Flat setup, func | 0 ps | +34 ps at SS, +262 ps at FF | `make flat-timing`, run 46 |
+| Flat hold, func | 0 ps | +24 ps at SS, +5 ps at FF | `make flat-timing`, run 46 |
+| Flat setup and hold, shift, every register timed | 0 ps | setup +4,713 ps at SS, +4,769 ps at FF; hold +24 ps at SS, **-6.0 ps at FF (missed)**; no unconstrained endpoint in either mode | `make flat-timing`, run 46 |
+| Ring clock | 4.0 ns | met at every level | sign-off slack check, runs 45 and 46 |
+| Throughput, keys spread | 2000 per 1000 cycles | 2000 | bench +test=workload, run 46 |
+| Throughput, one hot subtrie | 1000 per 1000 cycles | 1000 | bench +test=hot, run 46 |
+| Uncontended latency | 12 + 3 x STAGES = 36 | 34 (STAGES = 8) | bench +test=latency, run 46 |
+| Die area (goal) | at most 92,700 um² | 92,649 um², 483 x 191.82 um | top's goals check, run 46 |
+| Starting utilization | 52% within 2 points | pipeline 51.5%, dispatcher 50.6%, top region 52.3% | `make targets`, run 46 |
+| Channels between partitions | at most 12 um | 10.03 um | `make targets`, run 46 |
+| Clock insertion across levels | spread at most 47 ps | 347.5 ps at the top, partitions within 8.1 ps of it | `make targets`, run 46 |
+| Partition port budgets | 150 ps | at most 145.1 ps | `make targets`, run 46 |
+| SLVT share at every level | at most 28% | 0% | `make targets`, run 46 |
+| Static IR drop, partition | 1% | pipeline 0.88%, dispatcher 0.81% | runs 45 and 46 |
+| Static IR drop, top | 2% | 1.54% | run 46 |
+| Static IR drop, worst partition with the top | 3% | 2.42% | `make targets`, run 46 |
+| Router markers, DRC, LVS | none | 0, clean, clean at every level | runs 45 and 46 |
+| Scan | 1,100 registers a chain | 32 chains, longest 853, 12 clock crossings each held by a lockup latch, every chain shifts 256 bits; the spare flip-flops are on no chain | `make scan-shift`, run 46 |
+| Four-state reset | control outputs known after reset | 37 of 37, on the RTL and the synthesized netlists | `make xprop`, run 46 |
+| Spare cells | about 1 to 2% of each level, every logic cell within about 25 um | pipeline 256 (1.73%, 24.2 um), dispatcher 192 (0.97%, 20.3 um), top 752 (1.95%, 23.0 um) | `make spares`, run 46 |
+| Testbench | every run passes | engine 12 of 12, dispatcher 12 of 12, pipeline 8 of 8 runs of its own bench, on the RTL and on the synthesized and routed netlists | sign-off bench and gatesim checks, runs 45 and 46 |
+| Coverage | 90% lines and branches | lines 99.8 to 100%, branches 99.4 to 100% | sign-off coverage check, runs 45 and 46 |
+| Mutants | 85% of 30, 70% of 20 in control | top 83% (missed) and 95%, dispatcher 93% and 95%, pipeline 73% (missed) and 90% | sign-off mutant check, runs 45 and 46 |
+| Cells at synthesis | (estimates 21,000, 18,000, 13,000) | pipeline 11,697 at eight stages, dispatcher 15,480, top 18,052 of its own | sign-off size check, runs 45 and 46 |
 
 ## Status
 
@@ -79,47 +79,72 @@ the cycles in which they load (02e1a03), and reads the reorder's handle only whi
 queue is occupied. Release 1.3 changes the dispatcher alone: the migration flips the
 selector only after a read-back of its last write has returned from the target, and a
 host selector write to a subtrie under migration is refused (4997631, 0613d76; rows 27
-and 31 to 35). The engine bench gains the release's cases in its migration, ecc and
-core_reset runs. Release 1.4 changes no RTL. Release 1.4.1's RTL and bench changes are
-`eco/rtl.patch` and `eco/bench.patch`, which make applies to a copy in `build/eco`, so
-`rtl/` and `tb/` stay release 1.4's (rows 36 and 42).
+and 31 to 35). Release 1.4 changes no RTL. Release 1.5 takes release 1.4.1's
+`COMMAND_STATUS[3]` change into `rtl/` (a25a3c4), gates `key_ready` with the dispatcher's
+reset register and removes the reset of the stations' held access (a2739b6, rows 45 and
+46), and checks the held access with an assertion (d20f2ac).
 
 Closed: the specification with the partition interfaces (doc/interface.rst), the plan
 (doc/plan.rst) and the review table (doc/design_review.rst); the ordering models (`make
 model`, both pass); the RTL of every level, the engine's self-checking testbench and the
-pipeline's own bench; constraints for both modes; every level synthesized, placed, routed
-and streamed to GDS with scan, lockup latches, clock trees, macro clock gates and power
-grids, on the 483 um die; the partitions' LEF and timing views at three corners, each in
-a session of its own; whole sign-off runs of every level from a clean checkout (run 39);
-spare-cell clusters at every level (`make spares`) and the base-layer record of release
-1.4 (`make base-digest`); release 1.4.1's metal-only change with its own sign-off runs
-(run 40);
-flat timing in both modes at both corners; every target of `make targets`; the power
-targets on both figures; the hand-off views (`make handoff`) and the integration notes
-(doc/integration.rst); the bus plan (doc/bus_plan.rst).
+pipeline's own bench, with release 1.5's tests of the key port and of the held access,
+which fail on the RTL before the mends (`make bench-reset-fails`); constraints for both
+modes; every level synthesized, placed, routed and streamed to GDS with scan, lockup
+latches, clock trees, macro clock gates, spare cells and power grids, on the 483 um die;
+the partitions' LEF and timing views at three corners, each in a session of its own;
+whole sign-off runs of every level from a clean checkout (runs 45 and 46); the base-layer record
+of release 1.5 (`make base-digest`); flat timing in both modes at both corners with every
+endpoint constrained; every target of `make targets`; the power targets on both figures;
+the hand-off views (`make handoff`) and the integration notes (doc/integration.rst); the
+bus plan (doc/bus_plan.rst).
 
 Open, each with its figure in signoff/pending:
 
 - mutants at the pipeline level: 22 of 30 against 26, and 18 of 20 in control logic, on
-  run 30's draw, which release 1.3 keeps. The pipeline's own bench checks every output in
-  every cycle. Every survivor of the draw, the control draw's two included, is proved
-  equal to the design at every port in every cycle under the specification's input rules
-  (`make mutant-proofs` on release 1.3's RTL), and survivor 7, which holds stage 0's
-  macro clock gate open, is also caught by `make macro-clocks`. The attempts are recorded
-  in runs/pipeline-mutants.rst and model/README.rst.
-- mutants at the top: 25 of 30 against 26, on the same draw as release 1.2. Survivors 4,
-  7 and 27 change no port while `scan_en` is 0 (model/README.rst, Survivors at the top).
-  Survivors 16 and 21 hold a macro clock gate's test enable at 0. Sign-off's set-aside
-  analysis would take such mutants, but it decides at once that they may show, because the
-  configurations keep each `lpm_clock_gate` as an opaque instance (`[[mutants.keep]]`),
-  whose pins it counts as outputs. A trial without that entry caught 30 of 30 at the top
-  and at the pipeline, but it redraws the mutants, so it was not adopted.
+  run 30's draw, which releases 1.3 to 1.5 keep. The pipeline's own bench checks every
+  output in every cycle. Every survivor of the draw, the control draw's two included, is
+  proved equal to the design at every port in every cycle under the specification's
+  input rules (`make mutant-proofs` on release 1.3's RTL, whose stage and pipeline
+  modules, where the survivors lie, release 1.5 keeps), and survivor 7, which holds
+  stage 0's macro clock gate open, is also caught by `make macro-clocks`. The attempts
+  are recorded in runs/pipeline-mutants.rst and model/README.rst.
+- mutants at the top: 25 of 30 against 26, with one more proved equal to the design and
+  replaced. Survivors 4, 6 (numbered 7 in release 1.4's draw) and 27 change no port while `scan_en`
+  is 0 (model/README.rst, Survivors at the top). Survivors 16 and 21 hold a macro clock
+  gate's test enable at 0. Sign-off's set-aside analysis would take such mutants, but it
+  decides at once that they may show, because the configurations keep each
+  `lpm_clock_gate` as an opaque instance (`[[mutants.keep]]`), whose pins it counts as
+  outputs. A trial without that entry caught 30 of 30 at the top and at the pipeline, but
+  it redraws the mutants, so it was not adopted.
 - the top's levels check, which needs the pipeline's own run to pass.
-- release 1.4.1's engine (`lpm_engine_eco`): its levels check, which waits for the
-  pipeline as release 1.4's does, and its mutant score on the patched RTL (Release 1.4.1).
+- flat timing in shift at FF: hold -6.0 ps (TNS -0.048 ns) from pipeline 0's held
+  `core_write_data[2]` (`ring_clk`) to its `inject_bit_a[2]` (`clk`), a capture path
+  between the clocks timed as synchronous with both clocks in phase at the pins. Without
+  the reset its path is a gate shorter than in release 1.4. Sign-off's shift timing of
+  the pipeline alone meets it, and flat timing reads it 6 ps lower, as it reads hold
+  inside a partition. The integration notes have `ring_clk` lag `clk` by at least 6 ps
+  in scan test. Sign-off takes no pending row for a project check, so it stands as a
+  comment in signoff/pending.
 
 Weaknesses found outside the checks:
 
+- The thinnest margins are on partition ports, a few picoseconds between setup at SS
+  and hold at FF. The flow's extraction and sign-off's read a port register's window up
+  to 3 ps apart (key_dest[23] of the pipeline: 3.4 ps in the flow, 0.24 ps in sign-off,
+  runs/release-1.5-closure.rst), so the flow balances every short window, sizes the
+  buffers on its input and the register itself, and the result is judged only by
+  sign-off.
+- The held-access assertion is in the station's RTL, since the bench may not reach
+  inside the design; it checks that the access does not change while the core side may
+  take it, edge by edge, not the value that the ring side loaded. With `clk` stopped
+  between the core's request and its take, a ring reset and a new access started before
+  `clk` runs again could meet the stale take at the edge at which `clk` resumes; this was
+  found by reasoning and not simulated, and the bench runs `clk` at 0.943, 10 and 20 ns
+  only.
+- The core resets of the held-access sweep show the same port results on the RTL before
+  and after the mend, since a write that the core takes at c4 is cleared with the core
+  registers, so only the assertion tells them apart; the bench's handshake wait at a
+  slow `clk` (8 ring cycles and 8 `clk` cycles) is its own, not the specification's bound.
 - The reset sweep finds *E* from the first node read that sees the last write stored,
   so its check that no flip comes before the read-back can return is relative to the
   store. At the offsets that did not flip only the last target word is read back, the
@@ -129,36 +154,23 @@ Weaknesses found outside the checks:
 - The command model's host learns of a migration's end from the model itself, so the
   model cannot show that the host must read the entry again after a core reset, and a
   flip after an uncorrectable read-back is checked by the bench alone.
-- The thinnest margins are on partition ports: with the spares the pipeline's hold at
-  FF is +0.06 ps and the dispatcher's setup at SS +0.24 ps (release 1.3: +1.8 and
-  +3.3 ps), and release 1.4.1's dispatcher holds +0.21 ps at FF, all in sign-off with
-  the port budget's outside delays. The flow reaches them through a window balancer
-  and a fence for the pipeline's node write registers (runs/release-1.4.rst); a change
-  of placement moves them by a few picoseconds.
-- Release 1.4.1's hold at FF was checked before sign-off with release 1.4's sign-off
-  parasitics for the untouched nets, which read +0.8 ps, release 1.4's figure; sign-off's
-  own extraction of the changed layout read the same untouched port paths 0.6 ps lower.
-- Release 1.4.1's engine keeps the top's netlist, ports and clock tree by sign-off's
-  frozen table from release 1.4's routed netlist; the check refuses the top's DEF as its
-  own start, since it is the same file, so the top's placement and base layers are held
-  by `make base-digest` in `make checks` instead.
-- The bench case of a clearing write on the stop's own edge stretches one clk low phase
-  to land the ring write on that edge, a stimulus the design did not see before. The same gating of the
-  dispatcher's rarely loaded registers that the top got would save about 0.8 mW, but it
-  spread the dispatcher's clock arrivals and missed these port paths by up to 1.9 ps
-  (run 29), so it was withdrawn.
+- The bench case of a clearing write to `COMMAND_STATUS[3]` on the stop's own edge
+  stretches one clk low phase to land the ring write on that edge, a stimulus the design
+  did not see before. The same gating of the dispatcher's rarely loaded registers that
+  the top got would save about 0.8 mW, but it spread the dispatcher's clock arrivals and
+  missed these port paths by up to 1.9 ps (run 29), so it was withdrawn.
 - The engine bench's workload, which sign-off's power check takes, leaves the hit counter
   and the migration idle most of the time, and the pipeline's own bench offers about 0.14
   of its cycles to each stage SRAM; the estimate at the engine's activity covers the
   pipelines only, with the dispatcher and the top at their own runs' figures.
 - A clock gate's enable stuck at 1 passes the benches, equivalence and the four-state
   run: the macro sees the same accesses. Sign-off's mutant draw finds such survivors
-  (the pipeline's survivor 7, and the top's survivors 16 and 21, which hold a gate's test enable at 0). `make macro-clocks` catches them on the routed netlists, and
-  `make macro-clocks-fails` shows it failing with one stage's enable held at 1.
+  (the pipeline's survivor 7, and the top's survivors 16 and 21, which hold a gate's test
+  enable at 0). `make macro-clocks` catches them on the routed netlists, and `make
+  macro-clocks-fails` shows it failing with one stage's enable held at 1.
 - The pipeline bench's model of the station's core-register handshake follows the
   design's synchronizers edge by edge, so that part of its check is not independent of
-  the RTL. The engine bench's sweeps of accesses across a core reset use one reset
-  length. Writes to the top's station (whose core registers are read only) are judged by
+  the RTL. Writes to the top's station (whose core registers are read only) are judged by
   STATUS alone.
 - The dispatcher does not check node return tags or credit counts: a stray read return
   with the migration tag outside a migration shifts the next migration's copy by one
@@ -168,41 +180,42 @@ Weaknesses found outside the checks:
   numbers, so a host can write to all of them but reads only the last
   (doc/integration.rst).
 
+## Release 1.5
+
+Release 1.5 mends two reset faults found in release 1.4.1 (doc/design_review.rst, rows
+45 to 50; runs/release-1.5.rst):
+
+- At a core reset the dispatcher's `key_ready` was a register computed at the edge at
+  which its reset register fell, so a key pair transferred at the second edge after
+  `rst_n` fell was lost without a result. It is now gated with that reset register.
+- The ring stations' held write bit, address and data were cleared by the ring side's
+  reset at its second ring edge, while the core side could still take them up to its own
+  second edge, so with `clk` at 10 or 20 ns the register block could take a mix of old
+  and cleared bits. They now have no reset.
+- Flat timing in shift held `scan_en` at the port, which leaves every register behind a
+  clock gate untimed; it now holds the scan registers' SE pins, as the hand-off does,
+  and fails on any unconstrained endpoint (`make flat-timing-shift-fails` shows the old
+  way failing).
+- The integration notes' clock, phase and port tables come from the released layout.
+- The specification confines two statements to `clk` at its stated period and gives
+  the slower case its bound, and closes ten gaps (doc/interface.rst).
+
+The new placements left the partitions' input registers with windows below zero, and
+the flow closes them again with a wider alignment reach for the dispatcher's input
+registers and a routed-stage sizing of each short window's buffers and register
+(runs/release-1.5-closure.rst, runs 41 to 44). Release 1.4.1's metal-only change
+(`eco/`, with its make rules, scripts, patches and sign-off configurations) is no longer
+built; it runs at 456b157.
+
 ## Release 1.4.1
 
-Release 1.4.1 makes a write of 1 to `COMMAND_STATUS[3]` (the migration stopped on an
-uncorrectable word) clear it, as for bit 5, while a stop at the same edge leaves it set
-and the next start still clears it (doc/interface.rst, doc/integration.rst,
-runs/release-1.4.1.rst). The change is made in metal alone on release 1.4's routed
-dispatcher: `make eco-layout` checks the database against release 1.4's base-layer
-record, rebuilds the register's write decode (no net of the release holds it) from the
-address, write and request registers on thirteen spare gates of the register block's
-two clusters, routes the 30 touched nets while every other net is held as special
-wiring, and splices their wiring into the patched DEF. The RTL and bench changes are
-`eco/rtl.patch` and `eco/bench.patch`, applied to a copy in `build/eco`.
-
-Figures from run 40 on run 39's build folder (runs/release-1.4.1.rst): `make
-eco-layout`, `make eco-compare`, `signoff run` of `lpm_dispatcher_eco` and
-`lpm_engine_eco` with `--record` and `make eco-bench-fails` at 84d2608; `make checks`
-with `DISPATCHER=lpm_dispatcher_eco` and `TOP_LEVEL=lpm_engine_eco`, both sign-offs again
-and `make handoff` at 3dea09f, after the spare, dont_touch and LEF-order mends that the
-first `make checks` called for. Release 1.4 is rebuilt from
-bbc007f as above; `make signoff` at any later commit builds release 1.4 and then
-release 1.4.1, and `make base-digest` shows whether the rebuilt release 1.4 is run 39's.
-
-| Target | Limit | Release 1.4.1 | Source |
-|---|---|---|---|
-| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0; base layers, pins, outline, ports and clock tree unchanged | frozen and goals checks of `lpm_dispatcher_eco` |
-| Nets rerouted | at most the nets touched (30) | 30: 13 new, 17 rewired (`make eco-compare`) | frozen check |
-| Dispatcher setup at SS, FF | 0 ps | +1.19 ps, +67.5 ps (release 1.4: +0.24, +68.1) | sign-off, run 40 |
-| Dispatcher hold at SS, FF | 0 ps | +15.4 ps, +0.21 ps (release 1.4: +14.4, +0.79) | sign-off, run 40 |
-| Engine setup at SS, FF; hold at SS, FF | 0 ps | +59.8, +256.8, +31.2, +10.2 ps, as release 1.4 | sign-off, run 40 |
-| Engine power, sign-off's figure | at most 200 mW | 153.1 mW; dispatcher 17.09 mW against 18 | sign-off, run 40 |
-| IR drop | 1% partition, 2% top | dispatcher 0.85%, top 1.35% | sign-off, run 40 |
-| Router markers, DRC, LVS | none | 0, clean, clean | run 40 |
-| Engine bench | every run passes | 12 of 12 on the patched RTL and on the routed netlists; the new case fails on release 1.4's RTL | sign-off bench and gatesim, `make eco-bench-fails` |
-| Mutants | 85% of 30, 70% of 20 | dispatcher 93% and 95%, engine 83% (missed, release 1.4's survivors) and 95% | sign-off, run 40 |
-| Verdicts | | `lpm_dispatcher_eco` PASS (29 passed); `lpm_engine_eco` OPEN on mutants and levels (28 passed) | run 40 |
+Release 1.4.1 made a write of 1 to `COMMAND_STATUS[3]` (the migration stopped on an
+uncorrectable word) clear it, in metal alone on release 1.4's routed dispatcher, with
+thirteen spare gates of the register block's two clusters (runs/release-1.4.1.rst).
+Its layout, checks and sign-off runs (`make eco-layout`, `make eco-compare`, the
+`lpm_dispatcher_eco` and `lpm_engine_eco` sign-offs, `make eco-bench-fails`) run at
+commit 456b157, where `make signoff` builds release 1.4 and then release 1.4.1. Its
+dispatcher gave SIGNOFF PASS (run 40).
 
 ## Release 1.4
 
@@ -213,7 +226,8 @@ plain flip-flops) with their tie cells, on a grid that keeps every cell of the l
 within about 25 um of a spare, beside the units most likely to change, and in the top's
 channels and west margin. `make spares` checks each routed level's clusters, ties,
 distances and share, `make base-digest` records and checks each level's base layers,
-and `make eco-query` tries release 1.4.1's net query on the routed dispatcher. The two
+and `make eco-query` (at 456b157) tries release 1.4.1's net query on the routed
+dispatcher. The two
 clusters beside the dispatcher's register block, among its registers, are drawn in
 doc/lpm_dispatcher_spares.png (`make doc/lpm_dispatcher_spares.png`).
 
@@ -337,13 +351,9 @@ command installed on the machine, which is the project's sign-off.
 | `make model-old-rule` | the command model with release 1.2's flip rule, which passes only if the model fails on a key that reads an old word through the replica |
 | `make spares` | each routed level's spare clusters: count by cell, ties, share, the farthest logic cell from a spare, the units' and channels' clusters (`make spares-fails` drops the register block's clusters and must fail) |
 | `make base-digest` | each level's base layers (every cell's master, place and orientation, fill included) against the committed record (`make base-digest-fails` moves one cell and must fail) |
-| `make eco-query` | release 1.4.1's nets and the spares within reach on release 1.4's routed dispatcher |
-| `make eco-layout`, `make eco-engine` | release 1.4.1: the metal-only change on release 1.4's routed dispatcher in `build/lpm_dispatcher_eco`, its GDS and views, and the engine's GDS with it in `build/lpm_engine_eco` |
-| `make eco-compare` | the nets and layers that release 1.4.1 changed, against release 1.4's DEF |
-| `make bench-reset-fails` | the engine bench on the RTL before the reset mends of the key port and of the stations' held access, which must fail in the `core_reset` and `reset_access` runs alone |
-| `make eco-bench`, `make eco-bench-fails` | the engine bench on release 1.4.1's patched sources, and its new case failing on release 1.4's RTL |
-| `make checks DISPATCHER=lpm_dispatcher_eco TOP_LEVEL=lpm_engine_eco` | the project's checks on release 1.4.1 (`make handoff` takes `DISPATCHER` and `HANDOFF_TOP`) |
-| `make release-compare` | the pipeline's and the top's synthesized netlists and the dispatcher's LEF pins against release 1.2's (also in `make checks`) |
+| `make bench-reset-fails` | the engine bench on the RTL before the reset mends of the key port and of the stations' held access, which must fail in the `core_reset`, `reset_access` and `ring_reset` runs alone |
+| `make release-compare` | both partitions' LEF outline and pins against release 1.4's (also in `make checks`) |
+| `make flat-timing-shift-fails` | flat timing with `scan_en` held at the port in shift, which must fail on unconstrained endpoints in shift alone |
 | `make mutant-proofs` | port-level proofs of the pipeline's surviving mutants under the specification's input rules (outside CI, about half an hour) |
 | `make pictures` | layout pictures of every level |
 
