@@ -217,10 +217,31 @@ module lpm_ring_station (
   end
 
   // From the edge at which the first synchronizer stage can take the request to the core's
-  // take, the held access must not change at any clk edge, so that the core takes the
-  // access that was started. Each check looks one edge back only, so a random start passes.
-  held_access: assert property (@(posedge clk) request || u_request_sync.first_stage || request_core |=>
-    $stable({core_write, core_address, core_write_data}));
+  // take, the held access must not change shortly before a clk edge, so that the core takes
+  // the access that was started, whole. While clk runs (at 20 ns or faster) it equals its
+  // value at the previous edge. The window closes at an edge at which either reset holds
+  // the core side, or once the core has taken the request. After a stop, the core side may
+  // still act on a request that a ring reset cancelled while clk stood, and takes what is
+  // held then, which must have been loaded 1 ns or more before clk's first edge: the
+  // crossing's bound in the timing constraints (one 0.943 ns clk period) and the ring
+  // clock's later insertion. Simulation only: synthesis reads none of this.
+`ifndef SYNTHESIS
+  realtime held_loaded_at = 0.0;
+  realtime clk_edge_at = 0.0;
+
+  always @(posedge ring_clk) begin
+    if (start)
+      held_loaded_at <= $realtime;
+  end
+
+  always @(posedge clk)
+    clk_edge_at <= $realtime;
+
+  held_access: assert property (@(posedge clk)
+    core_handshake_rst_n && (request_core ? request_low : request || u_request_sync.first_stage) |=>
+    $stable({core_write, core_address, core_write_data}) ||
+    ($realtime - clk_edge_at > 20ns && $realtime - held_loaded_at >= 1ns));
+`endif
 
   // the read value is cleared only once the ring has dropped its request, because the
   // ring side may still load it into RDATA while it sees the acknowledge
