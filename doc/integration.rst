@@ -348,22 +348,24 @@ the rail's last strap at x = 471.6 um. The chip must feed every one of these poi
 a denser set, for the block's figures to hold.
 
 The static drop is at most 3% of the supply on each rail, and the block shares all of it
-out as 1% inside a partition and 2% in the top's own grid, because the two add:
+out as 1% inside a partition and 2% in the top's own grid, because the two add. Sign-off
+measured the released layout (run 46) at:
 
 ================================= ========= =================================
 Share                             Budget    Measured
 ================================= ========= =================================
-partition                         1%        0.87% (pipeline), 0.77% (dispatcher)
-top grid, from the landing points 2%        1.71% (VSS), 1.34% (VDD)
-block                             3%        2.58%
+partition                         1%        0.88% (pipeline), 0.81% (dispatcher)
+top grid, from the landing points 2%        1.54% (VSS), 0.91% (VDD)
+block                             3%        2.42%
 chip, down to the landing points  none      \-
 ================================= ========= =================================
 
 The block figure is the worst partition's drop added to the top's, as ``make checks``
 adds them. The block therefore leaves the chip no share of the 3%. The chip's own drop
 down to the M9 landing points comes on top of it and must be budgeted by the chip. The
-0.42% that the block leaves unused is not promised. One engine takes 236.3 mW, about
-340 mA at 0.7 V, and eight take about 1.9 W.
+0.58% that the block leaves unused is not promised. On sign-off's workload one engine
+takes 152.6 mW, about 218 mA at 0.7 V, and eight take about 1.22 W (run 46). With each
+pipeline at the activity of the engine's own workload the estimate is 132.8 mW.
 
 Clocks
 ------
@@ -625,13 +627,14 @@ Each level keeps its ``ring_clk`` registers together inside one of its ``clk`` c
 with a lockup latch (DLLx1) on the launching clock at each change of clock. That chain
 therefore crosses twice, and the block has 12 crossings, each held by its latch. A latch
 adds no shift cycle and does not invert, so a chain's length and polarity are those of
-its scan registers alone. The chain files of run 25 give:
+its scan registers alone. The chain files of the released layout (run 46) give:
 
 ================================== ================ ======================== ============
 Scan bits                          Level            Registers a chain        ``ring_clk``
                                                                              chain
 ================================== ================ ======================== ============
-[5:0]                              dispatcher       852                      3
+[5:0]                              dispatcher       852, and 853 on bits 2   3
+                                                    and 5, which invert
 [10:6], [15:11], [20:16], [25:21]  pipelines 0 to 3 742, and 741 on bits 6,  8, 13, 18,
                                                     11, 16 and 21, which     23
                                                     invert
@@ -641,9 +644,9 @@ Scan bits                          Level            Registers a chain        ``r
                                                     31
 ================================== ================ ======================== ============
 
-In run 25 the chain check traced every chain through the block's netlists with its 12
+In run 46 the chain check traced every chain through the block's netlists with its 12
 crossings, and the shift check moved 256 bits through every chain. The longest chain
-loads in 852 shift cycles, 8.52 µs at 10 ns. Eight engines have 256 chains, which the
+loads in 853 shift cycles, 8.53 µs at 10 ns. Eight engines have 256 chains, which the
 chip's test access must reach.
 
 ========================== ============================= =================================
@@ -672,9 +675,10 @@ Figure                          What rests on the SRAM models
 =============================== ==========================================================
 setup and hold of paths through the typical view, used at SS and FF with a 10% derate
 an SRAM                         (clock to output 218 ps, 240 ps derated)
-power, 236.3 mW an engine       each SRAM's Liberty power plus 2.5 mW (256x64), 1.5 mW
+power, under Power              each SRAM's Liberty power plus 2.5 mW (256x64), 1.5 mW
                                 (256x34, 256x32) or 2 mW (64x64), so that the SRAMs take
-                                43.9 of a pipeline's 50.4 mW
+                                20.0 of a pipeline's 30.7 mW (``make engine-power``,
+                                run 46)
 static drop, under Power        the same power, drawn at the SRAMs' pins
 DRC and LVS                     the SRAMs taken as black boxes with their LEF pins
 SRAM behaviour in simulation    the block's own behavioural models, in which a write
