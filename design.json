@@ -81,6 +81,7 @@
       "+test=core_reset",
       "+test=reset_access",
       "+test=ring_reset",
+      "+test=ring_reset_handshake",
       "+test=hitcount"
     ]
   },

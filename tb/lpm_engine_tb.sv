@@ -5526,6 +5526,417 @@ module lpm_engine_tb;
     register_sweep();
   endtask
 
+  // A core-register write whose handshake a ring reset cancels, and the same register written
+  // again by the first frame that the ring takes after the reset: with clk at 20 ns and the
+  // fall swept over every ring cycle from D to past the end of the handshake, and with clk
+  // stopped after its N-th edge after D and restarted once the new write is held. The new
+  // write is refused only while the acknowledge of a write that the core took before the
+  // ring reset's copy held its side still reaches the ring side.
+  localparam int HANDSHAKE_POLLS = 30;
+  localparam int HANDSHAKE_STOP_EDGES = 8;
+  localparam real HANDSHAKE_RESTART_NS = 1.0;
+
+  int          handshake_index = 0;
+  int          handshake_cases = 0;
+  int          handshake_refused = 0;
+  bit          clk_rise_log = 1'b0;
+  realtime     clk_rises [$];
+
+  always @(posedge clk)
+    if (clk_rise_log)
+      clk_rises.push_back($realtime);
+
+  // the count-th logged rising edge of clk after a time, or a time far ahead if it has not come
+  function automatic realtime clk_rise_after(input realtime at, input int count);
+    foreach (clk_rises[i])
+      if (clk_rises[i] > at + 0.001) begin
+        count--;
+        if (count == 0)
+          return clk_rises[i];
+      end
+    return 1.0e9;
+  endfunction
+
+  function automatic int clk_rises_between(input realtime from, input realtime to);
+    int count;
+    count = 0;
+    foreach (clk_rises[i])
+      if (clk_rises[i] > from + 0.001 && clk_rises[i] < to)
+        count++;
+    return count;
+  endfunction
+
+  function automatic logic [7:0] handshake_address(input int station);
+    return station == STATION_DISPATCHER ? REG_SEL_DATA0 : REG_INJECT;
+  endfunction
+
+  function automatic logic [15:0] handshake_mask(input int station);
+    return station == STATION_DISPATCHER ? 16'hffff : 16'h7f7f;
+  endfunction
+
+  function automatic string handshake_register(input int station);
+    return station == STATION_DISPATCHER ? "SEL_DATA0" : "INJECT";
+  endfunction
+
+  // a new value for each write, with the flip bits of INJECT clear
+  function automatic logic [15:0] handshake_value(input int station);
+    handshake_index++;
+    if (station == STATION_DISPATCHER)
+      return 16'ha000 | 16'(handshake_index % 4096);
+    return {2'b00, 6'(handshake_index / 64), 2'b00, 6'(handshake_index)};
+  endfunction
+
+  // clk stopped, then restarted at a period with its next rising edge at a given time
+  task automatic clk_rise_at(input realtime at, input real period);
+    realtime low;
+    clk_stop = 1'b1;
+    wait (clk_idle);
+    clk_period_ns = period;
+    low = period - clk_high_ns(period);
+    if (at - low < $realtime)
+      fail("bench: no time to restart clk at the asked edge");
+    #(at - low - $realtime);
+    clk_stop = 1'b0;
+  endtask
+
+  // The station model clears its handshakes at a ring reset, so it cannot see the acknowledge
+  // of a cancelled write that is still up when the next access arrives. An access refused
+  // that way is entered here, after the model has taken its edge.
+  task automatic model_refusal(input int station, input longint ring_edge);
+    handshake_t kept [$];
+    foreach (station_model.handshakes[station][i])
+      if (station_model.handshakes[station][i].start != ring_edge)
+        kept.push_back(station_model.handshakes[station][i]);
+    station_model.handshakes[station] = kept;
+    station_model.overrun_may[station] = 1'b1;
+    station_model.overrun_must[station] = 1'b1;
+    station_model.outcomes[station_model.access_key(station, ring_edge)] = OUTCOME_REFUSED;
+  endtask
+
+  // a write frame whose data word the station takes at D, with c1 phase ns after D
+  task automatic handshake_frame(input int station, input logic [15:0] value, input real phase, output int id,
+                                 output longint data_edge);
+    longint push;
+    ring_drain();
+    push = ring_cycle + 2;
+    while (held_phase(push + 3 + station) < phase - 0.01 || held_phase(push + 3 + station) > phase + 0.01) begin
+      push++;
+      if (push > ring_cycle + 40) begin
+        fail("bench: no ring edge gives c1 its phase");
+        break;
+      end
+    end
+    ring_wait_edge(push);
+    ring_push_frame(station, 1'b1, handshake_address(station), value, id);
+    data_edge = push + 3 + station;
+  endtask
+
+  // the same register written by the first frame after the ring reset that falls now
+  task automatic handshake_ring_reset(input int station, input logic [15:0] value, output int id,
+                                      output longint write_edge);
+    longint rise;
+    ring_rst_n = 1'b0;
+    wait_ring_cycles(RESET_RING_CYCLES);
+    #0.3;
+    ring_rst_n = 1'b1;
+    @(negedge ring_clk);
+    rise = ring_rise_edge;
+    if (rise != ring_cycle)
+      fail("bench: the ring reset's release was not seen at the next edge");
+    while (ring_cycle < rise + RING_IGNORE - 2)
+      @(negedge ring_clk);
+    ring_push_frame(station, 1'b1, handshake_address(station), value, id);
+    write_edge = rise + RING_IGNORE + 1 + station;
+  endtask
+
+  // busy, polled at every other ring edge after a write, with c1 phase ns after D
+  task automatic handshake_busy_length(input int station, input real phase, output int length);
+    int id;
+    int status_id [HANDSHAKE_POLLS];
+    logic [15:0] value;
+    longint data_edge;
+    handshake_frame(station, handshake_value(station), phase, id, data_edge);
+    for (int i = 0; i < HANDSHAKE_POLLS; i++)
+      ring_push_frame(station, 1'b0, REG_STATUS, 16'(random_word()), status_id[i]);
+    length = -1;
+    for (int i = 0; i < HANDSHAKE_POLLS; i++) begin
+      ring_wait_capture(status_id[i], value);
+      if (length < 0 && value[0] === 1'b0)
+        length = int'(ring_entry_edge[status_id[i]] + station - data_edge);
+    end
+    if (length < 0)
+      fail($sformatf("station %0d stayed busy for %0d ring cycles after a write", station, 2 * HANDSHAKE_POLLS));
+  endtask
+
+  task automatic handshake_status(input int station, input logic [15:0] status, input string what);
+    logic [15:0] read;
+    ring_read(station, REG_STATUS, read);
+    if (read !== status)
+      fail($sformatf("%s: station %0d STATUS reads %h, expected %h", what, station, read, status));
+  endtask
+
+  task automatic handshake_read_back(input int station, input logic [15:0] value, input string what);
+    logic [15:0] read;
+    core_read(station, handshake_address(station), read);
+    if ((read & handshake_mask(station)) !== (value & handshake_mask(station)))
+      fail($sformatf("%s: %s reads %h, expected %h", what, handshake_register(station),
+                     read & handshake_mask(station), value & handshake_mask(station)));
+  endtask
+
+  // a refused write: overrun cleared, the first write found whole in the register, then the
+  // write repeated
+  task automatic handshake_repeat(input int station, input logic [15:0] first, input logic [15:0] value,
+                                  input string what);
+    logic [15:0] read;
+    ring_write(station, REG_STATUS, 16'h0002);
+    core_read(station, handshake_address(station), read);
+    if ((read & handshake_mask(station)) !== (first & handshake_mask(station)))
+      fail($sformatf("%s: after the refusal %s reads %h, not the first write's %h", what,
+                     handshake_register(station), read & handshake_mask(station), first & handshake_mask(station)));
+    core_write(station, handshake_address(station), value);
+  endtask
+
+  // clk at 20 ns: the fall in ring cycle D + position, 0.7 ns after its falling edge
+  task automatic handshake_reset_case(input int station, input real phase, input int position);
+    int id;
+    int write_id;
+    logic [15:0] first;
+    logic [15:0] value;
+    longint data_edge;
+    longint write_edge;
+    longint drop_edge;
+    realtime fall;
+    realtime take;
+    realtime hold;
+    realtime release_edge;
+    int edges;
+    bit refused;
+    string what;
+    string outcome;
+
+    first = handshake_value(station);
+    value = handshake_value(station);
+    clk_rises.delete();
+    clk_rise_log = 1'b1;
+    handshake_frame(station, first, phase, id, data_edge);
+    while (ring_cycle < data_edge + position || ring_clk === 1'b1)
+      @(negedge ring_clk);
+    #0.7;
+    fall = $realtime;
+    edges = clk_rises_between(ring_edge_at(data_edge), fall);
+    what = $sformatf("station %0d %s, clk at 20 ns, c1 at D+%.0f ns, fall in ring cycle D+%0d (%s)", station,
+                     handshake_register(station), phase, position,
+                     edges == 0 ? "before c1" : $sformatf("after c%0d", edges));
+    run_context = {"ring reset handshake: ", what};
+    handshake_ring_reset(station, value, write_id, write_edge);
+    while (ring_cycle <= write_edge)
+      @(negedge ring_clk);
+    if (ring_entry_edge[id] + station != data_edge || ring_entry_edge[write_id] + station != write_edge)
+      fail("bench: a write's data word was not taken at its edge");
+
+    // The core took the first write at c4 if its side was not yet held, which it is from the
+    // second clk edge after the fall. The acknowledge then stays up until that edge, or until
+    // the third clk edge after the ring side dropped the request on seeing it, and the ring
+    // side sees its level at edge W - 2 at W.
+    take = clk_rise_after(ring_edge_at(data_edge), 4);
+    hold = clk_rise_after(fall, 2);
+    drop_edge = ring_edge_from(take) + 2;
+    release_edge = clk_rise_after(ring_edge_at(drop_edge), 3);
+    refused = take < hold && (release_edge < hold ? release_edge : hold) > ring_edge_at(write_edge - 2);
+    if (refused)
+      model_refusal(station, write_edge);
+
+    while (ring_cycle < write_edge + handshake_wait + 4)
+      @(negedge ring_clk);
+    clk_rise_log = 1'b0;
+    handshake_status(station, refused ? 16'h0002 : 16'h0000, what);
+    outcome = "taken";
+    if (refused) begin
+      handshake_repeat(station, first, value, what);
+      handshake_status(station, 16'h0000, what);
+      outcome = "refused with overrun, the first write whole, repeated and taken";
+      handshake_refused++;
+    end
+    handshake_read_back(station, value, what);
+    $display("ring reset handshake: %s: %s", what, outcome);
+    handshake_cases++;
+    run_context = "";
+  endtask
+
+  // Clk at the run's period, stopped after its N-th edge after D. After a refusal the first
+  // core access after the stop is placed at the third ring edge after clk's second edge: the
+  // repeated write, or a read of the register when read_first is set.
+  task automatic handshake_stop_case(input int station, input int stop_edges, input bit read_first);
+    int id;
+    int write_id;
+    int status_id;
+    int access_id;
+    int other_id;
+    logic [15:0] first;
+    logic [15:0] value;
+    logic [15:0] status;
+    logic [15:0] read;
+    longint push;
+    longint data_edge;
+    longint write_edge;
+    longint start;
+    real period;
+    bit refused;
+    string what;
+    string outcome;
+
+    first = handshake_value(station);
+    value = handshake_value(station);
+    period = clk_period_ns;
+    refused = stop_edges >= 4;
+    what = $sformatf("station %0d %s, clk at %.3f ns stopped after c%0d", station, handshake_register(station),
+                     period, stop_edges);
+    if (refused)
+      what = {what, read_first ? ", read first" : ", write first"};
+    run_context = {"ring reset handshake: ", what};
+    ring_drain();
+    @(negedge ring_clk);
+    push = ring_cycle + 1;
+    ring_wait_edge(push);
+    ring_push_frame(station, 1'b1, handshake_address(station), first, id);
+    data_edge = push + 3 + station;
+
+    // c1 half a nanosecond after D, and the stop once cN has risen
+    clk_rise_at(ring_edge_at(data_edge) + 0.5, period);
+    start = cycle;
+    repeat (stop_edges)
+      @(posedge clk);
+    clk_stop = 1'b1;
+    wait (clk_idle);
+    if (cycle - start != stop_edges || ring_entry_edge[id] + station != data_edge)
+      fail("bench: clk did not stop at its edge after D");
+
+    // the ring reset, the new write at W and STATUS at W + 2, then after a refusal the clear
+    // of overrun at W + 4 and the first core access at W + 6
+    @(negedge ring_clk);
+    #0.7;
+    handshake_ring_reset(station, value, write_id, write_edge);
+    ring_push_frame(station, 1'b0, REG_STATUS, 16'(random_word()), status_id);
+    if (refused) begin
+      ring_push_frame(station, 1'b1, REG_STATUS, 16'h0002, other_id);
+      ring_push_frame(station, !read_first, handshake_address(station), read_first ? 16'(random_word()) : value,
+                      access_id);
+    end
+    while (ring_cycle <= write_edge)
+      @(negedge ring_clk);
+    if (refused)
+      model_refusal(station, write_edge);
+    if (clk_idle !== 1'b1 || ring_entry_edge[write_id] + station != write_edge)
+      fail("bench: the write was not taken at its edge while clk stood");
+
+    // clk runs again HANDSHAKE_RESTART_NS after edge W + 3, so that its second edge comes
+    // before edge W + 4
+    while (ring_cycle < write_edge + 2)
+      @(negedge ring_clk);
+    clk_rise_at(ring_edge_at(write_edge + 3) + HANDSHAKE_RESTART_NS, period);
+    ring_wait_capture(status_id, status);
+    if (ring_entry_edge[status_id] + station != write_edge + 2)
+      fail("bench: the STATUS read was not taken at its edge");
+    if (status !== (refused ? 16'h0002 : 16'h0001))
+      fail($sformatf("%s: STATUS reads %h while clk is stopped, expected %h", what, status,
+                     refused ? 16'h0002 : 16'h0001));
+    if (refused && (ring_entry_edge[access_id] + station != write_edge + 6 ||
+                    ring_edge_from(ring_edge_at(write_edge + 3) + HANDSHAKE_RESTART_NS + period) != write_edge + 4))
+      fail("bench: the first access after the stop is not at the third ring edge after clk's second edge");
+    while (ring_cycle < write_edge + handshake_wait + 6)
+      @(negedge ring_clk);
+
+    outcome = "taken";
+    if (refused && read_first) begin
+      ring_read(station, REG_RDATA, read);
+      if ((read & handshake_mask(station)) !== (first & handshake_mask(station)))
+        fail($sformatf("%s: the read after the refusal found %s at %h, not the first write's %h", what,
+                       handshake_register(station), read & handshake_mask(station), first & handshake_mask(station)));
+      handshake_status(station, 16'h0000, what);
+      core_write(station, handshake_address(station), value);
+      outcome = "refused with overrun, the first write whole, read then written again";
+    end else if (refused) begin
+      outcome = "refused with overrun, written again at once and taken";
+    end
+    handshake_refused += refused;
+    handshake_status(station, 16'h0000, what);
+    handshake_read_back(station, value, what);
+    $display("ring reset handshake: %s: STATUS %h while stopped, %s", what, status, outcome);
+    handshake_cases++;
+    run_context = "";
+  endtask
+
+  // Clk stopped after c3, and restarted with its first edge 0.5 ns after the new write's data
+  // word, inside the 1 ns that the held access needs before the core acts on the cancelled
+  // request. held_access must stop this run.
+  task automatic handshake_early_case(input int station);
+    int id;
+    int write_id;
+    longint push;
+    longint data_edge;
+    longint write_edge;
+    real period;
+    period = clk_period_ns;
+    ring_drain();
+    @(negedge ring_clk);
+    push = ring_cycle + 1;
+    ring_wait_edge(push);
+    ring_push_frame(station, 1'b1, handshake_address(station), handshake_value(station), id);
+    data_edge = push + 3 + station;
+    clk_rise_at(ring_edge_at(data_edge) + 0.5, period);
+    repeat (3)
+      @(posedge clk);
+    clk_stop = 1'b1;
+    wait (clk_idle);
+    @(negedge ring_clk);
+    #0.7;
+    handshake_ring_reset(station, handshake_value(station), write_id, write_edge);
+    clk_rise_at(ring_edge_at(write_edge) + 0.5, period);
+    wait_cycles(20);
+    $display("ring reset handshake: station %0d, clk stopped after c3 and restarted 0.5 ns after the data word", station);
+  endtask
+
+  task automatic test_ring_reset_handshake();
+    real period;
+    int length;
+    period = clk_period_ns;
+    ready_mode = READY_ALWAYS;
+    wait_cycles(100);
+
+    // the held access's limit, broken on purpose
+    if ($test$plusargs("handshake_restart_early")) begin
+      handshake_early_case(STATION_DISPATCHER);
+      return;
+    end
+
+    // clk stopped
+    handshake_wait = HANDSHAKE_LIMIT + 8;
+    station_model.handshake_limit = handshake_wait;
+    for (int station = 0; station <= 1; station++)
+      for (int stop_edges = 1; stop_edges <= HANDSHAKE_STOP_EDGES; stop_edges++)
+        for (int read_first = 0; read_first <= (stop_edges >= 4); read_first++)
+          handshake_stop_case(station, stop_edges, read_first);
+
+    // clk at 20 ns
+    held_clock(20.0);
+    for (int station = 0; station <= 1; station++) begin
+      real phase;
+      phase = station == STATION_DISPATCHER ? 1.0 : 9.0;
+      handshake_busy_length(station, phase, length);
+      $display("ring reset handshake: station %0d %s, clk at 20 ns, c1 at D+%.0f ns: busy reads 0 from D+%0d",
+               station, handshake_register(station), phase, length);
+      for (int position = 0; position <= length + 3; position++)
+        handshake_reset_case(station, phase, position);
+    end
+
+    clk_period_ns = period;
+    handshake_wait = HANDSHAKE_LIMIT;
+    station_model.handshake_limit = HANDSHAKE_LIMIT;
+    wait_cycles(4);
+    core_write(1, REG_INJECT, 16'h0000);
+    $display("ring reset handshake: %0d cases, %0d refused and repeated", handshake_cases, handshake_refused);
+  endtask
+
   // every register of every station is read and written
   task automatic register_sweep();
     logic [15:0] value;
@@ -5800,6 +6211,7 @@ module lpm_engine_tb;
       "core_reset": test_core_reset();
       "reset_access": test_reset_access();
       "ring_reset": test_ring_reset();
+      "ring_reset_handshake": test_ring_reset_handshake();
       "hitcount": test_hitcount();
       default: fail($sformatf("no test named %s", test_name));
     endcase
