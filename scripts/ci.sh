@@ -38,6 +38,10 @@ done
 # the engine bench on the RTL before the reset mends, which must fail in its reset runs alone
 step bench-reset-fails make bench-reset-fails THREADS="$threads"
 
+# the ring reset handshake run with release 1.5's held-access check, and with clk restarted
+# inside the held access's limit, which must both fail on the check
+step bench-held-access-fails make bench-held-access-fails THREADS="$threads"
+
 # the main partition through global placement, and its netlist against the RTL
 step place-lpm_pipeline make place-lpm_pipeline THREADS="$threads"
 step eqcheck-lpm_pipeline make eqcheck-lpm_pipeline THREADS="$threads"
