@@ -611,3 +611,50 @@ checks that must show each fix. None of them was run for this review.
      - The bound of 8 ring cycles holds at the stated period, and a slower ``clk`` gets
        its own bound, 7 ``clk`` cycles and 6 ring cycles, from the handshake.
      - None: a document change.
+   * - 51
+     - The station's ``held_access`` assertion stops legal ring resets. With ``clk`` at
+       20 ns and a ring reset between c3 and c4, the core takes the write at c4, the ring
+       reset's core copy clears the core side at c5, and the host's next write loads the
+       held access before c6, where the check, evaluated on ``request_core`` from before
+       c5, fails. With ``clk`` stopped between c1 and c4, a ring reset and a new write
+       before ``clk`` runs again, it compares across the stop and fails at ``clk``'s first
+       edge. The ports are right in both cases.
+     - major
+     - The window closes at an edge at which either reset holds the core side, and once
+       the core has taken the request. Across a stop, the check asks only that the access
+       was loaded 1 ns or more before ``clk``'s first edge, the crossing's bound.
+     - Engine bench ``+test=ring_reset_handshake``: ring resets at every ring cycle of a
+       handshake at ``clk`` 20 ns, and ``clk`` stopped after each of the first eight
+       edges; ``make bench-held-access-fails`` shows it failing with release 1.5's check,
+       and the check failing when ``clk`` resumes inside the 1 ns.
+   * - 52
+     - With ``clk`` stopped between c1 and c4 and a ring reset, the core side still acts
+       on the cancelled request at the first two edges after ``clk`` runs again and takes
+       what the station holds then. A write that the host starts in the meantime is taken
+       twice, and whole only if its data word entered 1 ns or more before the first of
+       those edges.
+     - minor
+     - None in logic. The core side cannot see the reset without ``clk``, so a mend would
+       have the ring side refuse every core-domain access after a ring reset until the
+       core side answers, which changes the reset rules at a slow ``clk``. The interface
+       and the integration notes state the limit.
+     - ``+test=ring_reset_handshake`` with the data word 2 ns or more ahead of the
+       restart; the early restart of ``make bench-held-access-fails``.
+   * - 53
+     - A ring reset that falls after the core's take and before the handshake ended
+       leaves the acknowledge at 1 until the core side is held, two ``clk`` edges later,
+       and the station refuses every core-domain access with overrun while busy reads 0
+       until the ring side sees it fall. With ``clk`` stopped that lasts until ``clk``
+       runs, and with ``clk`` at 20 ns it can reach the first access after a two-cycle
+       reset.
+     - minor
+     - A stated limit: the host repeats an access that set overrun.
+     - ``+test=ring_reset_handshake``: ``clk`` stopped after the fourth to eighth edge, and
+       the refusals that the 20 ns sweep predicts from its ``clk`` edges.
+   * - 54
+     - The integration notes gave release 1.0's scan chains (dispatcher chains of 852) and
+       power (236.3 mW), so a test program reads bits 2 and 5 without their inversion.
+     - minor
+     - The chain table, the load time, the static drop and the power come from the
+       released layout.
+     - Run 46's chain files and sign-off.
