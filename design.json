@@ -81,7 +81,6 @@
       "+test=core_reset",
       "+test=reset_access",
       "+test=ring_reset",
-      "+test=ring_reset_handshake",
       "+test=hitcount"
     ]
   },

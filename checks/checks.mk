@@ -185,8 +185,8 @@ base-digest-fails:
 
 # The engine bench on the RTL before the reset mends (checks/reset_mends_reverted.patch) must
 # fail in core_reset on a key transfer at E2, in reset_access on the held_access assertion,
-# with the word that the core took lost, and in ring_reset_handshake on the assertion, and
-# in no other run. +keep_going lists every failing line of a run.
+# with the word that the core took lost, and in ring_reset on the assertion in its
+# handshake cases, and in no other run. +keep_going lists every failing line of a run.
 RESET_FAILS_DIR = $(CHECKS_DIR)/reset_fails
 
 .PHONY: bench-reset-fails
@@ -200,20 +200,21 @@ bench-reset-fails:
 	test "$$(grep -c '^FAIL test=' $(RESET_FAILS_DIR)/bench.log)" -eq 3
 	grep -q '^FAIL test=core_reset ' $(RESET_FAILS_DIR)/bench.log
 	grep -q '^FAIL test=reset_access ' $(RESET_FAILS_DIR)/bench.log
-	grep -q '^FAIL test=ring_reset_handshake ' $(RESET_FAILS_DIR)/bench.log
+	grep -q '^FAIL test=ring_reset ' $(RESET_FAILS_DIR)/bench.log
 	grep -q '^BENCH FAIL core_reset: key transfer (key_valid ..) at E2,' $(RESET_FAILS_DIR)/bench/runs/test=core_reset.log
 	grep -qE 'Scope: .*u_ring_station\.held_access$$|Assertion failed in .*u_ring_station\.held_access' \
 	  $(RESET_FAILS_DIR)/bench/runs/test=reset_access.log
 	grep -q '^BENCH FAIL reset_access: ring reset at clk .* the core took NODE_COMMAND at c4' \
 	  $(RESET_FAILS_DIR)/bench/runs/test=reset_access.log
 	grep -qE 'Scope: .*u_ring_station\.held_access$$|Assertion failed in .*u_ring_station\.held_access' \
-	  $(RESET_FAILS_DIR)/bench/runs/test=ring_reset_handshake.log
+	  $(RESET_FAILS_DIR)/bench/runs/test=ring_reset.log
 	! grep '^BENCH FAIL' $(RESET_FAILS_DIR)/bench/runs/test=core_reset.log $(RESET_FAILS_DIR)/bench/runs/test=reset_access.log \
 	  | grep -vE ': key transfer |: ring reset at clk |: [0-9]+ failures '
 
 # The engine bench with release 1.5's held_access check (checks/held_access_release_1.5.patch)
-# must fail in ring_reset_handshake alone, on the check; so must the current RTL when that
-# run restarts clk 0.5 ns after a held access was loaded (+handshake_restart_early).
+# must fail in ring_reset alone, on the check in its handshake cases; so must the current
+# RTL when those cases restart clk 0.5 ns after a held access was loaded
+# (+handshake_restart_early).
 HELD_FAILS_DIR = $(CHECKS_DIR)/held_access_fails
 
 .PHONY: bench-held-access-fails
@@ -224,14 +225,14 @@ bench-held-access-fails:
 	patch -s -p1 -d $(HELD_FAILS_DIR) < checks/held_access_release_1.5.patch
 	! tools/bench.sh $(HELD_FAILS_DIR)/release $(HELD_FAILS_DIR)/rtl tb | tee $(HELD_FAILS_DIR)/release.log
 	test "$$(grep -c '^FAIL test=' $(HELD_FAILS_DIR)/release.log)" -eq 1
-	grep -q '^FAIL test=ring_reset_handshake ' $(HELD_FAILS_DIR)/release.log
+	grep -q '^FAIL test=ring_reset ' $(HELD_FAILS_DIR)/release.log
 	grep -qE 'Scope: .*u_ring_station\.held_access$$|Assertion failed in .*u_ring_station\.held_access' \
-	  $(HELD_FAILS_DIR)/release/runs/test=ring_reset_handshake.log
+	  $(HELD_FAILS_DIR)/release/runs/test=ring_reset.log
 	! BENCH_PLUSARGS=+handshake_restart_early tools/bench.sh $(HELD_FAILS_DIR)/early rtl tb | tee $(HELD_FAILS_DIR)/early.log
 	test "$$(grep -c '^FAIL test=' $(HELD_FAILS_DIR)/early.log)" -eq 1
-	grep -q '^FAIL test=ring_reset_handshake ' $(HELD_FAILS_DIR)/early.log
+	grep -q '^FAIL test=ring_reset ' $(HELD_FAILS_DIR)/early.log
 	grep -qE 'Scope: .*u_ring_station\.held_access$$|Assertion failed in .*u_ring_station\.held_access' \
-	  $(HELD_FAILS_DIR)/early/runs/test=ring_reset_handshake.log
+	  $(HELD_FAILS_DIR)/early/runs/test=ring_reset.log
 
 # every check in turn, each run even when an earlier one failed
 .PHONY: checks

@@ -6210,8 +6210,10 @@ module lpm_engine_tb;
       "ecc": test_ecc();
       "core_reset": test_core_reset();
       "reset_access": test_reset_access();
-      "ring_reset": test_ring_reset();
-      "ring_reset_handshake": test_ring_reset_handshake();
+      "ring_reset": begin
+        test_ring_reset();
+        test_ring_reset_handshake();
+      end
       "hitcount": test_hitcount();
       default: fail($sformatf("no test named %s", test_name));
     endcase
