@@ -623,12 +623,12 @@ checks that must show each fix. None of them was run for this review.
      - The window closes at an edge at which either reset holds the core side, and once
        the core has taken the request. Across a stop, the check asks only that the access
        was loaded 1 ns or more before ``clk``'s first edge, the crossing's bound.
-     - Engine bench ``+test=ring_reset_handshake``: ring resets at every ring cycle of a
+     - Engine bench ``+test=ring_reset``, handshake cases: ring resets at every ring cycle of a
        handshake at ``clk`` 20 ns, and ``clk`` stopped after each of the first eight
        edges; ``make bench-held-access-fails`` shows it failing with release 1.5's check,
        and the check failing when ``clk`` resumes inside the 1 ns.
    * - 52
-     - With ``clk`` stopped between c1 and c4 and a ring reset, the core side still acts
+     - With ``clk`` stopped after c2 or c3 and a ring reset, the core side still acts
        on the cancelled request at the first two edges after ``clk`` runs again and takes
        what the station holds then. A write that the host starts in the meantime is taken
        twice, and whole only if its data word entered 1 ns or more before the first of
@@ -638,7 +638,7 @@ checks that must show each fix. None of them was run for this review.
        have the ring side refuse every core-domain access after a ring reset until the
        core side answers, which changes the reset rules at a slow ``clk``. The interface
        and the integration notes state the limit.
-     - ``+test=ring_reset_handshake`` with the data word 2 ns or more ahead of the
+     - ``+test=ring_reset``'s handshake cases with the data word 13 ns ahead of the
        restart; the early restart of ``make bench-held-access-fails``.
    * - 53
      - A ring reset that falls after the core's take and before the handshake ended
@@ -649,7 +649,7 @@ checks that must show each fix. None of them was run for this review.
        reset.
      - minor
      - A stated limit: the host repeats an access that set overrun.
-     - ``+test=ring_reset_handshake``: ``clk`` stopped after the fourth to eighth edge, and
+     - ``+test=ring_reset``'s handshake cases: ``clk`` stopped after the fourth to eighth edge, and
        the refusals that the 20 ns sweep predicts from its ``clk`` edges.
    * - 54
      - The integration notes gave release 1.0's scan chains (dispatcher chains of 852) and
