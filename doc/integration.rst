@@ -688,8 +688,8 @@ setup and hold of paths through the typical view, used at SS and FF with a 10% d
 an SRAM                         (clock to output 218 ps, 240 ps derated)
 power, under Power              each SRAM's Liberty power plus 2.5 mW (256x64), 1.5 mW
                                 (256x34, 256x32) or 2 mW (64x64), so that the SRAMs take
-                                20.0 of a pipeline's 30.7 mW (``make engine-power``,
-                                run 46)
+                                24.2 of a pipeline's 30.7 mW (sign-off of the
+                                released pipeline, run 45)
 static drop, under Power        the same power, drawn at the SRAMs' pins
 DRC and LVS                     the SRAMs taken as black boxes with their LEF pins
 SRAM behaviour in simulation    the block's own behavioural models, in which a write
