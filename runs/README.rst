@@ -98,6 +98,9 @@ Run  Level           Stage reached  WNS (ps) TNS (ps)  Hold     Overflow DRC   A
 45   lpm_engine      sign-off       +51.7    0         +10.3    0        0     92,649      release-1.5.rst
 46   lpm_dispatcher  sign-off       +1.1     0         +2.0     0        0     8,092       release-1.5.rst
 46   lpm_engine      sign-off       +81.7    0         +8.7     0        0     92,649      release-1.5.rst
+47   lpm_pipeline    sign-off       +2.2     0         +0.6     0        0     15,105      release-1.5.1.rst
+47   lpm_dispatcher  sign-off       +1.1     0         +2.0     0        0     8,092       release-1.5.1.rst
+47   lpm_engine      sign-off       +81.7    0         +8.7     0        0     92,649      release-1.5.1.rst
 ==== =============== ============== ======== ========= ======== ======== ===== =========== ==========================
 
 Run 16 judged the top after its first regridding. Its record was not kept, and its
@@ -150,4 +153,10 @@ routing check on six markers where the top's wires meet three dispatcher pins. R
 routes those three pins again in the same checkout, lays out the dispatcher and the top
 again, judges both with sign-off and runs ``make checks`` and ``make handoff``; its
 pipeline is run 45's, rebuilt bit for bit. It gives the figures of release 1.5.
+
+Run 47 belongs to release 1.5.1, which changes only the stations' held-access assertion,
+the bench and the documents. A clean checkout of 589f5d7 over a copy of run 46's build
+folder synthesized every level again, to netlists byte for byte equal to run 46's, so
+the flow rebuilt no layout, and ``make signoff SIGNOFF_ARGS=--record`` judged every level.
+The flow's timing in its rows is run 45's and 46's.
 
