@@ -12,41 +12,46 @@ is checked flat.
 
 The routed block, 483 x 191.82 um: the dispatcher at the west, the four pipelines with
 their SRAM columns, the reorder logic at the east and the top's buses in the band across
-the middle (release 1.5, run 46, drawn by `make doc/lpm_engine.png`).
+the middle (release 1.5, whose layout release 1.5.1 keeps, run 46, drawn by `make
+doc/lpm_engine.png`).
 
-**The design is not signed off.** The current block is release 1.5. It mends two reset
-faults at the ports: `key_ready` now falls at the first `clk` edge after `rst_n` falls,
-so no key is taken at a later edge that the reset holds, and the ring stations' held
-access has no reset, so the core takes an access whole or not at all across either
-reset. It carries release 1.4.1's `COMMAND_STATUS[3]` change in its RTL, and flat timing
-now times every register in shift. Every level was laid out anew. `lpm_dispatcher` gives SIGNOFF PASS (28 passed). `lpm_pipeline` is open on
-its mutant score alone, and `lpm_engine` on its mutant score and on its levels check,
-which waits for the pipeline. Flat timing misses hold in shift at FF by 6.0 ps on one
-capture path between the clocks, which the integration notes answer with a phase
+**The design is not signed off.** The current block is release 1.5.1, whose netlists and
+layouts are release 1.5's. Release 1.5 mended two reset faults at the ports: `key_ready`
+falls at the first `clk` edge after `rst_n` falls, so no key is taken at a later edge
+that the reset holds, and the ring stations' held access has no reset, so the core takes
+an access whole or not at all across either reset. Release 1.5.1 narrows the stations'
+held-access assertion, which stopped legal ring resets, adds the bench cases that show
+it, and states two limits of a ring reset during a handshake with `clk` slow or stopped
+(Release 1.5.1, below). `lpm_dispatcher` gives SIGNOFF PASS (28 passed). `lpm_pipeline`
+is open on its mutant score alone, and `lpm_engine` on its mutant score and on its levels
+check, which waits for the pipeline. Flat timing misses hold in shift at FF by 6.0 ps on
+one capture path between the clocks, which the integration notes answer with a phase
 allowance (Open, below).
 
-The figures below come from runs 45 and 46 (runs/release-1.5.rst): the layouts of a clean
-checkout of f9cbf5d with an empty build folder (`make -j2 gds views THREADS=4`), the
-pipeline's sign-off in the same checkout at d20f2ac (run 45), and at 7c4e732 the
-dispatcher and the top laid out again, both signed off with `--record`, `make checks`,
-`make macro-skew`, `make handoff` and the failing cases (run 46). Release 1.4.1 is built at
-456b157 and release 1.4 at bbc007f: `git checkout COMMIT`, then `make signoff` and `make
-checks` with an empty build folder.
+The layouts come from runs 45 and 46 (runs/release-1.5.rst): a clean checkout of f9cbf5d
+with an empty build folder (`make -j2 gds views THREADS=4`), and at 7c4e732 the
+dispatcher and the top laid out again, followed by `make checks`, `make macro-skew` and
+`make handoff` (run 46). Run 47 (runs/release-1.5.1.rst) synthesized every level again at
+589f5d7, found the three netlists byte for byte equal to run 46's, and signed off every
+level with `--record` on those layouts; the figures from sign-off below are run 47's, the
+others run 46's. Release 1.5 is built at f139d4c, release 1.4.1 at 456b157 and release
+1.4 at bbc007f: `git checkout COMMIT`, then `make signoff` and `make checks` with an
+empty build folder.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured (release 1.5) | Source |
 |---|---|---|---|
-| Engine power on its workload, sign-off's figure | at most 200 mW | 152.6 mW (release 1.4: 153.1 mW) | sign-off power check, run 46 |
+| Engine power on its workload, sign-off's figure | at most 200 mW | 152.6 mW (release 1.4: 153.1 mW) | sign-off power check, run 47 |
 | Engine power, each pipeline at the engine workload's activity | at most 200 mW | 132.8 mW (release 1.4: 133.3 mW) | `make engine-power`, run 46 |
-| Power by level (goals) | pipeline 42, dispatcher 18 mW | pipeline 30.7 mW, dispatcher 16.6 mW (release 1.4: 17.1 mW) | sign-off goals check, runs 45 and 46 |
+| Power by level (goals) | pipeline 42, dispatcher 18 mW | pipeline 30.7 mW, dispatcher 16.6 mW (release 1.4: 17.1 mW) | sign-off goals check, run 47 |
 | Macro clock pulses without an access | none | every one of the 37 pins pulses in exactly the cycles of its accesses | `make macro-clocks`, run 46 |
-| Core clock at SS, 0.63 V, 100 C | 0.943 ns | sign-off setup slack: pipeline +1.80 ps (release 1.4: +1.84), dispatcher +1.17 ps (+0.24), top +100.0 ps (+59.8) | runs 45 and 46 |
-| Hold at FF | 0 ps | pipeline +1.02 ps (release 1.4: +0.06), dispatcher +1.39 ps (+0.79), top +8.3 ps (+10.2) | runs 45 and 46 |
+| Core clock at SS, 0.63 V, 100 C | 0.943 ns | sign-off setup slack: pipeline +1.80 ps (release 1.4: +1.84), dispatcher +1.17 ps (+0.24), top +100.0 ps (+59.8) | run 47 |
+| Hold at FF | 0 ps | pipeline +1.02 ps (release 1.4: +0.06), dispatcher +1.39 ps (+0.79), top +8.3 ps (+10.2) | run 47 |
 | Flat setup, func | 0 ps | +34 ps at SS, +262 ps at FF | `make flat-timing`, run 46 |
 | Flat hold, func | 0 ps | +24 ps at SS, +5 ps at FF | `make flat-timing`, run 46 |
 | Flat setup and hold, shift, every register timed | 0 ps | setup +4,713 ps at SS, +4,769 ps at FF; hold +24 ps at SS, **-6.0 ps at FF (missed)**; no unconstrained endpoint in either mode | `make flat-timing`, run 46 |
-| Ring clock | 4.0 ns | met at every level | sign-off slack check, runs 45 and 46 |
+| Ring clock | 4.0 ns | met at every level | sign-off slack check, run 47 |
 | Throughput, keys spread | 2000 per 1000 cycles | 2000 | bench +test=workload, run 46 |
 | Throughput, one hot subtrie | 1000 per 1000 cycles | 1000 | bench +test=hot, run 46 |
 | Uncontended latency | 12 + 3 x STAGES = 36 | 34 (STAGES = 8) | bench +test=latency, run 46 |
@@ -56,17 +61,17 @@ checks` with an empty build folder.
 | Clock insertion across levels | spread at most 47 ps | 347.5 ps at the top, partitions within 8.1 ps of it | `make targets`, run 46 |
 | Partition port budgets | 150 ps | at most 145.1 ps | `make targets`, run 46 |
 | SLVT share at every level | at most 28% | 0% | `make targets`, run 46 |
-| Static IR drop, partition | 1% | pipeline 0.88%, dispatcher 0.81% | runs 45 and 46 |
-| Static IR drop, top | 2% | 1.54% | run 46 |
+| Static IR drop, partition | 1% | pipeline 0.88%, dispatcher 0.81% | run 47 |
+| Static IR drop, top | 2% | 1.54% | run 47 |
 | Static IR drop, worst partition with the top | 3% | 2.42% | `make targets`, run 46 |
-| Router markers, DRC, LVS | none | 0, clean, clean at every level | runs 45 and 46 |
+| Router markers, DRC, LVS | none | 0, clean, clean at every level | run 47 |
 | Scan | 1,100 registers a chain | 32 chains, longest 853, 12 clock crossings each held by a lockup latch, every chain shifts 256 bits; the spare flip-flops are on no chain | `make scan-shift`, run 46 |
 | Four-state reset | control outputs known after reset | 37 of 37, on the RTL and the synthesized netlists | `make xprop`, run 46 |
 | Spare cells | about 1 to 2% of each level, every logic cell within about 25 um | pipeline 256 (1.73%, 24.2 um), dispatcher 192 (0.97%, 20.3 um), top 752 (1.95%, 23.0 um) | `make spares`, run 46 |
-| Testbench | every run passes | engine 12 of 12, dispatcher 12 of 12, pipeline 8 of 8 runs of its own bench, on the RTL and on the synthesized and routed netlists | sign-off bench and gatesim checks, runs 45 and 46 |
-| Coverage | 90% lines and branches | lines 99.8 to 100%, branches 99.4 to 100% | sign-off coverage check, runs 45 and 46 |
-| Mutants | 85% of 30, 70% of 20 in control | top 83% (missed) and 95%, dispatcher 93% and 95%, pipeline 73% (missed) and 90% | sign-off mutant check, runs 45 and 46 |
-| Cells at synthesis | (estimates 21,000, 18,000, 13,000) | pipeline 11,697 at eight stages, dispatcher 15,480, top 18,052 of its own | sign-off size check, runs 45 and 46 |
+| Testbench | every run passes | engine 12 of 12, dispatcher 12 of 12 (`ring_reset` with the 104 handshake cases), pipeline 8 of 8 runs of its own bench, on the RTL and on the synthesized and routed netlists | sign-off bench and gatesim checks, run 47 |
+| Coverage | 90% lines and branches | lines 99.8 to 100%, branches 99.4 to 100% | sign-off coverage check, run 47 |
+| Mutants | 85% of 30, 70% of 20 in control | top 83% (missed) and 95%, dispatcher 93% and 95%, pipeline 73% (missed) and 90% | sign-off mutant check, run 47 |
+| Cells at synthesis | (estimates 21,000, 18,000, 13,000) | pipeline 11,697 at eight stages, dispatcher 15,480, top 18,052 of its own, netlists equal to run 46's | sign-off size check, run 47 |
 
 ## Status
 
@@ -82,17 +87,21 @@ host selector write to a subtrie under migration is refused (4997631, 0613d76; r
 and 31 to 35). Release 1.4 changes no RTL. Release 1.5 takes release 1.4.1's
 `COMMAND_STATUS[3]` change into `rtl/` (a25a3c4), gates `key_ready` with the dispatcher's
 reset register and removes the reset of the stations' held access (a2739b6, rows 45 and
-46), and checks the held access with an assertion (d20f2ac).
+46), and checks the held access with an assertion (d20f2ac). Release 1.5.1 narrows that
+assertion, which is simulation only, so the netlists stay release 1.5's (78671bb).
 
 Closed: the specification with the partition interfaces (doc/interface.rst), the plan
 (doc/plan.rst) and the review table (doc/design_review.rst); the ordering models (`make
 model`, both pass); the RTL of every level, the engine's self-checking testbench and the
 pipeline's own bench, with release 1.5's tests of the key port and of the held access,
-which fail on the RTL before the mends (`make bench-reset-fails`); constraints for both
+which fail on the RTL before the mends (`make bench-reset-fails`), and release 1.5.1's
+handshake cases of the ring reset, which fail with release 1.5's assertion (`make
+bench-held-access-fails`); constraints for both
 modes; every level synthesized, placed, routed and streamed to GDS with scan, lockup
 latches, clock trees, macro clock gates, spare cells and power grids, on the 483 um die;
 the partitions' LEF and timing views at three corners, each in a session of its own;
-whole sign-off runs of every level from a clean checkout (runs 45 and 46); the base-layer record
+whole sign-off runs of every level from a clean checkout (runs 45 and 46, and run 47 on
+the same layouts); the base-layer record
 of release 1.5 (`make base-digest`); flat timing in both modes at both corners with every
 endpoint constrained; every target of `make targets`; the power targets on both figures;
 the hand-off views (`make handoff`) and the integration notes (doc/integration.rst); the
@@ -135,12 +144,20 @@ Weaknesses found outside the checks:
   buffers on its input and the register itself, and the result is judged only by
   sign-off.
 - The held-access assertion is in the station's RTL, since the bench may not reach
-  inside the design; it checks that the access does not change while the core side may
-  take it, edge by edge, not the value that the ring side loaded. With `clk` stopped
-  between the core's request and its take, a ring reset and a new access started before
-  `clk` runs again could meet the stale take at the edge at which `clk` resumes; this was
-  found by reasoning and not simulated, and the bench runs `clk` at 0.943, 10 and 20 ns
-  only.
+  inside the design. It checks that the access does not change while the core can still
+  take it, edge by edge while `clk` runs and, at the first edge after a stop, only that
+  it was loaded 1 ns or more before; it does not compare with the value that the ring
+  side loaded. With `clk` stopped after the second or third edge of a handshake, a ring
+  reset and a new access before `clk` runs again, the core takes the new access from the
+  cancelled request and again after the release. The handshake cases of the engine
+  bench's `ring_reset` run cover these stops with the new data word 13 ns ahead of the
+  restart, and the port checks cannot see the second take; the access is whole only
+  if its data word comes 1 ns or more before `clk`'s first edge or after its second, a
+  limit that the specification states and no logic enforces (doc/design_review.rst,
+  row 52).
+- The engine bench's station model clears its handshakes at a ring reset, so it has no
+  rule for an acknowledge that outlives the reset; the `ring_reset` run's handshake cases
+  predict those refusals from its own log of `clk` edges and enters them into the model.
 - The core resets of the held-access sweep show the same port results on the RTL before
   and after the mend, since a write that the core takes at c4 is cleared with the core
   registers, so only the assertion tells them apart; the bench's handshake wait at a
@@ -179,6 +196,32 @@ Weaknesses found outside the checks:
 - On one ring chained through several engines, every engine answers to the same station
   numbers, so a host can write to all of them but reads only the last
   (doc/integration.rst).
+
+## Release 1.5.1
+
+Release 1.5.1 changes no logic (doc/design_review.rst, rows 51 to 54;
+runs/release-1.5.1.rst):
+
+- The ring stations' `held_access` assertion stopped every simulation of the block on
+  legal ring resets: with `clk` at 20 ns once the ring reset's core copy had cleared the
+  core side after the core's take, and with `clk` stopped during a handshake. Its window
+  now closes at an edge at which either reset holds the core side and once the core has
+  taken the request, and across a stop it asks only that the access was loaded 1 ns or
+  more before `clk`'s first edge. The synthesized netlists are release 1.5's, byte for
+  byte, so the layouts are too, and every level was signed off again (run 47).
+- The engine bench's `ring_reset` run adds 104 cases of a ring reset across a
+  core-register handshake, at every ring cycle with `clk` at 20 ns and with `clk`
+  stopped after each of its first eight edges, each followed by a write at the first
+  frame after the reset. They fail in 32 places with release 1.5's assertion (`make
+  bench-held-access-fails`, in CI).
+- The interface and the integration notes state two limits of a ring reset during a
+  handshake with `clk` slow or stopped: after the core's take the station refuses
+  accesses with overrun while busy reads 0 until `clk` has run two edges and `ring_clk`
+  two more, which at 20 ns can reach the first access after the reset; and with `clk`
+  stopped after the second or third edge the core acts on the cancelled request when
+  `clk` resumes, taking an access started in the meantime twice.
+- The integration notes give the released layout's scan chains (bits 2 and 5 hold 853
+  registers and invert), static drop and power.
 
 ## Release 1.5
 
@@ -352,6 +395,7 @@ command installed on the machine, which is the project's sign-off.
 | `make spares` | each routed level's spare clusters: count by cell, ties, share, the farthest logic cell from a spare, the units' and channels' clusters (`make spares-fails` drops the register block's clusters and must fail) |
 | `make base-digest` | each level's base layers (every cell's master, place and orientation, fill included) against the committed record (`make base-digest-fails` moves one cell and must fail) |
 | `make bench-reset-fails` | the engine bench on the RTL before the reset mends of the key port and of the stations' held access, which must fail in the `core_reset`, `reset_access` and `ring_reset` runs alone |
+| `make bench-held-access-fails` | the engine bench with release 1.5's held-access check, and with `clk` restarted 0.5 ns after a held access was loaded, each of which must fail in the `ring_reset` run alone, on the check in its handshake cases |
 | `make release-compare` | both partitions' LEF outline and pins against release 1.4's (also in `make checks`) |
 | `make flat-timing-shift-fails` | flat timing with `scan_en` held at the port in shift, which must fail on unconstrained endpoints in shift alone |
 | `make mutant-proofs` | port-level proofs of the pipeline's surviving mutants under the specification's input rules (outside CI, about half an hour) |
