@@ -109,12 +109,19 @@ dispatcher 28 of 30 and 19 of 20, top 25 of 30 and 19 of 20 with survivors 4, 6,
 took 34.5 s together in the dispatcher's sign-off and 28.6 s in the top's (27.9 s in
 run 46's dispatcher). Power 30.73, 16.59 and 152.58 mW, IR drop 0.88, 0.81 and 1.54%.
 
-Not run again
--------------
+Project checks and what was not run
+-----------------------------------
 
-``make checks``, ``make macro-skew`` and ``make handoff`` were not run: the layouts and
-netlists they read are run 46's, and their figures in the README are run 46's. The
-flat-timing miss in shift (-6.0 ps at FF) stands. The stopped-clock limit of the new
-check (a new access whose data word comes less than 1 ns before ``clk`` resumes, or
-between its first two edges) is shown failing by the early restart, not exercised in
-passing runs.
+``make checks THREADS=4`` ran in the same checkout after the sign-off runs and gave run
+46's results: every check passed but flat timing, whose shift hold at FF is -0.006 ns on
+the path of release 1.5; port budgets at most 145.1 ps, clock levels within 8.1 ps of
+347.5 ps, IR 2.42% together, 32 scan chains with the longest 853, 37 of 37 control
+outputs known in the four-state run, the 37 macro clocks exact, 132.75 mW at the
+engine's activity, both partitions' LEF lines equal to release 1.4's, the spares and the
+base layers equal to the record.
+
+``make macro-skew`` and ``make handoff`` were not run again: the layouts, netlists and
+extraction they read are run 46's. The stopped-clock limit of the new check (a new
+access whose data word comes less than 1 ns before ``clk`` resumes, or between its first
+two edges) is shown failing by the early restart and is not exercised by a passing run.
+``.ci/run`` on a clean clone of b1d5fd2 with an empty ``HOME`` passed its 13 steps.
