@@ -641,12 +641,12 @@ checks that must show each fix. None of them was run for this review.
      - ``+test=ring_reset``'s handshake cases with the data word 13 ns ahead of the
        restart; the early restart of ``make bench-held-access-fails``.
    * - 53
-     - A ring reset that falls after the core's take and before the handshake ended
-       leaves the acknowledge at 1 until the core side is held, two ``clk`` edges later,
-       and the station refuses every core-domain access with overrun while busy reads 0
-       until the ring side sees it fall. With ``clk`` stopped that lasts until ``clk``
-       runs, and with ``clk`` at 20 ns it can reach the first access after a two-cycle
-       reset.
+     - A ring reset that falls after the third ``clk`` edge after *D* (the core's take is at
+       the fourth) and before the handshake ended can leave the acknowledge at 1 until the
+       core side is held, two ``clk`` edges after the fall, and the station refuses every
+       core-domain access with overrun while busy reads 0 until the ring side sees it
+       fall. With ``clk`` stopped that lasts until ``clk`` runs, and with ``clk`` at 20 ns
+       it can reach the first access after a two-cycle reset.
      - minor
      - A stated limit: the host repeats an access that set overrun.
      - ``+test=ring_reset``'s handshake cases: ``clk`` stopped after the fourth to eighth edge, and

@@ -494,15 +494,16 @@ order: an access that the ring side starts before the core side has left the rin
 waits with busy at 1 and completes once ``clk`` has run three edges.
 
 A ring reset in the middle of a core-register handshake has two limits with ``clk`` slow
-or stopped. If the reset falls after the core has taken the access and before its
-handshake has ended, the station refuses core-domain accesses with overrun, while busy
-reads 0, until ``clk`` has run two edges and ``ring_clk`` two more. With ``clk`` at 20 ns
-or stopped this can outlast the ring reset, and the host repeats an access that set
-overrun. If ``clk`` stopped before the core took the access, the core may still act on
-the cancelled request at the first two edges after ``clk`` runs again, and takes the
-access that the station holds then. An access that the host starts in the meantime is
-then taken twice, and its data word must not enter the station from 1 ns before the first
-of those edges to the second.
+or stopped. If the reset falls after the third ``clk`` edge after *D*, the ring edge that
+takes the access's data word (the core takes the access at the fourth), and before the
+access's handshake has ended, the station can refuse core-domain accesses with overrun,
+while busy reads 0, until ``clk`` has run two edges after the fall and ``ring_clk`` two
+more. With ``clk`` at 20 ns or stopped this can outlast the ring reset, and the host
+repeats an access that set overrun. If ``clk`` stopped before the core took the access,
+the core may still act on the cancelled request at the first two edges after ``clk`` runs
+again, and takes the access that the station holds then. An access that the host starts
+in the meantime is then taken twice, and its data word must not enter the station from
+1 ns before the first of those edges to the second.
 
 A core reset keeps the contents of every SRAM and every ring-domain register. An engine
 in ring reset passes nothing on, so on a chained ring the chip releases the ring reset

@@ -247,19 +247,20 @@ Ring reset alone (``ring_rst_n``):
   in a station is dropped. A ring access to a core-domain register that is in flight is
   cancelled. A core register write that has already been taken by the core stands. The
   core takes an access whole or not at all.
-* If the ring reset falls after the core has taken an access and before its handshake
-  has ended, the station refuses core-domain accesses with ``overrun``, while busy reads
-  0, until ``clk`` has run two edges and ``ring_clk`` two more. With ``clk`` at its stated
-  period this ends before ring input is taken again, but with ``clk`` at 20 ns or stopped
-  the first access after the reset can be refused. The host repeats an access that set
-  ``overrun``.
-* If ``clk`` stopped after the second or third ``clk`` edge that followed the entry of
-  the access's data word (*D*, see Configuration ring), the core side may still act on
-  that access's request at the first two edges after ``clk`` runs again. It takes the
-  access that the station holds then: the cancelled one, or one that the host has started
-  since, which the core then takes a second time once the ring reset has released its
-  side, with the effect of two writes. The data word of such a new access must enter the
-  station 1 ns or more before the first of those edges, or after the second.
+* If the ring reset falls after the third ``clk`` edge after *D*, the ring edge that takes
+  the access's data word (the core takes the access at the fourth, see Configuration
+  ring), and before the access's handshake has ended, the station can refuse core-domain
+  accesses with ``overrun``, while busy reads 0, until ``clk`` has run two edges after the
+  fall and ``ring_clk`` two more. With ``clk`` at its stated period this ends before ring
+  input is taken again, but with ``clk`` at 20 ns or stopped the first access after the
+  reset can be refused. The host repeats an access that set ``overrun``.
+* If ``clk`` stopped after the second or third ``clk`` edge after *D*, the core side may
+  still act on that access's request at the first two edges after ``clk`` runs again. It
+  takes the access that the station holds then: the cancelled one, or one that the host
+  has started since, which the core then takes a second time once the ring reset has
+  released its side, with the effect of two writes. The data word of such a new access
+  must enter the station 1 ns or more before the first of those edges, or after the
+  second.
 * Lookups, node operations, migration and the core-domain registers are not affected.
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed, so that ``rst_n`` and
@@ -925,11 +926,11 @@ is 1 again.
 * With ``clk`` stopped, ``ring_rst_core_sync_n`` holds the core side only from the second
   edge after ``clk`` runs again, and a request that the core side had seen before the stop
   is acted on at the first two, with the access that the station holds then (see Reset).
-* If ``ring_rst_core_sync_n`` falls after the core has taken an access and before its
-  handshake has ended, the station refuses core-domain accesses with ``overrun``, while
-  busy reads 0, until ``clk`` has run two edges and ``ring_clk`` two more, which can
-  outlast the ring side's reset with ``clk`` slow or stopped. The host repeats an access
-  that set ``overrun``.
+* If ``ring_rst_core_sync_n`` falls after the third ``clk`` edge after *D* (the core takes
+  the access at the fourth) and before the access's handshake has ended, the station can
+  refuse core-domain accesses with ``overrun``, while busy reads 0, until ``clk`` has run
+  two edges after the fall and ``ring_clk`` two more, which can outlast the ring side's
+  reset with ``clk`` slow or stopped. The host repeats an access that set ``overrun``.
 
 =========================== ===================================================================
 Reset                       First transfers after the release at *R*

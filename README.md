@@ -215,8 +215,9 @@ runs/release-1.5.1.rst):
   frame after the reset. They fail in 32 places with release 1.5's assertion (`make
   bench-held-access-fails`, in CI).
 - The interface and the integration notes state two limits of a ring reset during a
-  handshake with `clk` slow or stopped: after the core's take the station refuses
-  accesses with overrun while busy reads 0 until `clk` has run two edges and `ring_clk`
+  handshake with `clk` slow or stopped: after the third `clk` edge after the access's
+  data word (the core takes it at the fourth) the station can refuse accesses with
+  overrun while busy reads 0 until `clk` has run two edges after the fall and `ring_clk`
   two more, which at 20 ns can reach the first access after the reset; and with `clk`
   stopped after the second or third edge the core acts on the cancelled request when
   `clk` resumes, taking an access started in the meantime twice.
